@@ -1,0 +1,33 @@
+# KOWARI-RAST raster engine partition, four instances in the top
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "Metal5"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "bench_record_latency"
+max = 10
+
+[[goal]]
+figure = "whole_tile_pixels"
+value = "bench_tile_cycles * bench_lanes"
+min = 1024
+max = 1024
