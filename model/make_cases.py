@@ -1,0 +1,533 @@
+"""Writes the engine and top test cases into tests/cases/."""
+
+import functools
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+import geometry
+from rast_model import (BAND_COLUMNS, BAND_ROWS, BIN_DEPTH, TILE_SIZE, TILES, Engine, Primitive,
+                        check_window, clip_window, read_words, record_runs, run_primitives, setup,
+                        stream_beats)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+TILE_SPAN = 16 * TILE_SIZE
+
+
+@dataclass(frozen=True)
+class Command:
+    primitive: Primitive = None
+    record: int = 0
+    tile: int = 0
+    gf: int = 0
+    gl: int = 0
+    band: int = 0
+    drain: bool = False
+
+    @property
+    def word(self):
+        value = self.record
+        value |= self.tile << 128
+        value |= self.gf << 133
+        value |= self.gl << 136
+        value |= self.band << 139
+        value |= int(self.drain) << 140
+        return value
+
+
+# Primitive shapes
+
+def primitive_in_box(rng, rect, columns, rows, dark):
+    """A primitive whose bounding box covers exactly the pixel centers of columns x rows."""
+    c0, c1 = columns
+    r0, r1 = rows
+    while True:
+        xmin = rng.randint(16 * c0 - 7, 16 * c0 + 8)
+        xmax = rng.randint(16 * c1 + 8, 16 * c1 + 23)
+        ymin = rng.randint(16 * r0 - 7, 16 * r0 + 8)
+        ymax = rng.randint(16 * r1 + 8, 16 * r1 + 23)
+        width = xmax - xmin
+        height = ymax - ymin
+        if rect:
+            if rng.random() < 0.5:
+                if height % 2:
+                    continue
+                hy = height // 2
+                hx = rng.randint(1, width // 2) if width >= 2 else 0
+                primitive = Primitive(xmin + hx, ymin + hy, xmax - hx, ymin + hy, hx, hy, True, dark)
+            else:
+                if width % 2:
+                    continue
+                hx = width // 2
+                hy = rng.randint(1, height // 2) if height >= 2 else 0
+                primitive = Primitive(xmin + hx, ymin + hy, xmin + hx, ymax - hy, hx, hy, True, dark)
+        else:
+            smaller = min(width, height) // 2
+            if smaller < 1:
+                continue
+            r = rng.randint(max(1, smaller // 3), smaller)
+            sx, ex = xmin + r, xmax - r
+            sy, ey = ymin + r, ymax - r
+            if rng.random() < 0.5:
+                sy, ey = ey, sy
+            if rng.random() < 0.5:
+                sx, ex, sy, ey = ex, sx, ey, sy
+            primitive = Primitive(sx, sy, ex, ey, r, rng.randint(0, r), False, dark)
+        record = setup(primitive)
+        if (record.xf, record.xl, record.yf, record.yl) == (c0, c1, r0, r1):
+            return primitive
+
+
+def random_primitive(rng, xlow, xhigh, ylow=-96, yhigh=16 * BAND_ROWS + 96, dark_share=0.6):
+    while True:
+        rect = rng.random() < 0.4
+        dark = rng.random() < dark_share
+        sx = rng.randint(xlow, xhigh)
+        sy = rng.randint(ylow, yhigh)
+        if rect:
+            hx = rng.randint(4, 160)
+            hy = rng.randint(4, 160)
+            move = rng.choice(("flash", "x", "y"))
+            ex = sx + rng.randint(-480, 480) if move == "x" else sx
+            ey = sy + rng.randint(-480, 480) if move == "y" else sy
+            primitive = Primitive(sx, sy, ex, ey, hx, hy, True, dark)
+        else:
+            hx = rng.randint(6, 200)
+            if rng.random() < 0.25:
+                ex, ey = sx, sy
+            else:
+                ex = sx + rng.randint(-640, 640)
+                ey = sy + rng.randint(-640, 640)
+            primitive = Primitive(sx, sy, ex, ey, hx, rng.randint(0, hx), False, dark)
+        try:
+            check_window(primitive)
+        except ValueError:
+            continue
+        return primitive
+
+
+def random_flash(rng, xlow, xhigh, dark_share=0.6):
+    while True:
+        rect = rng.random() < 0.5
+        sx = rng.randint(xlow, xhigh)
+        sy = rng.randint(-24, 16 * BAND_ROWS + 24)
+        if rect:
+            primitive = Primitive(sx, sy, sx, sy, rng.randint(2, 64), rng.randint(2, 64), True,
+                                  rng.random() < dark_share)
+        else:
+            primitive = Primitive(sx, sy, sx, sy, rng.randint(6, 96), 0, False, rng.random() < dark_share)
+        if not setup(primitive).empty:
+            return primitive
+
+
+def clipped(sx, sy, ex, ey, hx, hy=0, rect=False, dark=True):
+    """The part of a long segment inside the parser's clipping window, endpoints on the grid."""
+    xlow, xhigh, ylow, yhigh = clip_window(max(hx, hy))
+    low, high = 0.0, 1.0
+    for start, delta, lower, upper in ((sx, ex - sx, xlow, xhigh), (sy, ey - sy, ylow, yhigh)):
+        if delta == 0:
+            if not lower <= start <= upper:
+                raise ValueError("segment misses the window")
+            continue
+        a = (lower - start) / delta
+        b = (upper - start) / delta
+        low = max(low, min(a, b))
+        high = min(high, max(a, b))
+    if low > high:
+        raise ValueError("segment misses the window")
+
+    def point(s):
+        x = min(max(round(sx + s * (ex - sx)), xlow), xhigh)
+        y = min(max(round(sy + s * (ey - sy)), ylow), yhigh)
+        return x, y
+
+    (csx, csy), (cex, cey) = point(low), point(high)
+    return Primitive(csx, csy, cex, cey, hx, hy, rect, dark)
+
+
+def tile_box(tile, first_column=0, last_column=TILE_SIZE - 1):
+    return TILE_SIZE * tile + first_column, TILE_SIZE * tile + last_column
+
+
+# Engine cases
+
+def tile_commands(primitives, tiles, bands):
+    """Each tile's bin as records, then its drain, in the given tile order."""
+    records = [setup(primitive) for primitive in primitives]
+    commands = []
+    for tile, band in zip(tiles, bands):
+        count = 0
+        for primitive, record in zip(primitives, records):
+            if record.empty or not record.tf <= tile <= record.tl:
+                continue
+            commands.append(Command(primitive, record.word, tile, record.gf, record.gl, band))
+            count += 1
+        if count > BIN_DEPTH:
+            raise ValueError(f"tile {tile} has {count} records")
+        commands.append(Command(tile=tile, band=band, drain=True))
+    return commands
+
+
+def engine_random():
+    rng = random.Random(101)
+    tiles = [0, 1, 2, 9, 30, 31]
+    primitives = []
+    for _ in range(5):
+        for tile in tiles:
+            xlow = max(TILE_SPAN * tile - 200, -200)
+            xhigh = min(TILE_SPAN * (tile + 1) + 200, 16 * BAND_COLUMNS + 200)
+            primitives.append(random_primitive(rng, xlow, xhigh))
+    return tile_commands(primitives, tiles, [index % 2 for index in range(len(tiles))])
+
+
+def engine_flash():
+    rng = random.Random(102)
+    primitives = [Primitive(256, 256, 256, 256, 80, 0, False, True)]
+    commands = tile_commands(primitives, [0], [0])
+
+    discs = []
+    for n in range(4):
+        x = TILE_SPAN + 96 + 160 * (n % 2) + rng.randint(0, 15)
+        y = 96 + 160 * (n // 2) + rng.randint(0, 15)
+        discs.append(Primitive(x, y, x, y, 80, 0, False, True))
+    discs.append(Primitive(TILE_SPAN + 256, 256, TILE_SPAN + 256, 256, 40, 0, False, False))
+    commands += tile_commands(discs, [1], [1])
+
+    for tile, band in ((2, 0), (3, 1), (20, 0)):
+        flashes = [random_flash(rng, TILE_SPAN * tile - 40, TILE_SPAN * (tile + 1) + 40) for _ in range(12)]
+        commands += tile_commands(flashes, [tile], [band])
+    return commands
+
+
+def short_primitive(rng, tile, rect, dark):
+    """A primitive of 4 to 8 runs at 8 lanes inside one tile."""
+    while True:
+        group = rng.randint(0, 7)
+        groups = rng.choice((1, 1, 2)) if group < 7 else 1
+        rows = (4 * group + rng.randint(0, 3), 4 * (group + groups - 1) + rng.randint(0, 3))
+        if rows[0] > rows[1]:
+            continue
+        run = rng.randint(0, 7)
+        width = rng.randint(1, 4)
+        start = 4 * run + rng.randint(0, 4 - width)
+        if rng.random() < 0.3 and groups == 1:
+            start = rng.randint(0, 30)
+            width = rng.randint(2, min(9, 32 - start))
+        columns = tile_box(tile, start, start + width - 1)
+        primitive = primitive_in_box(rng, rect, columns, rows, dark)
+        record = setup(primitive)
+        runs = record_runs(record.xf, record.xl, tile, record.gf, record.gl, 8)
+        if 4 <= runs <= 8:
+            return primitive
+
+
+def engine_backtoback():
+    rng = random.Random(103)
+    tile = 13
+    commands = []
+    for batch in range(3):
+        primitives = []
+        for index in range(16):
+            rect = index % 2 == 0
+            dark = (index % 2 == 0) != (batch == 1)
+            primitives.append(short_primitive(rng, tile, rect, dark))
+        commands += tile_commands(primitives, [tile], [batch % 2])
+    return commands
+
+
+def engine_diagonal():
+    rng = random.Random(104)
+    primitives = []
+    for _ in range(6):
+        x0 = rng.randint(-100, 16 * BAND_COLUMNS - 3000)
+        x1 = x0 + rng.randint(1500, 3000)
+        radius = rng.randint(8, 64)
+        y0 = rng.randint(-radius - 16, 40)
+        y1 = rng.randint(470, 16 * BAND_ROWS + radius + 16)
+        if rng.random() < 0.5:
+            y0, y1 = y1, y0
+        primitives.append(Primitive(x0, y0, x1, y1, radius, 0, False, rng.random() < 0.7))
+    primitives.append(Primitive(-30, -30, 16 * BAND_COLUMNS + 30, 16 * BAND_ROWS + 30, 24, 0, False, True))
+    tiles = sorted({tile for primitive in primitives
+                    for tile in range(setup(primitive).tf, setup(primitive).tl + 1)})
+    return tile_commands(primitives, tiles, [tile % 2 for tile in tiles])
+
+
+def engine_whole():
+    tile = 9
+    left = TILE_SPAN * tile
+    center = left + TILE_SPAN // 2
+    primitives = [
+        Primitive(center, 256, center, 256, 260, 262, True, True),
+        Primitive(center, 256, center, 256, 256, 0, False, False),
+        Primitive(left - 40, -40, left + TILE_SPAN + 40, 552, 40, 0, False, True),
+        Primitive(left - 8, 520, left + TILE_SPAN + 8, -8, 20, 0, False, False),
+        Primitive(left - 100, 200, left + TILE_SPAN + 100, 200, 100, 300, True, False),
+        Primitive(center + 37, 251, center + 37, 251, 300, 0, False, True),
+    ]
+    for primitive in primitives:
+        record = setup(primitive)
+        if record_runs(record.xf, record.xl, tile, record.gf, record.gl, 8) != 128:
+            raise ValueError("whole-tile record does not cover the tile")
+    return tile_commands(primitives, [tile], [1])
+
+
+def engine_latency():
+    tile = 4
+    left = TILE_SPAN * tile
+    primitive = Primitive(left + 8 * 16 + 1, 8, left + 11 * 16 + 15, 8, 0, 6, True, True)
+    record = setup(primitive)
+    if record_runs(record.xf, record.xl, tile, record.gf, record.gl, 8) != 4 or record.yl != 0:
+        raise ValueError("latency record is not 4 runs in row 0")
+    return tile_commands([primitive], [tile], [0])
+
+
+ENGINE_CASES = {
+    "random": engine_random,
+    "flash": engine_flash,
+    "backtoback": engine_backtoback,
+    "diagonal": engine_diagonal,
+    "whole": engine_whole,
+    "latency": engine_latency,
+}
+
+
+def run_engine(commands, lanes):
+    engine = Engine(lanes)
+    rows = []
+    for command in commands:
+        if command.drain:
+            rows += engine.drain(command.tile, command.band)
+        else:
+            engine.paint(command.record, command.tile, command.gf, command.gl)
+    return rows
+
+
+def engine_rows(name, commands):
+    rows = run_engine(commands, 8)
+    if run_engine(commands, 4) != rows:
+        raise ValueError(f"engine case {name} differs between 4 and 8 lanes")
+    mismatches = geometry.check_engine([(c.primitive, c.tile, c.drain) for c in commands], rows)
+    if mismatches:
+        raise ValueError(f"engine case {name} fails the geometric check at {mismatches[:5]}")
+    return rows
+
+
+# Top cases
+
+def random_band(rng, count, dark_share=0.6):
+    band = [random_primitive(rng, -200, 16 * BAND_COLUMNS + 200, dark_share=dark_share) for _ in range(count)]
+    return close(band)
+
+
+def close(band):
+    last = band[-1]
+    band[-1] = Primitive(last.sx, last.sy, last.ex, last.ey, last.hx, last.hy, last.rect, last.dark, True, last.null)
+    return band
+
+
+def tile_primitives(rng, tile, count):
+    """Small primitives inside one tile."""
+    primitives = []
+    for _ in range(count):
+        c0 = rng.randint(0, 28)
+        c1 = min(c0 + rng.randint(0, 6), 31)
+        r0 = rng.randint(0, 28)
+        r1 = min(r0 + rng.randint(0, 6), 31)
+        primitives.append(primitive_in_box(rng, rng.random() < 0.4, tile_box(tile, c0, c1), (r0, r1),
+                                           rng.random() < 0.7))
+    return primitives
+
+
+def top_small():
+    rng = random.Random(201)
+    return [random_band(rng, 10), random_band(rng, 24), random_band(rng, 6)]
+
+
+RUN_SIZES = sorted({4 * groups * runs for groups in range(1, 9) for runs in range(1, 5)})
+
+
+@functools.cache
+def reachable(total, parts):
+    if total == 0:
+        return True
+    return parts > 0 and any(reachable(total - size, parts - 1) for size in RUN_SIZES if size <= total)
+
+
+def partition_runs(rng, total, parts):
+    sizes = []
+    while total:
+        left = parts - len(sizes) - 1
+        size = rng.choice([size for size in RUN_SIZES if size <= total and reachable(total - size, left)])
+        sizes.append(size)
+        total -= size
+    return sizes
+
+
+def runs_primitive(rng, tile, size):
+    """A primitive inside one tile that costs exactly size runs at 8 lanes."""
+    shapes = [(groups, runs) for groups in range(1, 9) for runs in range(1, 5) if 4 * groups * runs == size]
+    groups, runs = rng.choice(shapes)
+    group = rng.randint(0, 8 - groups)
+    run = rng.randint(0, 4 - runs)
+    rows = (4 * group + rng.randint(0, 3), 4 * (group + groups - 1) + rng.randint(0, 3))
+    if rows[0] > rows[1]:
+        rows = (rows[1], rows[0]) if groups == 1 else rows
+    columns = (8 * run + rng.randint(0, 7), 8 * (run + runs - 1) + rng.randint(0, 7))
+    if columns[0] > columns[1]:
+        columns = (columns[1], columns[0])
+    return primitive_in_box(rng, rng.random() < 0.4, tile_box(tile, *columns), rows, rng.random() < 0.75)
+
+
+def top_workload():
+    rng = random.Random(202)
+    bands = []
+    for _ in range(4):
+        band = []
+        for tile in range(TILES):
+            for size in partition_runs(rng, 256, 8):
+                band.append(runs_primitive(rng, tile, size))
+        rng.shuffle(band)
+        bands.append(close(band))
+    return bands
+
+
+def top_heavy_last():
+    rng = random.Random(203)
+    band = []
+    for tile in range(TILES - 1):
+        band += tile_primitives(rng, tile, rng.randint(0, 2))
+    for _ in range(24):
+        band.append(primitive_in_box(rng, rng.random() < 0.3, tile_box(TILES - 1), (0, 31), rng.random() < 0.6))
+    return [close(band), random_band(rng, 20), random_band(rng, 12)]
+
+
+def top_store_overflow():
+    rng = random.Random(204)
+    band = []
+    for tile in range(TILES):
+        band += tile_primitives(rng, tile, 8)
+    rng.shuffle(band)
+    band += [random_primitive(rng, -200, 16 * BAND_COLUMNS + 200) for _ in range(44)]
+    return [close(band), random_band(rng, 16)]
+
+
+def top_bin_overflow():
+    rng = random.Random(205)
+    band = tile_primitives(rng, 5, 40)
+    band += [random_primitive(rng, 16 * TILE_SPAN, 16 * BAND_COLUMNS) for _ in range(10)]
+    rng.shuffle(band)
+    return [close(band), random_band(rng, 16)]
+
+
+def top_full256():
+    rng = random.Random(206)
+    first = []
+    for tile in range(TILES):
+        first += tile_primitives(rng, tile, 8)
+    rng.shuffle(first)
+    first.append(Primitive(last=True, null=True))
+    second = []
+    for tile in range(TILES):
+        second += tile_primitives(rng, tile, 8)
+    rng.shuffle(second)
+    second.append(primitive_in_box(rng, False, tile_box(3), (0, 31), True))
+    return [first, close(second), random_band(rng, 12)]
+
+
+def top_flash():
+    rng = random.Random(207)
+    band = [Primitive(256, 256, 256, 256, 80, 0, False, True)]
+    band += [random_flash(rng, TILE_SPAN, 16 * BAND_COLUMNS + 40) for _ in range(40)]
+    second = [random_flash(rng, -40, 16 * BAND_COLUMNS + 40) for _ in range(30)]
+    return [close(band), close(second)]
+
+
+def top_clipped():
+    rng = random.Random(208)
+    band = [
+        clipped(5000, -16 * 1000, 5000, 16 * 5000, 100),
+        clipped(9000, 16 * 3000, 9010, -16 * 3000, 48, dark=True),
+        clipped(12000, -16 * 6000, 12000, 16 * 2000, 160, 64, True, True),
+        clipped(-16 * 4000, 200, 16 * 6000, 260, 40),
+        clipped(-16 * 2000, 16 * 2000, 16 * 3000, -16 * 3000, 60),
+        clipped(3000, 16 * 4000, 3000, -16 * 4000, 30, dark=False),
+    ]
+    return [close(band), random_band(rng, 10)]
+
+
+TOP_CASES = {
+    "small": top_small,
+    "workload": top_workload,
+    "heavy_last": top_heavy_last,
+    "store_overflow": top_store_overflow,
+    "bin_overflow": top_bin_overflow,
+    "full256": top_full256,
+    "flash": top_flash,
+    "clipped": top_clipped,
+}
+
+
+def top_bands(name, primitive_bands):
+    primitives = [primitive for band in primitive_bands for primitive in band]
+    bands = run_primitives(primitives, 8)
+    other = run_primitives(primitives, 4)
+    if len(bands) != len(primitive_bands):
+        raise ValueError(f"top case {name} closes {len(bands)} bands")
+    for band, band4 in zip(bands, other):
+        if not np.array_equal(band.bitmap, band4.bitmap):
+            raise ValueError(f"top case {name} differs between 4 and 8 lanes")
+        mismatches = geometry.check_band(band.primitives, band.bitmap)
+        if mismatches:
+            raise ValueError(f"top case {name} fails the geometric check at {mismatches[:5]}")
+    return bands
+
+
+# Files
+
+def hex_lines(values, digits):
+    values = list(values)
+    return "".join(f"{value:0{digits}x}\n" for value in [len(values)] + values)
+
+
+def engine_files(name, commands):
+    rows = engine_rows(name, commands)
+    return {
+        f"engine_{name}.cmd.hex": hex_lines((command.word for command in commands), 36),
+        f"engine_{name}.rows.hex": hex_lines((data | row << 32 | tile << 37 | band << 42
+                                              for data, row, tile, band in rows), 11),
+    }
+
+
+def top_files(name, primitive_bands):
+    bands = top_bands(name, primitive_bands)
+    beats = stream_beats(primitive_bands)
+    words = [word for band in bands for word in read_words(band.bitmap)]
+    return {
+        f"top_{name}.beats.hex": hex_lines((data | int(first) << 64 for data, first in beats), 17),
+        f"top_{name}.bands.hex": "".join(f"{value:016x}\n" for value in [len(bands)] + words),
+        f"top_{name}.errors.hex": hex_lines((band.errors for band in bands), 2),
+    }
+
+
+def all_files():
+    files = {}
+    for name, build in ENGINE_CASES.items():
+        files.update(engine_files(name, build()))
+    for name, build in TOP_CASES.items():
+        files.update(top_files(name, build()))
+    return files
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name, text in all_files().items():
+        (CASES / name).write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
