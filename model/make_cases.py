@@ -454,6 +454,7 @@ def top_clipped():
         clipped(12000, -16 * 6000, 12000, 16 * 2000, 160, 64, True, True),
         clipped(-16 * 4000, 200, 16 * 6000, 260, 40),
         clipped(-16 * 2000, 16 * 2000, 16 * 3000, -16 * 3000, 60),
+        clipped(-16 * 2000, -16 * 100, 16 * 3000, 16 * 100, 50),
         clipped(3000, 16 * 4000, 3000, -16 * 4000, 30, dark=False),
     ]
     return [close(band), random_band(rng, 10)]
