@@ -1,0 +1,303 @@
+import math
+import random
+
+import numpy as np
+import pytest
+
+import geometry
+import make_cases
+import rast_model
+from rast_model import (Engine, Primitive, decode_beats, decode_record, encode_beats, read_words,
+                        record_runs, run_beats, run_primitives, setup, stream_beats, unit_direction)
+
+DR2_FLASH = Primitive(256, 256, 256, 256, 80, 0, False, True, True)
+LONG_TRACE = Primitive(5000, -16 * 3000, 5000, 16 * 500, 100, 0, False, True, True)
+
+
+def flash_at_zero(dx, dy):
+    """Unit direction without the zero-length rule, as before the fix of a round flash."""
+    if dx == 0 and dy == 0:
+        return 0, 0, 0
+    return unit_direction(dx, dy)
+
+
+def seed_only(dx, dy):
+    """Unit direction from the table seed alone, without the Newton step."""
+    q = dx * dx + dy * dy
+    if q == 0:
+        return unit_direction(dx, dy)
+    k = (q.bit_length() + 1) // 2
+    m = q << (34 - 2 * k)
+    y0 = math.isqrt((1 << 27) // (2 * (m >> 26) + 1))
+    y1 = y0 << 6
+    return ((dx * y1 + (1 << k)) >> (k + 1), (dy * y1 + (1 << k)) >> (k + 1),
+            (q * y1 + (1 << (k + 14))) >> (k + 15))
+
+
+def whole_runs_only(xf, xl, tile, lanes):
+    """Run span that drops a last run not filled to its end."""
+    first = (max(xf, 32 * tile) - 32 * tile) // lanes
+    return first, (min(xl, 32 * tile + 31) - 32 * tile + 1) // lanes - 1
+
+
+def engine_rows(commands, engine):
+    rows = []
+    for command in commands:
+        if command.drain:
+            rows += engine.drain(command.tile, command.band)
+        else:
+            engine.paint(command.record, command.tile, command.gf, command.gl)
+    return rows
+
+
+def direction_error(unit, samples=20000):
+    rng = random.Random(7)
+    worst = 0.0
+    for _ in range(samples):
+        scale = rng.choice((40, 400, 4000, 24000))
+        dx = rng.randint(-scale, scale)
+        dy = rng.randint(-scale, scale)
+        if dx == 0 and dy == 0:
+            continue
+        ux, uy, _ = unit(dx, dy)
+        norm = math.hypot(dx, dy)
+        worst = max(worst, math.hypot(ux / 16384 - dx / norm, uy / 16384 - dy / norm))
+    return worst
+
+
+def stale_files(folder, files):
+    names = {path.name for path in folder.iterdir()} - {"README.rst"}
+    stale = sorted(names ^ set(files))
+    stale += sorted(name for name in set(files) & names if (folder / name).read_text() != files[name])
+    return stale
+
+
+def workload_misses(bands):
+    return [(k, tile, runs) for k, band in enumerate(bands) for tile, runs in enumerate(band.tile_runs) if runs != 256]
+
+
+def disc_count(x, y, radius):
+    cx, cy = geometry.pixel_centers(np.arange(1024), np.arange(32))
+    return int((np.hypot(cx - x, cy - y) <= radius).sum())
+
+
+# Numbers and formats
+
+def test_beats_round_trip():
+    primitive = Primitive(-7, 300, 16400, -50, 4095, 17, True, False, True, False)
+    assert decode_beats(*encode_beats(primitive)) == primitive
+
+
+def test_unit_direction_steps():
+    assert unit_direction(0, 0) == (16384, 0, 0)
+    assert unit_direction(1, 0) == (16384, 0, 1)
+    assert unit_direction(0, -5) == (0, -16384, 5)
+    assert unit_direction(3, 4) == (9830, 13107, 5)
+
+
+def test_direction_error_bound():
+    assert direction_error(unit_direction) < 2 ** -13.5
+    assert direction_error(seed_only) > 2 ** -13.5
+
+
+def test_record_layout():
+    record = setup(Primitive(100, 40, 260, 40, 30, 8, True, True))
+    f = decode_record(record.word)
+    assert (f.a, f.b, f.c, f.d, f.length) == (70, 32, 290, 48, 0)
+    assert (f.hx, f.hy, f.rect, f.dark) == (30, 8, True, True)
+    assert (f.xf, f.xl, record.yf, record.yl) == (4, 17, 2, 2)
+
+    record = setup(Primitive(-40, 100, 80, 100, 24, 5, False, False))
+    f = decode_record(record.word)
+    assert (f.a, f.b, f.c, f.d, f.length, f.hx, f.hy) == (-40, 100, 16384, 0, 120, 24, 5)
+    assert (record.xf, record.xl, record.gf, record.gl, record.tf, record.tl) == (0, 6, 1, 1, 0, 0)
+
+
+def test_window():
+    half = 100
+    setup(Primitive(-half - 16, 0, 16384 + half + 16, 512 + half + 16, half))
+    with pytest.raises(ValueError):
+        setup(Primitive(-half - 17, 0, 0, 0, half))
+    with pytest.raises(ValueError):
+        setup(Primitive(0, 0, 0, 512 + half + 17, half))
+
+
+def test_read_word_format():
+    bitmap = np.zeros((32, 1024), dtype=bool)
+    bitmap[5, 70] = True
+    bitmap[5, 100] = True
+    words = read_words(bitmap)
+    assert words[32 + 5] == 1 << 6 | 1 << 36
+    assert sum(1 for word in words if word) == 1
+
+
+# Store, bins and bands
+
+def test_null_pair_and_empty_primitive():
+    empty = Primitive(300, 300, 300, 300, 2, 2, True, True)
+    shape = Primitive(300, 300, 300, 300, 40, 40, True, True)
+    bands = run_primitives([empty, shape, Primitive(last=True, null=True), Primitive(null=True, last=True)])
+    assert len(bands) == 2
+    assert len(bands[0].records) == 2
+    assert bands[0].records[0].empty
+    assert bands[0].bins[0] == [1 | 4 << 8 | 5 << 11]
+    assert bands[0].errors == 0
+    assert bands[1].records == [] and bands[1].errors == 0
+
+
+def test_store_overflow():
+    shapes = [Primitive(8 + 16 * n, 8, 8 + 16 * n, 8, 4, 4, True, True) for n in range(300)]
+    shapes[-1] = Primitive(8, 8, 8, 8, 4, 4, True, True, last=True)
+    band = run_primitives(shapes)[0]
+    assert band.errors == rast_model.STORE_OVERFLOW
+    assert len(band.records) == 256
+    assert band.bitmap.sum() == 256
+
+
+def test_bin_overflow():
+    shapes = [Primitive(8 + 16 * (n % 32), 8 + 16 * (n // 32), 8 + 16 * (n % 32), 8 + 16 * (n // 32), 4, 4, True, True)
+              for n in range(40)]
+    shapes[-1] = Primitive(200, 8, 200, 8, 4, 4, True, True, last=True)
+    band = run_primitives(shapes)[0]
+    assert band.errors == rast_model.BIN_OVERFLOW
+    assert len(band.bins[0]) == 32
+    assert band.bitmap[:, :32].sum() == 32
+
+
+def test_drain_clears():
+    engine = Engine(8)
+    word = setup(Primitive(0, 0, 0, 0, 600, 600, True, True)).word
+    assert engine.paint(word, 0, 0, 7) == 128
+    assert all(data == 0xFFFFFFFF for data, _, _, _ in engine.drain(0, 1))
+    assert all(data == 0 for data, _, _, _ in engine.drain(0, 1))
+
+
+# Self-checks
+
+@pytest.mark.parametrize("name", sorted(make_cases.ENGINE_CASES))
+def test_engine_case_geometry(name):
+    commands = make_cases.ENGINE_CASES[name]()
+    rows = engine_rows(commands, Engine(8))
+    assert geometry.check_engine([(c.primitive, c.tile, c.drain) for c in commands], rows) == []
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.TOP_CASES))
+def test_top_case_geometry(name):
+    primitives = [primitive for band in make_cases.TOP_CASES[name]() for primitive in band]
+    for band in run_primitives(primitives):
+        assert geometry.check_band(band.primitives, band.bitmap) == []
+
+
+def test_geometry_check_finds_round_flash_box():
+    primitives = [primitive for band in make_cases.top_flash() for primitive in band]
+    band = run_primitives(primitives, unit=flash_at_zero)[0]
+    assert geometry.check_band(band.primitives, band.bitmap)
+
+
+def test_engine_geometry_check_finds_corrupt_row():
+    commands = make_cases.engine_whole()
+    rows = engine_rows(commands, Engine(8))
+    data, row, tile, band = rows[16]
+    rows[16] = (data ^ 1 << 16, row, tile, band)
+    assert geometry.check_engine([(c.primitive, c.tile, c.drain) for c in commands], rows)
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.ENGINE_CASES))
+def test_engine_lanes(name):
+    commands = make_cases.ENGINE_CASES[name]()
+    assert engine_rows(commands, Engine(4)) == engine_rows(commands, Engine(8))
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.TOP_CASES))
+def test_top_lanes(name):
+    primitives = [primitive for band in make_cases.TOP_CASES[name]() for primitive in band]
+    for band4, band8 in zip(run_primitives(primitives, 4), run_primitives(primitives, 8)):
+        assert np.array_equal(band4.bitmap, band8.bitmap)
+
+
+def test_lanes_check_finds_dropped_runs(monkeypatch):
+    commands = make_cases.engine_random()
+    monkeypatch.setattr(rast_model, "run_span", whole_runs_only)
+    assert engine_rows(commands, Engine(4)) != engine_rows(commands, Engine(8))
+
+
+def test_workload_runs():
+    primitives = [primitive for band in make_cases.top_workload() for primitive in band]
+    bands = run_primitives(primitives, 8)
+    assert len(bands) >= 4
+    assert workload_misses(bands) == []
+    primitives = [primitive for band in make_cases.top_heavy_last() for primitive in band]
+    assert workload_misses(run_primitives(primitives, 8))
+
+
+def short_run_problems(commands):
+    records = [command for command in commands if not command.drain]
+    problems = []
+    for command in records:
+        f = decode_record(command.record)
+        runs = record_runs(f.xf, f.xl, command.tile, command.gf, command.gl, 8)
+        if not 4 <= runs <= 8:
+            problems.append(("runs", runs))
+    for first, second in zip(commands, commands[1:]):
+        if first.drain or second.drain:
+            continue
+        one, two = decode_record(first.record), decode_record(second.record)
+        if one.rect == two.rect or one.dark == two.dark:
+            problems.append(("repeat", second.record))
+    return problems
+
+
+def test_backtoback_runs():
+    assert short_run_problems(make_cases.engine_backtoback()) == []
+    assert short_run_problems(make_cases.engine_random())
+
+
+# Review findings
+
+def test_round_flash_is_a_disc():
+    band = run_primitives([DR2_FLASH])[0]
+    assert band.bitmap.sum() == disc_count(256, 256, 80)
+    assert 70 <= band.bitmap.sum() <= 90
+    assert geometry.check_band([DR2_FLASH], band.bitmap) == []
+
+
+def test_round_flash_box_is_seen():
+    band = run_primitives([DR2_FLASH], unit=flash_at_zero)[0]
+    assert band.bitmap[11:21, 11:21].all()
+    assert geometry.check_band([DR2_FLASH], band.bitmap)
+
+
+def test_clipped_trace_paints_unclipped_geometry():
+    trace = make_cases.clipped(LONG_TRACE.sx, LONG_TRACE.sy, LONG_TRACE.ex, LONG_TRACE.ey, LONG_TRACE.hx)
+    trace = Primitive(trace.sx, trace.sy, trace.ex, trace.ey, trace.hx, 0, False, True, True)
+    band = run_beats(stream_beats([[trace]]))[0]
+    assert band.bitmap.sum() > 0
+    assert geometry.check_band([LONG_TRACE], band.bitmap) == []
+
+
+def test_unclipped_trace_is_rejected():
+    with pytest.raises(ValueError):
+        run_beats(stream_beats([[LONG_TRACE]]))
+
+
+def test_wrapped_trace_fails_the_reference(monkeypatch):
+    wrapped = decode_beats(*encode_beats(LONG_TRACE))
+    monkeypatch.setattr(rast_model, "check_window", lambda primitive: None)
+    band = run_primitives([wrapped])[0]
+    assert geometry.check_band([LONG_TRACE], band.bitmap)
+
+
+# Committed cases
+
+def test_cases_are_fresh():
+    assert stale_files(make_cases.CASES, make_cases.all_files()) == []
+
+
+def test_stale_case_is_seen(tmp_path):
+    files = make_cases.all_files()
+    for name, text in files.items():
+        (tmp_path / name).write_text(text)
+    lines = files["engine_whole.rows.hex"].splitlines(keepends=True)
+    lines[3] = "00000000001\n"
+    (tmp_path / "engine_whole.rows.hex").write_text("".join(lines))
+    assert stale_files(tmp_path, files) == ["engine_whole.rows.hex"]
