@@ -1,0 +1,201 @@
+KOWARI-RAST design review
+=========================
+
+Before design work the plan was reviewed against the requirements alone, by
+working concrete cases through it and recomputing its budgets. A second
+review then went through the ports, the clock crossings and the resets of the
+specification's first draft. Every row below is a case that failed, with its
+severity, the fix that the specification now holds and the test or run that
+covers it. Rows DR-1 to DR-13 come from the first review and rows DR-14 to
+DR-18 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Engine 3 is still painting a heavy tile 31 of band n when engine 0
+       takes tile 0 of band n+1. Its rows, tagged only with tile and row,
+       land about 300 cycles later in band n's bitmap buffer, which the
+       formatter has not read yet. A slow formatter that still holds band
+       n-1 causes the same overwrite.
+     - high
+     - Band n+1 starts only when its bitmap buffer is free. Every command
+       and every drained row carries the buffer bit that the band writer
+       uses.
+     - Top bench, back-to-back bands with a heavy last tile and a slow
+       formatter, bitmaps compared with the model.
+   * - DR-2
+     - A round flash at (256, 256) with radius 80 has a squared length of 0,
+       so its direction is (0, 0) and every pixel of its 10 x 10 box tests
+       inside. It paints 100 pixels instead of about 80, and a model with
+       the same formula agrees with the RTL.
+     - high
+     - A zero-length primitive gets the direction (1.0, 0) and length 0. The
+       model checks itself against a floating-point geometric reference.
+     - Flash cases in the engine and top benches, and the model's geometric
+       check.
+   * - DR-3
+     - With 256 runs in every tile, the two engines on even tiles finish
+       together in every round. Sharing the even macro row by row stretches
+       both drains to about 62 cycles and keeps the pair in step, which
+       loses 240 cycles against a margin of 232 (about 2,620 cycles a band).
+     - high
+     - The band writer grants a macro to one engine for a whole 32-row
+       drain. The pair collides once and then stays 32 cycles apart, about
+       2,410 cycles a band.
+     - Sustained throughput run (band cycles figure) at the chosen lane
+       count.
+   * - DR-4
+     - With one set of coefficient registers, a new record overwrites the
+       direction, bounds and polarity while the previous record's last
+       runs are still in E3 to E5. Waiting for them costs 3 cycles a
+       primitive, 768 cycles a band at 32 primitives a tile.
+     - high
+     - Two coefficient banks, chosen by a bank bit that travels down the
+       lane pipeline, so records follow each other with no gap.
+     - Engine bench, back-to-back short primitives of alternating shape and
+       polarity, checked bit-exact and for their cycle count.
+   * - DR-5
+     - At 16 lanes the drain and the turnaround do not shrink, so the exit
+       workload takes 8 x (128 + 32 + 8) = 1,344 cycles against
+       20,800 / 16 = 1,300.
+     - high
+     - ``LANES`` is 4 or 8. Going to 16 needs a drain that overlaps
+       painting and a fresh review.
+     - Sustained throughput run at the chosen lane count.
+   * - DR-6
+     - Behind a two-stage reset synchronizer the register file is still in
+       reset at the first ``ahb_clk`` edge after ``ahb_rst_n`` rises. A
+       write in that cycle is lost but answered OKAY.
+     - high
+     - The register file takes ``ahb_rst_n`` directly, since the fabric
+       releases it synchronously to ``ahb_clk``, and its release is timed
+       as a recovery check within the AHB input budget.
+     - Top bench reset run, with a write and its read-back in the first
+       cycle after ``ahb_rst_n`` rises, and a stream beat and a formatter
+       request in the first cycle after the core reset ends.
+   * - DR-7
+     - In a band of 300 primitives the 257th finds no store slot and
+       ``prim_ready`` falls. The band can only close with its last-in-band
+       beat, which waits behind the stall, so only a reset recovers. A
+       wrapping index would overwrite record 0 instead.
+     - high
+     - Primitives past the 256th are dropped with ``prim_ready`` high and
+       set a sticky store-overflow error. The band closes as usual.
+     - Top bench overflow run, 300 primitives and then a normal band, with
+       the error bit and both bitmaps checked.
+   * - DR-8
+     - With the store in the west column, the width adds up to 784.48 + 30
+       + 1,364.6 + 416.64 + 30 = 2,625.7 um of a 2,637 um side. That leaves
+       11 um for the dispatcher's registers, the 128-bit record trunk and the
+       band writer.
+     - high
+     - Each store buffer is a facing pair in the strip north or south of the
+       engine stack, and the west column is about 400 um wide.
+     - First top floorplan and placement, with the utilization and channel
+       scripts.
+   * - DR-9
+     - With about 0.85 ns of register overhead at the slow corner, clamp
+       (about 1.9 ns) and squarer (6.8 ns) in one stage need 9.55 ns
+       against 8.42 ns. A clamp stage of its own is about 2.75 ns, well
+       below the 5.21 ns that the 60% rule asks.
+     - high
+     - Stages are cut at carry-save boundaries, with the squarer's partial
+       products in E4 and its final adds in E5. The run products are shared
+       by the lanes.
+     - Placed timing at the slow corner and the stage-balance script on the
+       placed engine.
+   * - DR-10
+     - With one coefficient copy for each pair of lanes, a direction bit
+       feeds two products in each of two lanes, about 40 gate inputs
+       against the limit of 24.
+     - medium
+     - The run products are formed once and each lane has its own offset
+       registers. A coefficient that still fans out is copied until each
+       copy drives at most 24 sinks, and the copies carry keep attributes.
+     - Fanout script on the placed engine.
+   * - DR-11
+     - The engine outline was sized before scan insertion. Its 3,000 flops
+       grow by 14.5 um2 each in the swap, 43,500 um2 in all, so an outline
+       sized at 58% places at about 66%.
+     - medium
+     - The outline counts every flop as a scan flop, and the top's side is
+       derived again from it.
+     - Utilization script after the scan swap, in CI.
+   * - DR-12
+     - A vertical trace 6,000 lines long, seen from a band 1,000 lines below
+       its start, ends at +5,000 pixels. That is 80,000 sixteenths, outside
+       the signed 16-bit stream coordinates.
+     - medium
+     - The parser clips every primitive to the band widened by its
+       half-size plus one pixel, and the model rejects a coordinate outside
+       that window.
+     - Model test that a clipped long trace paints the same band as the
+       whole trace, and a bench assertion on the input range.
+   * - DR-13
+     - The record's fields took 107 bits and the end point needs 32 more.
+       Without it E1 has to rebuild the bounding box from length times
+       direction, a 6.8 ns multiply and an add, and the dispatcher cannot
+       count a record's runs.
+     - medium
+     - The record holds the first and last pixel column of the bounding box
+       (20 bits), 127 bits in all.
+     - Engine bench long diagonal cases and the stage-balance script.
+   * - DR-14
+     - The formatter releases band n while band n+1 is already finished.
+       ``fmt_band_valid`` stays high without a break, so the formatter cannot
+       tell where band n+1 begins, and a request just after the release can
+       be answered from either band.
+     - high
+     - ``fmt_band_valid`` falls exactly two cycles after a release, for at
+       least one cycle. Requests from the cycle after a release until it
+       rises again get no data.
+     - Top bench, back-to-back bands with the next band finished before the
+       release.
+   * - DR-15
+     - A core reset between the two beats of a primitive leaves the receiver
+       expecting beat 0 while the parser sends beat 1. Every later pair is
+       then read with its beats crossed, and the stream never recovers.
+     - high
+     - A new input, ``prim_first``, marks beat 0 of the first primitive of
+       every band. After a core reset the receiver discards beats until it
+       sees it.
+     - Top bench reset run, core reset between the beats of a primitive.
+   * - DR-16
+     - Dropping every primitive past the 256th also drops the end of the
+       band when the last-in-band flag comes on a null pair as the 257th
+       pair or on a later shape. The band never closes and the block hangs
+       as in DR-7.
+     - high
+     - An excess shape is dropped but its last-in-band flag is kept. A null
+       pair takes no index and never sets the error.
+     - Top bench full256 case, with 256 shapes and a closing null pair,
+       and with a dropped shape that ends the band.
+   * - DR-17
+     - With a toggle handshake for the error clear, a register reset returns
+       the register side's toggle to zero while the core keeps its own copy.
+       After an odd number of clears the two differ, and the core clears the
+       errors that nobody asked to clear.
+     - medium
+     - The clear is a four-phase request and acknowledge on levels that
+       rest at zero. The error bits are held in the core and kept over a
+       register reset.
+     - Top bench, clears before and during a register reset with errors
+       set.
+   * - DR-18
+     - A read needs ``ahb_hreadyout`` low in its first data-phase cycle. If
+       every AHB input is registered before any decoding, that wait can
+       only start a cycle late, so the read completes at once with data not
+       yet fetched.
+     - high
+     - The address phase is decoded before the data-phase registers. Reads
+       take one wait state and writes none, and a selected IDLE or BUSY
+       transfer gets a zero-wait OKAY.
+     - Top bench, register accesses back to back and with IDLE transfers
+       between them.
