@@ -1,0 +1,18 @@
+# Tool commands for the Makefile
+
+THREADS := 4
+
+# Versions go into every stage key, so a new tool release runs the flow again.
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# synthesize LEVEL OUT FILES
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
+
+# layout STAGE-SCRIPT LOG, with FLOW_LEVEL, FLOW_BUILD and FLOW_STAGE in the environment
+layout = laypnr -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+
+# equivalence LEVEL NETLIST FILES
+equivalence = tools/equivalence.sh $(1) $(2) $(3)
+
+# Session additions the layout scripts source, kept here because they use the router's own commands
+export FLOW_TOOL_SETUP := tools/layout_session.tcl
