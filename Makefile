@@ -1,0 +1,120 @@
+# KOWARI-RAST build: synthesis and layout stages for each level, checks and continuous integration
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+STAGES := floorplan scan_swap pdn global_place scan_stitch place
+floorplan_output := 1_floorplan.odb
+scan_swap_output := 2_scan_swap.odb
+pdn_output := 3_pdn.odb
+global_place_output := 4_global_place.odb
+scan_stitch_output := 5_scan_stitch.odb
+place_output := 6_place.odb
+
+# Levels
+LEVELS := rast_engine
+rast_engine_last := views
+rast_engine_needs :=
+
+.PHONY: all
+all: $(foreach level,$(LEVELS),$(level)-$($(level)_last))
+
+# RTL files of a level, in the order of its design description
+design_files = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("designs/$(1).json"))["files"] for f in sorted(glob.glob(p))))')
+
+# Keys
+# A key holds the hash of a stage's inputs and of the key before it. Make rewrites it on every call
+# but replaces the file only when the hash differs, so only a change of content runs a stage again.
+define write_key
+@mkdir -p $(dir $(1))
+@{ echo '$(TOOL_VERSIONS)'; cat $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# level_rules LEVEL
+define level_rules
+$(1)_build := $(BUILD)/$(1)
+$(1)_files := $$(call design_files,$(1))
+$(1)_level_inputs := flow/$(1)/settings.tcl $$(wildcard constraints/$(1).*.sdc) flow/common/setup.tcl tools/layout_session.tcl
+
+# Synthesis
+$$($(1)_build)/synth.key: $$($(1)_needs) FORCE
+	$$(call write_key,$$@,designs/$(1).json $$($(1)_files) tools/synth.tcl $$($(1)_level_inputs) $$($(1)_needs))
+
+$$($(1)_build)/synth.v: $$($(1)_build)/synth.key
+	$$(call synthesize,$(1),$$($(1)_build),$$($(1)_files))
+
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_build)/synth.v
+
+# Layout stages, each on the one before
+$(1)_previous := synth
+$(1)_previous_output := synth.v
+$$(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$$(stage))))
+
+# Block views from the placed database, one session a corner
+$$($(1)_build)/views.key: $$($(1)_build)/place.key FORCE
+	$$(call write_key,$$@,$$< flow/common/views.tcl $$($(1)_level_inputs))
+
+$$($(1)_build)/views.done: $$($(1)_build)/views.key $$($(1)_build)/6_place.odb
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=slow $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_slow.log)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=typical $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_typical.log)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=fast $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_fast.log)
+	touch $$@
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_build)/views.done
+
+# Equivalence of the stitched netlist with the RTL
+$$($(1)_build)/equivalence/pass: $$($(1)_build)/5_scan_stitch.odb
+	$$(call equivalence,$(1),$$($(1)_build)/5_scan_stitch.v,$$($(1)_files))
+	touch $$@
+
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $$($(1)_build)/equivalence/pass
+endef
+
+# stage_rules LEVEL STAGE
+define stage_rules
+$$($(1)_build)/$(2).key: $$($(1)_build)/$$($(1)_previous).key FORCE
+	$$(call write_key,$$@,$$< flow/common/$(2).tcl $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/pre_$(2).tcl flow/$(1)/post_$(2).tcl) $$($(1)_level_inputs))
+
+$$($(1)_build)/$$($(2)_output): $$($(1)_build)/$(2).key $$($(1)_build)/$$($(1)_previous_output)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=$(2) $$(call layout,flow/common/$(2).tcl,$$($(1)_build)/$(2).log)
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_build)/$$($(2)_output)
+
+$(1)_previous := $(2)
+$(1)_previous_output := $$($(2)_output)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Checks
+SIGNOFF_OUT := $(BUILD)/signoff_runs
+
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py
+
+.PHONY: ci
+ci:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
+	done
+	python3 -m pytest -q tests/model
+	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
+	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
+	$(MAKE) check-floorplan
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,34 @@
+# Detailed placement with timing repair at the slow and fast corners
+source flow/common/setup.tcl
+open_stage 5_scan_stitch.odb
+
+# Every port that switches gets a buffer of its own, which repair leaves in place.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+foreach corner $corners {
+  puts [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns -max
+report_tns -min
+report_design_area
+
+save_stage 6_place.odb
+write_def $build/6_place.def
+write_verilog $build/6_place.v

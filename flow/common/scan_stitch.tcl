@@ -1,0 +1,225 @@
+# Scan stitching by location, one clock domain a chain, and the scan_en buffer tree
+source flow/common/setup.tcl
+open_stage 4_global_place.odb
+
+set block [ord::get_db_block]
+set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc takes_no_chain_end {name} {
+  foreach pattern $::scan_no_chain_end {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Chain order
+# A domain's flops are cut into bands of equal count from south to north, one band a chain. Each
+# chain runs east through the upper half of its band and back west through the lower half, so it
+# starts and ends by its pins on the west edge. Along each half it snakes through columns 20 um wide.
+set column [expr {20 * $unit}]
+proc snake {flops direction} {
+  global column
+  set keyed {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set slot [expr {$x / $column}]
+    if {$direction eq "west"} {
+      set slot [expr {-$slot}]
+    }
+    if {$slot % 2} {
+      set y [expr {-$y}]
+    }
+    lappend keyed [list $slot $y $x $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lindex $entry 3
+  }
+}
+
+set chains {}
+foreach {clock count} $scan_chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[$inst findITerm SCD] eq "NULL"} {
+      error "register [$inst getName] has no scan input"
+    }
+    lappend flops [list {*}[center $inst] $inst]
+  }
+  set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+  set total [llength $flops]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set members [lmap entry [lrange $flops $first $last] { lindex $entry 2 }]
+    set half [expr {[llength $members] / 2}]
+    set chain [concat [snake [lrange $members $half end] east] [snake [lrange $members 0 [expr {$half - 1}]] west]]
+
+    # A synchronizer's first stage may not end a chain, so the last flop that may is moved to the end.
+    if {[takes_no_chain_end [[lindex $chain end] getName]]} {
+      set index [llength $chain]
+      while {[incr index -1] >= 0 && [takes_no_chain_end [[lindex $chain $index] getName]]} {}
+      if {$index < 0} {
+        error "every flop of a chain of $clock is a synchronizer's first stage"
+      }
+      set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
+    lappend chains $clock $chain
+  }
+}
+
+# Stitching
+# The scan outputs were tied low until now. Their ties, and the buffers synthesis put after
+# them, go once nothing else reads them.
+proc remove_tie {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      return
+    }
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^sg13g2_(tie|buf_|inv_)} $master]} {
+        error "scan output driven by [$driver getName] ($master), not by a tie"
+      }
+      if {![string match sg13g2_tie* $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "the level has no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set index $scan_first_index
+foreach {clock chain} $chains {
+  set source [port_net "scan_in\[$index\]"]
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $source
+    set source [output_net $flop]
+  }
+
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$out getNet]
+  $out disconnect
+  remove_tie $tied
+  $out connect $source
+  puts [format "scan chain %d: %s, %d flops, from %s to %s" $index $clock [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  incr index
+}
+
+# scan_en tree
+# Every scan flop and clock gate reads scan_en. Whatever buffers and inverter pairs placement gave
+# it are taken out, and it gets a tree of its own: sinks are cut into strips by x and groups of
+# eight by y, each group gets a buffer at its center, and the buffers are grouped again in the
+# same way until the port drives a single buffer.
+set scan_enable [$block findNet scan_en]
+set pending [list $scan_enable 0]
+set leaves {}
+set dropped {}
+while {[llength $pending]} {
+  set pending [lassign $pending net inverted]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      set next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      odb::dbInst_destroy $inst
+      if {$next ne "NULL"} {
+        lappend pending $next [expr {$inverted ^ ($kind eq "inv")}]
+        lappend dropped $next
+      }
+    } elseif {$inverted} {
+      error "[$inst getName] reads scan_en inverted"
+    } else {
+      lappend leaves $iterm
+    }
+  }
+}
+foreach iterm $leaves {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach net $dropped {
+  odb::dbNet_destroy $net
+}
+
+set level 0
+while {1} {
+  set sinks {}
+  foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[center [$iterm getInst]] $iterm]
+    }
+  }
+  if {[llength $sinks] <= 1} {
+    break
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set strips [expr {int(ceil(sqrt(([llength $sinks] + 7) / 8)))}]
+  set per_strip [expr {8 * int(ceil(double([llength $sinks]) / $strips / 8))}]
+  for {set start 0} {$start < [llength $sinks]} {incr start $per_strip} {
+    set strip [lsort -integer -index 1 [lrange $sinks $start [expr {$start + $per_strip - 1}]]]
+    for {set first 0} {$first < [llength $strip]} {incr first 8} {
+      set group [lrange $strip $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group] / double($unit)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group] / double($unit)}]
+      insert_buffer -buffer_cell sg13g2_buf_4 \
+        -load_pins [lmap entry $group { sta::db_to_sta_pin [lindex $entry 2] }] \
+        -location [list $x $y] -buffer_name scan_enable_$level -net_name scan_enable_$level
+    }
+  }
+  incr level
+}
+puts "scan_en tree: $level levels"
+
+detailed_placement
+check_placement -verbose
+save_stage 5_scan_stitch.odb
+write_def $build/5_scan_stitch.def
+write_verilog $build/5_scan_stitch.v

@@ -1,0 +1,93 @@
+# Shared session setup of the layout stages
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set stage $::env(FLOW_STAGE)
+source flow/$level/settings.tcl
+
+# Corners
+# Stages repair at the slow and fast corners; the block views load one corner at a time.
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set corner_lib [dict create \
+  slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typical $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [dict get $corner_lib $corner]
+  if {[dict exists $macro_libs $corner]} {
+    foreach lib [dict get $macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Technology and cells
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+set site CoreSite
+
+# Opens the stage's input (a netlist or a database), its constraints and wire model, then the pre hook.
+proc open_stage {input} {
+  global build design_top flow_sdc dont_use min_routing_layer max_routing_layer platform level stage
+  if {[file extension $input] eq ".v"} {
+    read_verilog $build/$input
+    link_design $design_top
+  } else {
+    read_db $build/$input
+  }
+  read_sdc $flow_sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+  if {[llength [[ord::get_db_block] getRows]]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  }
+  if {[info exists ::env(FLOW_TOOL_SETUP)]} {
+    source $::env(FLOW_TOOL_SETUP)
+  }
+  if {[file exists flow/$level/pre_$stage.tcl]} {
+    source flow/$level/pre_$stage.tcl
+  }
+}
+
+# Sources the post hook and writes the stage's database.
+proc save_stage {output} {
+  global build level stage
+  if {[file exists flow/$level/post_$stage.tcl]} {
+    source flow/$level/post_$stage.tcl
+  }
+  write_db $build/$output
+}
+
+# Cell area of the netlist with every flop counted at the area of its scan twin.
+proc scan_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[regsub {^sg13g2_dfrbpq_} $name sg13g2_sdfrbpq_ twin]} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  expr {$area / $unit / $unit}
+}
+
+# Routing tracks on the cells' grid, 0.48 um across and 0.42 um up, on every signal layer.
+proc make_level_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+}
+
+file mkdir $build/reports
