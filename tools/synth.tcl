@@ -37,3 +37,18 @@ report_cell_usage
 write_netlist $out/synth.v
 write_reference $out/equivalence/reference.v
 write_cell_counts -netlist $out/synth.v -top $design_top $out/synth_counts.txt
+
+# Cells without buffers and ties, which layout adds and removes anyway
+set counts [open $out/synth_counts.txt]
+set cells 0
+set logic 0
+foreach line [split [read $counts] \n] {
+  if {[regexp {^\s+(\d+)\s+[\d.]+\s+(sg13g2_\w+|RM_\w+|rast_\w+)$} $line -> count cell]} {
+    incr cells $count
+    if {![regexp {^sg13g2_(buf|tie)} $cell]} {
+      incr logic $count
+    }
+  }
+}
+close $counts
+puts "synthesis: $cells cells, $logic without buffers and ties"
