@@ -48,6 +48,9 @@ foreach {clock count} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     if {[$inst findITerm SCD] eq "NULL"} {
       error "register [$inst getName] has no scan input"
     }
