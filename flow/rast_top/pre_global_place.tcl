@@ -1,0 +1,115 @@
+# Fences for the registers that the data flow ties to a macro edge
+
+proc ::fence_um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Registers that a pin's net drives, or that drive it, through buffers and inverters
+proc ::fence_registers {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  set found {}
+  if {[$iterm isOutputSignal]} {
+    set next [lmap sink [$net getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+  } else {
+    set driver [$net getFirstOutput]
+    set next [expr {$driver eq "NULL" ? {} : [list $driver]}]
+  }
+  foreach pin $next {
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {[$master isCore] && [llength [lmap other [$inst getITerms] { expr {[$other isSignal] ? 1 : [continue]} }]] == 2} {
+      foreach other [$inst getITerms] {
+        if {[$other isSignal] && $other ne $pin} { lappend found {*}[::fence_registers $other] }
+      }
+    }
+  }
+  return $found
+}
+
+proc ::pin_registers {inst pattern} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} { lappend found {*}[::fence_registers $iterm] }
+  }
+  lsort -unique $found
+}
+
+# Each fence is exclusive, sized for its registers at the placement density and aligned to the rows,
+# so repair and hold buffers still find room around it.
+proc ::make_fence {name left right middle members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [::fence_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set core_bottom [::fence_um [[$block getCoreArea] yMin]]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [::fence_um [$master getWidth]] * [::fence_um [$master getHeight]]}]
+  }
+  set rows [expr {max(1, int(ceil($area / $::place_density / ($right - $left) / $row_height)))}]
+  set bottom [expr {$core_bottom + round(($middle - $rows * $row_height / 2 - $core_bottom) / $row_height) * $row_height}]
+  set top [expr {$bottom + $rows * $row_height}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "fence: %-32s %4d registers in %8.2f %8.2f %8.2f %8.2f" $name [llength $members] $left $bottom $right $top]
+}
+
+set block [ord::get_db_block]
+
+# Capture registers
+# Every SRAM read is captured in a register beside the macro's pins, with nothing else on the path.
+# Both macros of a band buffer face one channel (the lower one mirrored), so their capture registers
+# share a fence across the channel's middle rows, and the rows next to the pins stay free for the
+# write registers and hold buffers.
+set srams [lmap inst [$block getInsts] { expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach lower $srams {
+  if {[$lower getOrient] ne "MX"} continue
+  set low [$lower getBBox]
+  set upper ""
+  foreach other $srams {
+    set box [$other getBBox]
+    if {[$other getOrient] eq "R0" && [$box xMin] == [$low xMin] && [$box yMin] > [$low yMax]
+        && ($upper eq "" || [$box yMin] < [[$upper getBBox] yMin])} {
+      set upper $other
+    }
+  }
+  set registers [lsort -unique [concat [::pin_registers $lower A_DOUT*] [::pin_registers $upper A_DOUT*]]]
+  set middle [::fence_um [expr {([$low yMax] + [[$upper getBBox] yMin]) / 2}]]
+  ::make_fence capture_[$lower getName] [::fence_um [$low xMin]] [::fence_um [$low xMax]] $middle $registers
+}
+
+# Engine port registers
+# The dispatcher's four output register sets sit by the west edge of their engine, level with the
+# record pins, and the band writer's row registers by the east edge, level with the row pins. Each
+# fence is a 40 um band just outside the engine's 10 um halo, as tall as its registers need.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach {side pattern} {west rec_* east row_*} {
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+      if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+      set pin [$iterm getBBox]
+      set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
+      set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
+    }
+    if {$side eq "west"} {
+      set right [expr {[::fence_um [$box xMin]] - 10.0}]
+      set left [expr {$right - 40.0}]
+    } else {
+      set left [expr {[::fence_um [$box xMax]] + 10.0}]
+      set right [expr {$left + 40.0}]
+    }
+    ::make_fence ${side}_[$inst getName] $left $right [::fence_um [expr {($low + $high) / 2}]] \
+      [::pin_registers $inst $pattern]
+  }
+}

@@ -1,0 +1,47 @@
+# Top level: setup, binner, dispatcher, band writer, read port, register port, twelve SRAMs and four engines
+set design_top rast_top
+
+# Constraints
+set flow_sdc constraints/rast_top.func.sdc
+
+# Synthesis and repair
+set dont_use {sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold}
+
+# Floorplan
+set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cells {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set engine_views build/rast_engine
+set core_utilization 0.52
+set aspect_ratio 1.0
+set macro_lefs [concat \
+  [lmap cell $sram_cells { string cat $sram_folder/lef/$cell.lef }] \
+  [list $engine_views/rast_engine.lef]]
+set macro_libs [dict create]
+foreach {corner suffix} {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} {
+  dict set macro_libs $corner [concat \
+    [lmap cell $sram_cells { string cat $sram_folder/lib/${cell}_$suffix.lib }] \
+    [list $engine_views/rast_engine_$corner.lib]]
+}
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Power grid
+set supply_nets {VDD VSS}
+
+# Placement
+set place_density 0.60
+
+# Scan
+# The engines' sixteen chains come first on the scan ports, then the top's core chains and its ahb_clk chain.
+set scan_chains {core_clk 4 ahb_clk 1}
+set scan_first_index 16
+set scan_no_chain_end {*first_stage*}
+
+# Timing repair
+# Hold into the SRAMs' address and data pins needs about 0.85 ns at the slow corner, so repair keeps 0.1 ns of margin.
+set setup_margin 0.0
+set hold_margin 0.1
