@@ -1,0 +1,540 @@
+// Raster engine testbench
+module rast_engine_tb;
+  import rast_pkg::*;
+
+  localparam int MAX_COMMANDS = 8192;
+  localparam int MAX_ROWS = 32768;
+  localparam int WHOLE_TILE_RUNS = 1024 / LANES;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int LATENCY_PROBES = 14;
+
+  // Plusargs
+  real period_ns = 8.68;
+  string test_name = "random";
+  int seed = 1;
+  bit gaps;
+  bit stalls;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rec_valid = 1'b0;
+  logic rec_ready;
+  logic rec_drain = 1'b0;
+  logic [127:0] rec_data = '0;
+  logic [4:0] rec_tile = '0;
+  logic [2:0] rec_group_first = '0;
+  logic [2:0] rec_group_last = '0;
+  logic rec_band = 1'b0;
+  logic row_valid;
+  logic row_ready = 1'b0;
+  logic [31:0] row_data;
+  logic [4:0] row_tile;
+  logic [4:0] row_index;
+  logic row_band;
+  logic [3:0] scan_out;
+
+  rast_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'b0000),
+    .scan_out(scan_out),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_drain(rec_drain),
+    .rec_data(rec_data),
+    .rec_tile(rec_tile),
+    .rec_group_first(rec_group_first),
+    .rec_group_last(rec_group_last),
+    .rec_band(rec_band),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_data(row_data),
+    .row_tile(row_tile),
+    .row_index(row_index),
+    .row_band(row_band)
+  );
+
+  // Case files
+  logic [143:0] commands [0:MAX_COMMANDS];
+  logic [43:0] rows [0:MAX_ROWS];
+  int command_total;
+  int row_total;
+
+  // Shared state, written by the monitor at rising edges
+  int errors;
+  int cycle;
+  int accepted;
+  int accept_cycle [0:MAX_COMMANDS];
+  int rows_seen;
+  int rows_left;
+  bit capture;
+  logic [31:0] captured [0:31];
+  int captured_count;
+  int tile_interval;
+  int tile_interval_count;
+  int first_row_offset;
+  bit reset_seen;
+
+  // Random sources, one a process so that every simulator repeats a run
+  logic [31:0] driver_random;
+  logic [31:0] ready_random;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [127:0] random_wide(inout logic [31:0] state);
+    logic [127:0] value;
+    for (int i = 0; i < 4; i++) begin
+      state = xorshift(state);
+      value[32*i +: 32] = state;
+    end
+    return value;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // Runs that a record walks in its tile, from the specification's Runs section
+  function automatic int record_runs(input logic [127:0] record, input logic [4:0] tile,
+                                     input logic [2:0] group_first, input logic [2:0] group_last);
+    int first_column;
+    int last_column;
+    int left;
+    first_column = int'(record[REC_XFIRST +: COL_BITS]);
+    last_column = int'(record[REC_XLAST +: COL_BITS]);
+    left = 32 * int'(tile);
+    if (first_column < left) first_column = left;
+    if (last_column > left + 31) last_column = left + 31;
+    if (last_column < first_column || group_last < group_first) return 0;
+    return 4 * (int'(group_last) - int'(group_first) + 1)
+           * ((last_column - left) / LANES - (first_column - left) / LANES + 1);
+  endfunction
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Watchdog
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    $display("ERROR watchdog: no end after %0d cycles", WATCHDOG_CYCLES);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Monitor: every check runs on the values of the cycle that ends at this edge
+  logic previous_row_wait;
+  logic [42:0] previous_row;
+  logic previous_rec_wait;
+  logic [143:0] previous_rec;
+  bit previous_is_record;
+  int previous_runs;
+  bit valid_held;
+  int drain_cycle;
+  logic [4:0] drain_tile;
+  logic drain_band;
+  bit drain_unstalled;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    accepted = 0;
+    rows_seen = 0;
+    rows_left = 0;
+    capture = 1'b0;
+    captured_count = 0;
+    tile_interval = -1;
+    tile_interval_count = 0;
+    first_row_offset = -1;
+    reset_seen = 1'b0;
+    previous_row_wait = 1'b0;
+    previous_row = '0;
+    previous_rec_wait = 1'b0;
+    previous_rec = '0;
+    previous_is_record = 1'b0;
+    previous_runs = 0;
+    valid_held = 1'b0;
+    drain_cycle = 0;
+    drain_tile = '0;
+    drain_band = 1'b0;
+    drain_unstalled = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    logic rec_take;
+    logic row_take;
+    int runs;
+    int delta;
+
+    if (!core_rst_n) begin
+      reset_seen = 1'b1;
+      if (rec_ready !== 1'b0) fail("rec_ready is not low in reset");
+      if (row_valid !== 1'b0) fail("row_valid is not low in reset");
+      rows_left = 0;
+      previous_row_wait = 1'b0;
+      previous_rec_wait = 1'b0;
+      previous_is_record = 1'b0;
+      valid_held = 1'b0;
+    end else if (reset_seen) begin
+      rec_take = rec_valid && rec_ready;
+      row_take = row_valid && row_ready;
+
+      // Port protocol
+      if ($isunknown(rec_ready)) fail("rec_ready is unknown");
+      if ($isunknown(row_valid)) fail("row_valid is unknown");
+      if (row_valid && $isunknown({row_data, row_tile, row_index, row_band})) fail("row fields are unknown");
+      if (previous_row_wait && !row_valid) fail("row_valid fell before row_ready");
+      if (previous_row_wait && {row_band, row_tile, row_index, row_data} != previous_row)
+        fail("row fields changed while row_ready was low");
+      if (previous_rec_wait && !rec_valid) fail("bench dropped rec_valid before rec_ready");
+      if (previous_rec_wait && {rec_band, rec_drain, rec_group_last, rec_group_first, rec_tile, rec_data} != previous_rec)
+        fail("bench changed a command while rec_ready was low");
+      if (row_valid && rows_left == 0) fail("row_valid without a drain");
+      if (rec_take && (rows_left > 1 || (rows_left == 1 && !row_take)))
+        fail($sformatf("command accepted while %0d rows of a drain are still to go", rows_left));
+
+      // Drained rows
+      if (!row_ready) drain_unstalled = 1'b0;
+      if (row_take && rows_left > 0) begin
+        int index;
+        index = 32 - rows_left;
+        if (drain_unstalled) begin
+          if (index == 0) begin
+            if (first_row_offset < 0) first_row_offset = cycle - drain_cycle;
+            else if (cycle - drain_cycle != first_row_offset)
+              fail($sformatf("row 0 came %0d cycles after its drain, earlier drains took %0d",
+                             cycle - drain_cycle, first_row_offset));
+          end else if (first_row_offset >= 0 && cycle - drain_cycle != first_row_offset + index) begin
+            fail($sformatf("row %0d came %0d cycles after its drain with row_ready high", index, cycle - drain_cycle));
+          end
+        end
+        if (row_tile != drain_tile || row_band != drain_band || int'(row_index) != index)
+          fail($sformatf("row tags tile %0d index %0d band %0d, drain of tile %0d band %0d row %0d",
+                         row_tile, row_index, row_band, drain_tile, drain_band, index));
+        if (capture) begin
+          captured[index] = row_data;
+          captured_count++;
+        end else begin
+          if (rows_seen >= row_total) begin
+            fail("more rows than the case has");
+          end else if ({1'b0, row_band, row_tile, row_index, row_data} != rows[1 + rows_seen]) begin
+            fail($sformatf("row %0d of tile %0d band %0d is %08h, model %08h (case row %0d)",
+                           row_index, row_tile, row_band, row_data, rows[1 + rows_seen][31:0], rows_seen));
+          end
+          rows_seen++;
+        end
+        rows_left--;
+      end else if (rows_left > 0 && drain_unstalled && first_row_offset >= 0
+                   && cycle - drain_cycle >= first_row_offset) begin
+        fail($sformatf("row %0d missing in its cycle with row_ready high", 32 - rows_left));
+      end
+
+      // Commands
+      if (!rec_valid) valid_held = 1'b0;
+      if (rec_take) begin
+        accept_cycle[accepted] = cycle;
+        runs = rec_drain ? 0 : record_runs(rec_data, rec_tile, rec_group_first, rec_group_last);
+        if (!rec_drain && runs == 0) fail("bench sent a record that covers no run of its tile");
+        if (!rec_drain && previous_is_record && accepted > 0) begin
+          delta = cycle - accept_cycle[accepted - 1];
+          if (delta < previous_runs)
+            fail($sformatf("record accepted %0d cycles after one of %0d runs", delta, previous_runs));
+          else if (valid_held && delta != previous_runs)
+            fail($sformatf("gap: record waited %0d cycles behind one of %0d runs", delta, previous_runs));
+          if (valid_held && runs == WHOLE_TILE_RUNS && previous_runs == WHOLE_TILE_RUNS) begin
+            if (tile_interval_count > 0 && delta != tile_interval)
+              fail($sformatf("whole-tile records %0d and %0d cycles apart", tile_interval, delta));
+            if (delta > tile_interval) tile_interval = delta;
+            tile_interval_count++;
+          end
+        end
+        if (rec_drain) begin
+          rows_left = 32;
+          drain_cycle = cycle;
+          drain_tile = rec_tile;
+          drain_band = rec_band;
+          drain_unstalled = 1'b1;
+        end
+        previous_is_record = !rec_drain;
+        previous_runs = runs;
+        accepted++;
+        valid_held = 1'b1;
+      end
+
+      previous_row_wait = row_valid && !row_ready;
+      previous_row = {row_band, row_tile, row_index, row_data};
+      previous_rec_wait = rec_valid && !rec_ready;
+      previous_rec = {rec_band, rec_drain, rec_group_last, rec_group_first, rec_tile, rec_data};
+    end
+    cycle++;
+  end
+
+  // Row handshake
+  always @(negedge core_clk) begin
+    if (stalls) begin
+      ready_random = xorshift(ready_random);
+      row_ready = ready_random[2:0] != 3'd0 && ready_random[15:8] > 8'd20;
+    end else begin
+      row_ready = 1'b1;
+    end
+  end
+
+  // Command driver, acting only at falling edges
+  task automatic idle();
+    logic [127:0] noise;
+    noise = random_wide(driver_random);
+    rec_valid = 1'b0;
+    rec_drain = noise[0];
+    rec_data = random_wide(driver_random);
+    rec_tile = noise[12:8];
+    rec_group_first = noise[18:16];
+    rec_group_last = noise[22:20];
+    rec_band = noise[24];
+    @(negedge core_clk);
+  endtask
+
+  task automatic present(input logic [143:0] command);
+    int target;
+    rec_valid = 1'b1;
+    rec_drain = command[140];
+    rec_data = command[127:0];
+    rec_tile = command[132:128];
+    rec_group_first = command[135:133];
+    rec_group_last = command[138:136];
+    rec_band = command[139];
+
+    // a drain ignores the record fields
+    if (command[140]) begin
+      logic [127:0] noise;
+      noise = random_wide(driver_random);
+      rec_data = random_wide(driver_random);
+      rec_group_first = noise[2:0];
+      rec_group_last = noise[6:4];
+    end
+    target = accepted + 1;
+    @(negedge core_clk);
+    while (accepted < target) @(negedge core_clk);
+  endtask
+
+  task automatic replay(input int first, input int last);
+    int last_write;
+    last_write = 0;
+    for (int i = first; i <= last; i++) begin
+      if (gaps) begin
+        driver_random = xorshift(driver_random);
+        if (driver_random[1:0] == 2'd0) repeat (1 + int'(driver_random[13:8]) % 40) idle();
+      end
+      if (commands[i][140]) begin
+        while (cycle < last_write) idle();
+        present(commands[i]);
+        last_write = 0;
+      end else begin
+        int runs;
+        runs = record_runs(commands[i][127:0], commands[i][132:128], commands[i][135:133], commands[i][138:136]);
+        present(commands[i]);
+        if (accept_cycle[accepted - 1] + RECORD_LATENCY + runs - 1 > last_write)
+          last_write = accept_cycle[accepted - 1] + RECORD_LATENCY + runs - 1;
+      end
+    end
+    idle();
+  endtask
+
+  task automatic wait_rows(input int limit);
+    int waited;
+    waited = 0;
+    while (rows_left > 0 && waited < limit) begin
+      idle();
+      waited++;
+    end
+    if (rows_left > 0) fail($sformatf("drain stuck with %0d rows to go", rows_left));
+  endtask
+
+  task automatic load_case(input string name);
+    for (int i = 0; i <= MAX_COMMANDS; i++) commands[i] = '1;
+    for (int i = 0; i <= MAX_ROWS; i++) rows[i] = '1;
+    $readmemh({"tests/cases/engine_", name, ".cmd.hex"}, commands);
+    $readmemh({"tests/cases/engine_", name, ".rows.hex"}, rows);
+    command_total = int'(commands[0][31:0]);
+    row_total = int'(rows[0][31:0]);
+    if (&commands[0] || &rows[0] || command_total < 1 || command_total > MAX_COMMANDS || row_total > MAX_ROWS) begin
+      fail($sformatf("case engine_%s is missing or too large", name));
+      command_total = 0;
+      row_total = 0;
+    end else begin
+      int drains;
+      drains = 0;
+      for (int i = 1; i <= command_total; i++) drains += int'(commands[i][140]);
+      if (32 * drains != row_total) fail($sformatf("case engine_%s has %0d drains and %0d rows", name, drains, row_total));
+    end
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Record latency: the earliest drain that still shows a lone record's first run
+  task automatic measure_latency();
+    logic [143:0] record;
+    logic [143:0] drain;
+    logic [31:0] first_run;
+    logic [31:0] expected [0:31];
+    logic [31:0] probe [0:31];
+    int first_row;
+    int run;
+    int latency;
+    int offset [0:LATENCY_PROBES-1];
+    bit shown [0:LATENCY_PROBES-1];
+
+    record = commands[1];
+    drain = commands[2];
+    if (record[140] || !drain[140] || row_total != 32) begin
+      fail("latency case is not one record and a drain");
+      return;
+    end
+    for (int r = 0; r < 32; r++) expected[r] = rows[1 + r][31:0];
+    first_row = 4 * int'(record[135:133]);
+    run = (int'(record[REC_XFIRST +: COL_BITS]) > 32 * int'(record[132:128]))
+          ? (int'(record[REC_XFIRST +: COL_BITS]) - 32 * int'(record[132:128])) / LANES : 0;
+    first_run = '0;
+    for (int k = 0; k < LANES; k++) first_run[run * LANES + k] = 1'b1;
+    if ((expected[first_row] & first_run) == '0) begin
+      fail("latency case paints nothing in its first run");
+      return;
+    end
+
+    latency = -1;
+    for (int p = 0; p < LATENCY_PROBES; p++) begin
+      int record_cycle;
+      present(record);
+      record_cycle = accept_cycle[accepted - 1];
+      while (cycle < record_cycle + p) idle();
+      capture = 1'b1;
+      captured_count = 0;
+      present(drain);
+      offset[p] = accept_cycle[accepted - 1] - record_cycle + first_row;
+      wait_rows(2000);
+      for (int r = 0; r < 32; r++) probe[r] = captured[r];
+
+      // a clean drain picks up what the probe missed
+      repeat (20) idle();
+      captured_count = 0;
+      present(drain);
+      wait_rows(2000);
+      capture = 1'b0;
+      for (int r = 0; r < 32; r++) begin
+        if ((probe[r] | captured[r]) != expected[r] || (probe[r] & captured[r]) != '0)
+          fail($sformatf("probe %0d row %0d: drains gave %08h and %08h, model %08h", p, r, probe[r], captured[r], expected[r]));
+      end
+      shown[p] = (probe[first_row] & first_run) == (expected[first_row] & first_run);
+      if (!shown[p] && (probe[first_row] & first_run) != '0)
+        fail($sformatf("probe %0d shows part of a run", p));
+      if (shown[p] && (latency < 0 || offset[p] < latency)) latency = offset[p];
+      $display("probe %0d: drain %0d cycles after the record, first run %s", p, offset[p] - first_row,
+               shown[p] ? "shown" : "not shown");
+      repeat (4) idle();
+    end
+
+    if (latency < 0) begin
+      fail("no drain showed the record");
+      return;
+    end
+    for (int p = 0; p < LATENCY_PROBES; p++) begin
+      if (offset[p] >= latency && !shown[p]) fail($sformatf("a drain %0d cycles after the record missed it", offset[p]));
+    end
+    if (offset[0] >= latency) $display("note: the engine took no drain early enough to miss the record");
+    $display("FIGURE record_latency %0d", latency);
+    if (latency != RECORD_LATENCY) fail($sformatf("record latency %0d, rast_pkg says %0d", latency, RECORD_LATENCY));
+    if (latency > 10) fail("record latency above the specification's 10 cycles");
+  endtask
+
+  // Reset in mid-traffic: once with runs in flight, once in a drain
+  task automatic reset_in_traffic();
+    int first_drain;
+    first_drain = 0;
+    for (int i = command_total; i >= 1; i--) if (commands[i][140]) first_drain = i;
+    if (first_drain < 2) begin
+      fail("reset case does not start with records and a drain");
+      return;
+    end
+
+    // runs in flight
+    capture = 1'b1;
+    captured_count = 0;
+    replay(1, first_drain - 1);
+    rec_valid = 1'b1;
+    apply_reset(3);
+    present(commands[first_drain]);
+    wait_rows(2000);
+    for (int r = 0; r < 32; r++) if (captured[r] != '0) fail($sformatf("row %0d not cleared by reset", r));
+
+    // in a drain
+    captured_count = 0;
+    replay(1, first_drain);
+    while (captured_count < 10) idle();
+    for (int r = 0; r < 10; r++)
+      if (captured[r] != rows[1 + r][31:0]) fail($sformatf("row %0d before reset is %08h, model %08h", r, captured[r], rows[1 + r][31:0]));
+    rec_valid = 1'b1;
+    apply_reset(2);
+    captured_count = 0;
+    present(commands[first_drain]);
+    wait_rows(2000);
+    for (int r = 0; r < 32; r++) if (captured[r] != '0) fail($sformatf("row %0d not cleared by reset in a drain", r));
+    capture = 1'b0;
+    rows_seen = 0;
+  endtask
+
+  // Test sequence
+  initial begin
+    string case_name;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    gaps = $test$plusargs("gaps");
+    stalls = $test$plusargs("stalls");
+    driver_random = 32'h9e37_79b9 ^ seed;
+    ready_random = 32'h85eb_ca6b ^ (seed << 4);
+    case_name = test_name == "reset" ? "random" : test_name;
+    load_case(case_name);
+
+    core_rst_n = 1'b0;
+    repeat (4) idle();
+    core_rst_n = 1'b1;
+    repeat (2) idle();
+
+    if (test_name == "reset") reset_in_traffic();
+    replay(1, command_total);
+    wait_rows(4000);
+    repeat (20) idle();
+    if (rows_seen != row_total) fail($sformatf("%0d rows drained, case has %0d", rows_seen, row_total));
+
+    if (test_name == "latency") begin
+      measure_latency();
+    end
+    if (test_name == "whole") begin
+      if (tile_interval_count == 0) fail("no back-to-back whole-tile records");
+      $display("FIGURE tile_cycles %0d", tile_interval);
+      if (tile_interval != WHOLE_TILE_RUNS) fail($sformatf("whole-tile record cost %0d cycles, not %0d", tile_interval, WHOLE_TILE_RUNS));
+    end
+    $display("FIGURE lanes %0d", LANES);
+
+    $display("%0d commands, %0d rows, %0d cycles", command_total, rows_seen, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
