@@ -14,7 +14,9 @@ The design is built in IHP SG13G2 with the kit's standard cells and
 single-port SRAM macros, and closed at 115.2 MHz (8.68 ns) at the slow corner,
 1.08 V and 125 C. The reference model in ``model/`` is the executable form of
 this document. Where the two disagree, the disagreement is a bug in one of
-them and is fixed, never left.
+them and is fixed, never left. What each port and register shows, cycle by
+cycle, and the outcome wherever two requests meet, are given in the
+KOWARI-RAST interface.
 
 Numbers
 -------
@@ -25,9 +27,9 @@ Pixel column ``X`` (0 to 1,023) and row ``Y`` (0 to 31) have their center at
 
 Arithmetic truncates. ``a >>> n`` below is an arithmetic shift right, which
 rounds toward minus infinity. Only the final unit direction and the length
-round, half up, that is ``(v + 2^(n-1)) >>> n``, which takes a tie toward
-plus infinity for either sign. Every intermediate value below is exact; the
-widths given are the widths the RTL needs to hold it.
+round, half up, as ``(v + 2^(n-1)) >>> n``, which takes a tie toward plus
+infinity for either sign. Every intermediate value below is exact, and the
+widths given are those that the RTL needs to hold it.
 
 Primitive stream
 ----------------
@@ -45,22 +47,23 @@ low on every other beat.
      - field
    * - 0
      - 15:0, 31:16, 47:32, 63:48
-     - start x ``sx``, start y ``sy``, end x ``ex``, end y ``ey``; signed 16-bit
+     - start x ``sx``, start y ``sy``, end x ``ex`` and end y ``ey``, signed
+       16-bit
    * - 1
      - 11:0, 23:12
-     - half-size x ``hx``, half-size y ``hy``; unsigned 12-bit
+     - half-size x ``hx`` and half-size y ``hy``, unsigned 12-bit
    * - 1
      - 24
-     - shape: 0 round, 1 rectangle
+     - shape, 0 round and 1 rectangle
    * - 1
      - 25
-     - polarity: 1 dark (sets pixels), 0 clear (clears them)
+     - polarity, 1 dark (sets pixels) and 0 clear (clears them)
    * - 1
      - 26
      - last in band
    * - 1
      - 27
-     - null: the pair carries no primitive and only closes the band
+     - null, the pair carries no primitive and only closes the band
    * - 1
      - 63:28
      - zero
@@ -72,7 +75,7 @@ where ``h`` is the larger half-size. The model rejects a case outside this
 window. The RTL's widths hold any 16-bit input, but its result is specified
 only inside the window.
 
-A round aperture has radius ``hx``; its ``hy`` is ignored. A rectangular
+A round aperture has radius ``hx``, and its ``hy`` is ignored. A rectangular
 aperture only flashes or moves parallel to an axis, so the area it sweeps is
 a box. A rectangle whose move is diagonal breaks the parser's contract and is
 painted as the bounding box of its sweep.
@@ -142,11 +145,11 @@ For a round aperture:
 3. Otherwise let ``n`` be the bit length of ``q`` (1 to 34) and
    ``k = ceil(n / 2)``. The normalized square is ``m = q << (34 - 2k)``, a
    34-bit value in ``[2^32, 2^34)``, and ``q = (m / 2^32) 4^(k-1)``.
-4. The seed comes from the top eight bits, ``i = m >> 26`` (64 to 255):
+4. The seed comes from the top eight bits, ``i = m >> 26`` (64 to 255), as
    ``y0 = isqrt(2^27 div (2i + 1))``, where ``isqrt`` is the integer square
    root (rounded down) and ``div`` divides rounding down. This is
    ``1/sqrt`` of the interval's midpoint with 10 fraction bits, 512 to 1,020.
-5. One Newton step: ``t = (m y0^2) >> 38`` (about 2^14),
+5. One Newton step follows. ``t = (m y0^2) >> 38`` (about 2^14),
    ``h = 3 * 2^14 - t``, and ``y1 = (y0 h) >> 9``, which is
    ``1/sqrt(m / 2^32)`` with 16 fraction bits.
 6. ``ux = (dx y1 + 2^k) >>> (k + 1)``, ``uy = (dy y1 + 2^k) >>> (k + 1)``
@@ -159,12 +162,12 @@ The seed's relative error is at most 2^-8, and after the Newton step about
 Bounding box
 ~~~~~~~~~~~~
 
-With ``r = hx`` for both axes of a round aperture, and the box for a
-rectangle:
+A round aperture takes ``r = hx`` for both axes, and a rectangle takes its
+box:
 
-* round: ``xmin = min(sx, ex) - r``, ``xmax = max(sx, ex) + r``, and the
-  same for y; rectangle: ``xmin = x0``, ``xmax = x1``, ``ymin = y0``,
-  ``ymax = y1``.
+* For a round aperture ``xmin = min(sx, ex) - r`` and
+  ``xmax = max(sx, ex) + r``, and the same for y. For a rectangle
+  ``xmin = x0``, ``xmax = x1``, ``ymin = y0`` and ``ymax = y1``.
 * ``xf = max((xmin + 7) >>> 4, 0)``, ``xl = min((xmax - 8) >>> 4, 1023)``,
   ``yf = max((ymin + 7) >>> 4, 0)``, ``yl = min((ymax - 8) >>> 4, 31)``.
   These are the first and last pixel whose center lies inside the box.
@@ -177,23 +180,22 @@ rectangle:
 Pixel test
 ----------
 
-For a pixel center ``(cx, cy)`` and a round aperture:
+For a pixel center ``(cx, cy)`` and a round aperture, with ``rx = cx - sx``
+and ``ry = cy - sy``, the engine forms
 
-* ``rx = cx - sx``, ``ry = cy - sy``;
 * ``along = (rx ux + ry uy) >>> 14`` and ``across = (rx uy - ry ux) >>> 14``,
-  where both sums are formed exactly before the shift;
+  where both sums are formed exactly before the shift,
 * ``t = along`` if ``along < 0``, ``t = along - len`` if ``along > len``,
-  else ``t = 0``;
-* the pixel is inside when ``t^2 + across^2 <= hx^2``.
+  and ``t = 0`` otherwise,
 
-Because ``hx`` is at most 4,095, a pixel with ``|t|`` or ``|across|`` of
-4,096 or more is outside, so the RTL squares 12-bit magnitudes and the result
-is the same.
+and the pixel is inside when ``t^2 + across^2 <= hx^2``. Because ``hx`` is at
+most 4,095, a pixel with ``|t|`` or ``|across|`` of 4,096 or more is outside,
+so the RTL squares 12-bit magnitudes and the result is the same.
 
 For a rectangle the pixel is inside when ``x0 <= cx <= x1`` and
 ``y0 <= cy <= y1``.
 
-An inside pixel is set for dark polarity and cleared for clear polarity;
+An inside pixel is set for dark polarity and cleared for clear polarity, and
 any other pixel keeps its value. A pixel is tested only when its column lies
 in ``[xf, xl]`` and its row lies in the rows of the command's group span
 (``4 gf`` to ``4 gl + 3``), so the result does not depend on ``LANES``.
@@ -217,28 +219,33 @@ Memories and double buffering
    * - memory
      - macro
      - count
+     - size (um)
      - contents of one band buffer
    * - primitive store
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 4
-     - record ``i`` at address ``i``: bits 63:0 in one macro, 127:64 in the other
+     - 784.48 x 118.78
+     - record ``i`` at address ``i``, bits 63:0 in one macro and 127:64 in
+       the other
    * - bins
      - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
      - 4
-     - even tiles in one macro, odd tiles in the other; entry ``e`` of tile
-       ``t`` at address ``(t >> 1) 32 + e``
+     - 236.80 x 191.34
+     - even tiles in one macro and odd tiles in the other, entry ``e`` of
+       tile ``t`` at address ``(t >> 1) 32 + e``
    * - band bitmaps
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 4
-     - even tile columns in one macro, odd in the other; row ``y`` of tile
-       ``t`` at address ``(t >> 1) 32 + y``, bit ``i`` is pixel
+     - 416.64 x 191.34
+     - even tile columns in one macro and odd in the other, row ``y`` of
+       tile ``t`` at address ``(t >> 1) 32 + y``, bit ``i`` is pixel
        ``32 t + i``
 
 A bin entry holds the record index in bits 7:0, ``gf`` in 10:8 and ``gl`` in
-13:11; bits 15:14 are zero. Each bin holds 32 entries. Every memory is
-double-buffered by band: the binner and the dispatcher never use the same
-store or bin macros, and the band writer and the read port never use the same
-bitmap macros. The BIST ports are tied off and ``A_DLY`` is tied high.
+13:11, and bits 15:14 are zero. Each bin holds 32 entries. Every memory is
+double-buffered by band, so the binner and the dispatcher never use the same
+store or bin macros, and the band writer and the read port never use the
+same bitmap macros. The BIST ports are tied off and ``A_DLY`` is tied high.
 
 Top level
 ---------
@@ -261,9 +268,9 @@ A band passes through three owners, each with a buffer of its own:
 ``n+1`` and the dispatcher has finished band ``n``. It lets the dispatcher
 start band ``n+1`` only when band ``n+1``'s bitmap buffer is free, that is
 once the formatter has released band ``n-1``. The band bit of every command
-and drained row names the bitmap buffer. A band is finished when all 32 tiles
-have been drained and written; it then becomes readable as soon as the
-formatter has released the band before it.
+and drained row names the bitmap buffer. A band is finished when all 32
+tiles have been drained and written, and it then becomes readable as soon as
+the formatter has released the band before it.
 
 Stream receiver
 ~~~~~~~~~~~~~~~
@@ -271,8 +278,8 @@ Stream receiver
 ``prim_rx`` takes two beats a primitive and holds ``prim_ready`` low while
 setup cannot take a primitive, while both store buffers are full, and while
 the core is in reset. After every core reset it is out of step with the
-parser: it accepts beats and discards them, with ``prim_ready`` high, until
-a beat with ``prim_first`` high, which it takes as beat 0. In step, it
+parser. It then accepts beats and discards them, with ``prim_ready`` high,
+until a beat with ``prim_first`` high, which it takes as beat 0. In step, it
 ignores ``prim_first``.
 
 The first 256 primitives of a band that are not null take store indices 0
@@ -303,12 +310,13 @@ For tile ``t`` the dispatcher waits for a free engine, reads the bin entries
 in order, reads each record and sends it with ``t``, ``gf``, ``gl`` and the
 band bit, then sends the drain command. An empty bin still gets its drain,
 so every row of every band is written. The store has one read port for all
-engines, so at most one record a cycle leaves it.
+engines, so at most one record a cycle leaves it. Its four output registers
+sit by the west edge of their engine (see Floorplan).
 
 The dispatcher times each drain by count. The engine's runs of a record
 accepted in cycle ``a`` are written in cycles ``a + RECORD_LATENCY`` to
 ``a + RECORD_LATENCY + R - 1``, where ``R`` is the record's run count in that
-tile (below). The drain for a tile is offered no earlier than
+tile (see Engine). The drain for a tile is offered no earlier than
 ``a + RECORD_LATENCY + R - 1`` after its last record.
 
 Band writer
@@ -332,6 +340,16 @@ The address reaches both macros in cycle ``n + 1``, their data is captured
 beside them in cycle ``n + 3``, and ``fmt_rdata`` leaves a register in cycle
 ``n + 4``. ``fmt_rdata`` is zero in a cycle without ``fmt_rvalid``.
 
+Each of these four cycles is set by a budget. The request goes into an input
+register at the end of cycle ``n``, as every input does. In cycle ``n + 1``
+the address runs from that register to the pins of both macros, which clock
+it in at the end of the cycle. Their 6.45 ns access leaves room for nothing
+but the capture registers beside them, which load at the end of cycle
+``n + 2``. In cycle ``n + 3`` the data crosses to the output register by the
+east pins, because the 4.3 ns output budget allows no logic after it, and
+``fmt_rdata`` leaves that register in cycle ``n + 4``. The read latency is
+therefore exactly 4 cycles, within the limit of 5.
+
 ``fmt_band_valid`` is high while a finished band is readable. The formatter
 ends a band with a one-cycle ``fmt_band_release`` in cycle ``c``.
 ``fmt_band_valid`` is low in cycle ``c + 2`` for at least one cycle, even
@@ -343,45 +361,20 @@ until ``fmt_band_valid`` rises again, or while it is low, gets no
 Register file
 ~~~~~~~~~~~~~
 
-``ahb_regs`` is an AHB-Lite slave on ``ahb_clk``. Writes have no wait
-state; reads have one. Only 32-bit transfers at word addresses are defined;
-an access to an unmapped address reads zero and writes nothing, with an OKAY
-response. ``ahb_hresp`` is always OKAY.
+``ahb_regs`` is an AHB-Lite slave on ``ahb_clk``. It decodes the address
+phase before its data-phase registers, so it can hold ``ahb_hreadyout`` low
+in the first data-phase cycle of a read. Writes have no wait state and reads
+have one, and a selected IDLE or BUSY transfer gets a zero-wait OKAY. Only
+32-bit transfers at word addresses are defined. An access to an unmapped
+address reads zero and writes nothing, with an OKAY response, and
+``ahb_hresp`` is always OKAY.
 
-.. list-table:: Registers
-   :header-rows: 1
-
-   * - address
-     - name
-     - bits
-     - access
-     - reset
-   * - 0x000
-     - ID
-     - 7:0 lanes, 15:8 engines, 31:16 0x4B52
-     - read
-     - 0x4B52_0408
-   * - 0x004
-     - CONTROL
-     - 0 hold: the dispatcher starts no new band
-     - read/write
-     - 0
-   * - 0x008
-     - STATUS
-     - 0 a band is being painted, 1 a band is readable
-     - read
-     - 0
-   * - 0x00C
-     - ERROR
-     - 0 bin overflow, 1 store overflow; write one to clear
-     - read, write 1 to clear
-     - 0
-   * - 0x010
-     - BAND_COUNT
-     - 15:0 bands made readable since the core reset
-     - read
-     - 0
-
+The registers are ID, CONTROL, STATUS, ERROR and BAND_COUNT, and their map
+and reset values are given in the KOWARI-RAST interface, section Register
+port. CONTROL bit 0 (hold) stops the dispatcher from starting a new band,
+STATUS shows whether a band is being painted and whether one is readable,
+ERROR holds the sticky bin-overflow and store-overflow bits (write one to
+clear), and BAND_COUNT counts the bands made readable since the core reset.
 The core samples CONTROL only when the dispatcher is about to start a band.
 
 Clock crossings
@@ -390,23 +383,380 @@ Clock crossings
 Every crossing between ``ahb_clk`` and ``core_clk`` carries control or
 status only. CONTROL and STATUS levels cross through ``sync_2ff``. The error
 bits are held in the core. Their values cross to the register file through
-``sync_2ff``. A clear is a four-phase handshake: the register file raises a
+``sync_2ff``. A clear is a four-phase handshake. The register file raises a
 request level with the bits to clear held stable beside it, the core clears
 those bits and raises an acknowledge, and both return to zero. A write to
 ERROR while a clear is in progress is merged into the next one. The band
 count crosses in Gray code.
 
-Resets
+Engine
+------
+
+An engine takes a tile, paints each command's record in bin order into its
+32 x 32 flop bitmap and then drains the 32 rows. For a record it walks the
+rows of its group span and the runs of its bounding box, one run of
+``LANES`` pixels a cycle (``LANES`` is 8, set in ``rast_pkg``). Its ports are
+given in the KOWARI-RAST interface, section Engine ports.
+
+Pipeline
+~~~~~~~~
+
+A record accepted at the west port in cycle ``a`` passes the stages below.
+The run sequencer in E2 issues one run a cycle, so run ``j`` of the record is
+in E3 to E5 in cycles ``a + 3 + j`` to ``a + 5 + j``.
+
+.. list-table:: Engine stages
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - stage
+     - cycle
+     - work
+   * - E0
+     - ``a``
+     - west port register, loaded at the end of the cycle
+   * - E1
+     - ``a + 1``
+     - tile-relative start, run range from the record's columns and the
+       group span, per-lane offsets into one of two coefficient banks
+   * - E2
+     - ``a + 2 + j``
+     - run sequencer, ``rel`` of the run's first pixel
+   * - E3
+     - ``a + 3 + j``
+     - run products ``along`` and ``across`` of the first pixel, shared by
+       the lanes
+   * - E4
+     - ``a + 4 + j``
+     - per lane, add the offset, clamp, and form the squarer's partial
+       products
+   * - E5
+     - ``a + 5 + j``
+     - per lane, the squarer's final adds, the sum, the compare with the
+       radius squared or the box, polarity, and the bitmap write at the end
+       of the cycle
+
+The record latency is the count of stages from E1 to the bitmap write, one
+cycle each, so ``RECORD_LATENCY`` in ``rast_pkg`` is 5, within the 10 that
+the dispatcher's drain timing allows. The stages are a first cut. Where
+synthesis moves work between them, ``RECORD_LATENCY`` follows the stage
+count and the dispatcher follows ``RECORD_LATENCY``.
+
+Every stage from E1 to E5 counts as arithmetic, and its worst slow-corner
+path must reach at least 60% of the period (see Clocks and timing budgets),
+so short stages are merged and never padded. The clamp and the squarer do not
+fit in one stage, and the clamp alone is far too short for one, so the
+squarer is cut at its carry-save boundary between E4 and E5. Where an add
+and a multiply or square would otherwise share a stage past the period, the
+stage is cut the same way.
+
+Two coefficient banks, with a bank bit carried down the pipeline, let a new
+record load in E1 while the last runs of the previous one are still in E3 to
+E5. Primitives then follow each other with no gap. The run products are
+formed once a run and shared by the lanes, and each lane adds its own offset
+register. The coefficients still fan out to every lane, and no flop may drive
+more than 24 sinks after placement, counted through buffers and inverters to
+the first logic input. A coefficient that needs more is copied, and the
+copies carry keep attributes so that synthesis does not merge them.
+
+The bitmap rows, the lane pipeline and the coefficient registers are clock
+gated. The drain reads one row a cycle and clears it as it goes.
+
+Runs
+~~~~
+
+With ``LANES`` pixels a run, a row of a tile has ``32 / LANES`` runs. For
+tile ``t`` a record covers columns ``c0 = max(xf, 32 t)`` to
+``c1 = min(xl, 32 t + 31)``, so runs ``(c0 - 32 t) / LANES`` to
+``(c1 - 32 t) / LANES``, in rows ``4 gf`` to ``4 gl + 3``. The engine walks
+the rows upward and, in each row, the runs left to right, one run a cycle,
+so ``R = 4 (gl - gf + 1)`` times the number of runs in a row. A record that
+covers the whole tile costs ``1,024 / LANES`` cycles, 128 at 8 lanes. A
+record always covers at least four runs.
+
+Timing
 ~~~~~~
 
-``core_rst_n`` is asserted asynchronously and released through
-``reset_sync`` in ``core_clk``; ``scan_mode`` bypasses the synchronizer.
-A core reset alone empties every buffer, clears the error bits, the band
-count and every engine bitmap, drops ``fmt_band_valid``, and holds
-``prim_ready`` and ``fmt_rvalid`` low until the synchronizer releases. A
-formatter request while the core is in reset gets no data. The register
-file keeps its contents. In the first cycle after release the stream is
-ready, and the receiver waits for ``prim_first`` as above.
+``RECORD_LATENCY`` is the engine's record latency. A record accepted in
+cycle ``a`` has its ``j``-th run written into the bitmap in cycle
+``a + RECORD_LATENCY + j``. It is at most 10. The engine holds ``rec_ready``
+low while it could not keep this schedule, so records follow each other with
+no gap whenever the previous record has left no run to walk. A drain
+accepted in cycle ``d`` reads row ``r`` no earlier than cycle ``d + 1 + r``,
+exactly then while ``row_ready`` stays high, and sees every write made
+before that cycle. It clears the row as it reads it. The engine takes no
+command from the cycle a drain is accepted until its last row has been
+handed over. So the earliest drain after a record that still shows the
+record's first run comes ``RECORD_LATENCY`` cycles after the record.
+
+Reset clears the bitmap. After a drain the bitmap is clear again.
+
+Throughput
+----------
+
+Four engines share 32 tiles, 8 each. The throughput workload has 256 runs in
+every tile at 8 lanes, so an engine paints for 8 x 256 = 2,048 cycles a band.
+Each tile adds 32 drain cycles and about 8 of turnaround, in which the next
+tile's first record waits out the record latency and the command handover,
+320 in all. The first round of tiles collides once on a bitmap macro (32)
+and starts after about 10 cycles of bin and store reads. This gives about
+2,410 cycles a band against 2,600 allowed, a margin of 7%. It needs
+primitives with no gap between them and the band writer's whole-drain grant,
+without which two engines on even tiles stay in step and share the macro
+row by row.
+
+.. list-table:: Band budget
+   :header-rows: 1
+
+   * - ``LANES``
+     - painting
+     - drain and turnaround
+     - first round
+     - cycles a band
+     - allowed, ``20,800 / LANES``
+   * - 8
+     - 2,048
+     - 320
+     - 42
+     - about 2,410
+     - 2,600
+   * - 4
+     - 4,096
+     - 320
+     - 42
+     - about 4,458
+     - 5,200
+
+Only 4 and 8 lanes fit. At 16 lanes the drain and turnaround do not shrink,
+and 8 x (128 + 32 + 8) = 1,344 cycles already exceed the 1,300 allowed
+before the first round is counted. A move to 16 needs a drain that overlaps
+painting. At the first synthesis ``LANES`` is set to the value of 4 or 8
+whose engine comes nearest 18,000 cells, and the planned size is corrected if
+neither is near.
+
+The throughput figure is the mean cycles per band over a sustained run in
+which the formatter reads at full rate, and it must stay within
+``20,800 / LANES``. The store gives at most one record a cycle to all
+engines, so tiles made of primitives of few runs are slower than this.
+
+Clocks and timing budgets
+-------------------------
+
+The exposure head takes at most 7.3728 Gpixel/s and the read port gives the
+formatter 64 pixels a cycle, so the core clock is 7.3728 G / 64 =
+115.2 MHz, a period of 8.68 ns. The register port runs on the fabric's
+50 MHz clock.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - what it clocks
+   * - ``core_clk``
+     - 8.68 ns
+     - 0.26 ns, 0.05 ns
+     - everything but the register file
+   * - ``ahb_clk``
+     - 20 ns
+     - 0.26 ns, 0.05 ns
+     - the AHB-Lite register file, asynchronous to ``core_clk``
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports at 40 ns (25 MHz)
+
+Every path is closed at the slow corner with 5% OCV, early and late, on
+cells and nets. After the setup uncertainty a core cycle has 8.42 ns, and a
+register's clock to output and setup take about 0.85 ns of it at the slow
+corner, which leaves about 7.6 ns for logic. The engine's multiply and
+squarer stages need about 6.8 ns, so the clamp (about 1.9 ns) cannot share a
+stage with the squarer (9.55 ns). The 60% rule asks every engine arithmetic
+stage for a worst path of at least 0.6 x 8.68 = 5.21 ns, so that no cycle of
+the fixed latency is spent on a stage that its neighbour could absorb.
+
+A macro's clock to data out is about 6.45 ns at the slow corner. Once
+uncertainty, OCV and setup are taken, about 1.2 ns is left before the
+capture register, so every read is captured in a register placed beside the
+macro's pins, and nothing else sits on that path. Address and data inputs
+need about 0.85 ns of hold at the slow corner, which the hold repair must
+meet.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+     - left inside, in and out
+   * - primitive stream
+     - ``core_clk``
+     - 3.9 ns
+     - 3.9 ns
+     - 4.52 ns and 4.52 ns
+   * - formatter
+     - ``core_clk``
+     - 3.5 ns
+     - 4.3 ns
+     - 4.92 ns and 4.12 ns
+   * - register port
+     - ``ahb_clk``
+     - 11 ns
+     - 10 ns
+     - 8.74 ns and 9.74 ns
+   * - every port in ``shift``
+     - both, at 40 ns
+     - 10 ns
+     - 10 ns
+     - 29.74 ns and 29.74 ns
+
+Port budgets count from the mean clock arrival at the registers, and what is
+left inside is the period less the budget and the setup uncertainty. Every
+input is driven by ``sg13g2_buf_2`` and every output carries 20 fF. The
+stream and formatter inputs go straight into a register, the register port's
+address phase passes through its decode into the data-phase registers, and
+every output leaves a register. ``core_rst_n`` is asynchronous.
+``ahb_rst_n`` is released synchronously to ``ahb_clk``, and its release is
+timed as a recovery check within the register port's input budget.
+
+Floorplan
+---------
+
+Data flows west to east. The stream and register port enter at the west
+edge, records flow from the primitive store to the engines' west edges, and
+rows flow from the engines' east edges to the bitmap SRAMs and out at the
+east edge. The outlines below are estimates from the planned cell counts.
+The floorplan scripts compute both outlines again from the synthesized
+netlist by the same rules, and the first synthesis corrects them.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine outline is a 3:1 rectangle whose area is its cell area at the
+starting utilization of 58%. That area counts every flop as a scan flop
+(``sg13g2_sdfrbpq_1`` is 63.5 um2 against 49.0 um2 without scan), since the
+swap comes after the floorplan. With about 20 um2 a cell, 18,000 cells take
+360,000 um2, and the outline 360,000 / 0.58, about 620,000 um2. A 3:1
+rectangle of that area is about 1,365 x 455 um. Records enter on the west
+edge and rows leave on the east edge, and the engine routes Metal1 to
+Metal5.
+
+Top outline
+~~~~~~~~~~~
+
+The top is square. Its utilization counts the top's cells, the twelve SRAMs
+and the four engine outlines against the core area, and starts at 52%.
+
+.. list-table:: Top area
+   :header-rows: 1
+
+   * - part
+     - area (um2)
+   * - 13,000 top cells at about 20 um2
+     - 260,000
+   * - four store macros at 784.48 x 118.78
+     - 372,700
+   * - four bin macros at 236.80 x 191.34
+     - 181,200
+   * - four bitmap macros at 416.64 x 191.34
+     - 318,900
+   * - four engine outlines
+     - 2,480,000
+   * - sum
+     - 3,613,000
+   * - core at 52%
+     - about 6,950,000, a side of about 2,640 um
+
+The four engines are stacked in one column in the middle of the top, 30 um
+apart, with their west edges toward the dispatcher. The stack is
+4 x 455 + 3 x 30 = 1,910 um tall. That leaves 365 um north and south of it,
+and after a halo of about 10 um at the stack and at the core edge, strips of
+about 345 um.
+
+The store macros are 784 um wide and do not fit in a west column. There the
+width would add up to 784.48 + 30 + 1,364.6 + 416.64 + 30 = 2,625.7 um and
+leave 11 um for the dispatcher, the record trunk and the band writer. Each
+store buffer is therefore a facing pair in the north or south strip at the
+west end of the stack. The pair is 2 x 118.78 um of macro with a 40 um
+channel and about 15 um of halo on each side, about 310 um, so it fits the
+345 um strip.
+
+The west column, about 400 um wide, holds the stream and register ports,
+setup, the binner, the four bin macros (236.8 um wide, between two 80 um
+bands of logic) and the dispatcher. The dispatcher's four output registers
+sit by the west edge of their engine, since its 128-bit record bus runs up
+to 1.9 mm up the column. The east column holds the four bitmap macros
+(416.64 um wide) as two facing pairs, with the band writer by the engines'
+east edges and the read port by the east pins.
+
+SRAM pins are on the macro's bottom edge. The macros of one band buffer face
+each other (MX below and R0 above) across a 40 um channel that holds their
+capture registers, write multiplexers and the unit that uses them.
+
+The top routes signals on Metal1 to Metal5 and keeps TopMetal1 and
+TopMetal2 for power. Top signals cannot cross an engine, since both use
+Metal1 to Metal5, so west-to-east traffic runs through the strips and the
+channels between engines. The channels are plain, for routing only, and at
+most 30 um wide. The stream, register port, clocks, resets and test pins sit
+on the west edge around its middle, where the receiver and the register file
+are, and the formatter pins on the east edge beside the read port.
+
+Clock tree, scan and power
+--------------------------
+
+The ``core_clk`` port is on the west edge, and its tree reaches the top's
+registers, the 12 SRAM clock pins and the four engine clock pins, whose own
+trees are allowed for from the engine's timing views. SRAM clock pins hang
+on the register tree. ``ahb_clk`` drives only the register file near the
+west edge. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``, so every gate is open during
+shift.
+
+Flops become scan flops after the floorplan and are stitched by location
+after global placement, one clock domain a chain, so no chain needs a
+lock-up latch. Each engine has 4 chains of about 750 flops, which take
+750 x 40 ns = 30 us to load in ``shift``. The top has four ``core_clk``
+chains and one ``ahb_clk`` chain of its own and passes the engines' sixteen
+chains to its ports, 21 in all. No chain ends on a synchronizer's first
+stage. ``scan_mode`` bypasses the core's reset synchronizer so that the
+tester drives reset directly. The SRAMs' BIST ports are tied off, so the
+macros are not reached by scan.
+
+The supply is 1.2 V nominal, and static IR drop may be at most 3% on each
+rail. Because the drops of the two levels add, the budget is split as 1%
+(12 mV) inside an engine and 2% (24 mV) at the top. The engine grid has
+Metal1 rails, Metal4 straps and Metal5 straps that are its supply pins. The
+top has TopMetal1 and TopMetal2 straps over everything, with vias down to
+the engines' Metal5 pins, and Metal5 straps across the SRAMs' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+``core_rst_n`` is released through ``reset_sync`` in ``core_clk``, and
+``scan_mode`` bypasses the synchronizer. A core reset alone empties every
+buffer, clears the error bits, the band count and every engine bitmap, drops
+``fmt_band_valid``, and holds ``prim_ready`` and ``fmt_rvalid`` low until the
+synchronizer releases. A formatter request while the core is in reset gets
+no data. The register file keeps its contents. In the first cycle after
+release the stream is ready, and the receiver waits for ``prim_first`` as
+above. The engines take the synchronizer's output as their ``core_rst_n``.
 
 ``ahb_rst_n`` is released by the fabric synchronously to ``ahb_clk``, as
 AHB-Lite's HRESETn is, so the register file takes it directly and its
@@ -415,84 +765,64 @@ CONTROL to zero and ends any clear in progress without clearing anything.
 The core keeps its error bits and finishes the band it is on. A transfer in
 the first cycle after ``ahb_rst_n`` rises is taken like any other.
 
-Engine
-------
-
-Ports
-~~~~~
-
-.. list-table:: Engine ports
+.. list-table:: A reset of one clock domain alone
    :header-rows: 1
 
-   * - port
-     - direction
-     - meaning
-   * - ``rec_valid``, ``rec_ready``
-     - in, out
-     - command handshake
-   * - ``rec_drain``
-     - in
-     - 1: drain command, the record fields are ignored
-   * - ``rec_data[127:0]``
-     - in
-     - record
-   * - ``rec_tile[4:0]``
-     - in
-     - tile column
-   * - ``rec_group_first[2:0]``, ``rec_group_last[2:0]``
-     - in
-     - 4-row group span ``gf``, ``gl``
-   * - ``rec_band``
-     - in
-     - band bit, returned with the drained rows
-   * - ``row_valid``, ``row_ready``
-     - out, in
-     - row handshake
-   * - ``row_data[31:0]``
-     - out
-     - bit ``i`` is pixel ``32 t + i`` of the row
-   * - ``row_tile[4:0]``, ``row_index[4:0]``, ``row_band``
-     - out
-     - tile column, row, band bit of the drain
+   * - part
+     - core reset
+     - register reset
+   * - stream receiver, setup, store, binner
+     - emptied, the band being received is lost
+     - keep running
+   * - dispatcher, engines, band writer
+     - emptied, bitmaps cleared
+     - keep running, the band in progress is finished
+   * - read port and finished bands
+     - emptied, ``fmt_band_valid`` low
+     - keep running
+   * - error bits and band count
+     - cleared
+     - kept
+   * - CONTROL
+     - kept
+     - cleared
+   * - clear handshake
+     - waits for the core's release
+     - ended
 
-Runs
-~~~~
+Verification figures
+--------------------
 
-With ``LANES`` pixels a run (8), a row of a tile has ``32 / LANES`` runs. For
-tile ``t`` a record covers columns ``c0 = max(xf, 32 t)`` to
-``c1 = min(xl, 32 t + 31)``, so runs ``(c0 - 32 t) / LANES`` to
-``(c1 - 32 t) / LANES``, in rows ``4 gf`` to ``4 gl + 3``. The engine walks
-the rows upward and, in each row, the runs left to right, one run a cycle,
-so ``R = 4 (gl - gf + 1)`` times the number of runs in a row. A record that
-covers the whole tile costs ``1,024 / LANES`` cycles. A record always covers
-at least four runs.
+The benches print these figures as ``FIGURE`` lines, which sign-off holds
+to their limits. The record latency, the whole-tile cost and the read latency
+are also checked exactly by the benches themselves.
 
-Timing
-~~~~~~
+.. list-table::
+   :header-rows: 1
 
-``RECORD_LATENCY`` (in ``rast_pkg``) is the engine's record latency: a
-record accepted in cycle ``a`` has its ``j``-th run written into the bitmap
-in cycle ``a + RECORD_LATENCY + j``. It is at most 10. The engine holds
-``rec_ready`` low while it could not keep this schedule, so records follow
-each other with no gap whenever the previous record has left no run to
-walk. A drain accepted in cycle ``d`` reads row ``r`` no earlier than cycle
-``d + 1 + r``, exactly then while ``row_ready`` stays high, and sees every
-write made before that cycle. It clears the row as it reads it. The engine
-takes no command from the cycle a drain is accepted until its last row has
-been handed over. So the earliest drain after a record that still shows the
-record's first run comes ``RECORD_LATENCY`` cycles after the record.
-
-Reset clears the bitmap. After a drain the bitmap is clear again.
-
-Throughput
-----------
-
-Four engines share 32 tiles, 8 each. At 8 lanes and 256 runs a tile an
-engine paints for 2,048 cycles a band. Each tile adds 32 drain cycles and
-about 8 of turnaround, 320 in all, and the first round of tiles collides once
-on a bitmap macro (32) and starts after about 10 cycles of bin and store
-reads, which gives about 2,410 cycles a band against 2,600 allowed. The
-throughput figure is the mean cycles per band over a sustained run in which
-the formatter reads at full rate, and it must stay within ``20,800 / LANES``.
-The store gives at most one record a cycle to all engines, so tiles made of
-primitives of few runs are slower than this.
+   * - figure
+     - bench
+     - measured as
+     - required
+   * - ``record_latency``
+     - engine
+     - cycles from a record's acceptance to the earliest drain that still
+       shows its first run
+     - ``RECORD_LATENCY``, at most 10
+   * - ``tile_cycles``
+     - engine
+     - cycles from the acceptance of a record that covers the whole tile to
+       the acceptance of the record waiting behind it
+     - ``1,024 / LANES``
+   * - ``lanes``
+     - engine and top
+     - ``LANES``
+     - 4 or 8
+   * - ``read_latency``
+     - top
+     - cycles from ``fmt_req`` to ``fmt_rvalid``
+     - 4, at most 5
+   * - ``band_cycles``
+     - top
+     - mean cycles per band over the sustained run, formatter at full rate
+     - at most ``20,800 / LANES``
