@@ -45,6 +45,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {row_valid row_data* row_tile* 
 set_input_delay {*}$outside -max 3.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
-# Scan outputs
-# A scan output copies the last flop of its chain and is read only in shift, where it is timed.
-set_false_path -to [get_ports scan_out*]
+# Scan ports
+# Scan data moves only in shift, but the ports keep the band writer's budget here too, so that
+# no port is left untimed in this mode.
+set_input_delay {*}$outside -max 2.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

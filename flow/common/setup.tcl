@@ -42,7 +42,16 @@ proc open_stage {input} {
   } else {
     read_db $build/$input
   }
+
+  # A constraint that names nothing, or any other warning while reading them, stops the stage.
+  utl::redirectStringBegin
   read_sdc $flow_sdc
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp {\[(WARNING|ERROR) } $messages]} {
+    error "the constraints in $flow_sdc do not read cleanly"
+  }
+
   source $platform/setRC.tcl
   set_dont_use $dont_use
   if {[llength [[ord::get_db_block] getRows]]} {
@@ -56,12 +65,37 @@ proc open_stage {input} {
   }
 }
 
-# Sources the post hook and writes the stage's database.
+# Sources the post hook, checks supplies and constraints, and writes the stage's database.
 proc save_stage {output} {
-  global build level stage
+  global build level stage supply_nets
   if {[file exists flow/$level/post_$stage.tcl]} {
     source flow/$level/post_$stage.tcl
   }
+
+  # Cells that a stage added get their supplies once the grid has made the connection rules.
+  set block [ord::get_db_block]
+  if {[$block findNet [lindex $supply_nets 0]] ne "NULL"} {
+    global_connect
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+      }
+    }
+  }
+
+  # Every endpoint timed, every register clocked, no loop
+  # Between the swap and the stitching the scan inputs are open, and only they go untimed.
+  set checks {}
+  if {$stage in {scan_swap pdn global_place}} {
+    set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
+  }
+  check_setup -verbose {*}$checks > $build/reports/${stage}_check_setup.rpt
+  if {[file size $build/reports/${stage}_check_setup.rpt]} {
+    error "the constraints leave gaps, see $build/reports/${stage}_check_setup.rpt"
+  }
+
   write_db $build/$output
 }
 
