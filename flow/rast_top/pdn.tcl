@@ -26,9 +26,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Core grid
-# TopMetal1 runs up and down across every macro row, and TopMetal2 across it; the TopMetal2 straps
-# reach the die edge and are the level's supply pins. At a pitch of 60 um every bin macro (236.8 um)
-# is crossed by at least three straps of each net.
+# TopMetal1 runs up and down over everything, and TopMetal2 across it; the TopMetal2 straps reach
+# the die edge and are the level's supply pins. At a pitch of 60 um every bin macro (236.8 um) is
+# crossed by at least three straps of each net. An engine draws about 30 mA over 0.62 mm2, under
+# 0.2 mA for each 60 um square of the grid, so with every TopMetal2 strap fed the top's own drop
+# stays far below its 2% share.
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -followpins -width $rail_width
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 60.0 -offset 15.0
