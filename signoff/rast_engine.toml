@@ -29,6 +29,12 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
