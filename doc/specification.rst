@@ -155,9 +155,11 @@ For a round aperture:
 6. ``ux = (dx y1 + 2^k) >>> (k + 1)``, ``uy = (dy y1 + 2^k) >>> (k + 1)``
    and ``len = (q y1 + 2^(k+14)) >> (k + 15)``.
 
-The seed's relative error is at most 2^-8, and after the Newton step about
-2^-15. For ``dx = 1, dy = 0`` the result is ``ux = 16,385``, one LSB above
-1.0, which is the kind of error the model's geometric check allows for.
+The seed's relative error is at most 2^-8, and after the Newton step at
+most about 2^-14.6 in ``y1`` and 2^-13.7 in the rounded unit direction. For
+``dx = 1, dy = 0`` the result is exactly ``ux = 16,384``, while
+``dx = 63, dy = 0`` gives 16,383, one LSB short of 1.0. The model's
+geometric check allows for errors of this size.
 
 Bounding box
 ~~~~~~~~~~~~
@@ -761,7 +763,11 @@ above. The engines take the synchronizer's output as their ``core_rst_n``.
 ``ahb_rst_n`` is released by the fabric synchronously to ``ahb_clk``, as
 AHB-Lite's HRESETn is, so the register file takes it directly and its
 release is timed as a recovery check. A register reset alone returns
-CONTROL to zero and ends any clear in progress without clearing anything.
+CONTROL to zero and itself clears no error bit. A clear that the core has
+already taken completes, and one it has not taken is dropped, so each bit
+named in a clear that meets a register reset is either cleared or kept. The
+clear mask is held by flops outside the register reset, so it stays stable
+while its request is still crossing.
 The core keeps its error bits and finishes the band it is on. A transfer in
 the first cycle after ``ahb_rst_n`` rises is taken like any other.
 
