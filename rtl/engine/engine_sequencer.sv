@@ -1,0 +1,161 @@
+// Run sequencer and shared run sums (E2) of the raster engine.
+// The sequencer walks the rows of a record's group span upward and the runs of each row left to right, one run
+// a cycle, and takes the next record in the cycle after its last run. For each run it forms the along, along
+// less length and across sums of the run's first pixel, which every lane then offsets by its own step.
+module engine_sequencer
+  import rast_pkg::*;
+#(
+  localparam int GROUPS = (LANES + 3) / 4
+) (
+  input  logic                     core_clk,
+  input  logic                     core_rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     record_valid,
+  input  logic [RUN_BITS-1:0]      start_run,
+  input  logic [4:0]               start_row,
+
+  input  logic signed [28:0]       e1_along,
+  input  logic signed [28:0]       e1_across,
+  input  logic signed [15:0]       e1_direction_x,
+  input  logic signed [15:0]       e1_direction_y,
+  input  logic [LEN_BITS-1:0]      e1_length,
+  input  logic [4:0]               e1_tile,
+  input  logic [31:0]              e1_column_mask,
+  input  logic [5:0]               e1_box_row_low,
+  input  logic [5:0]               e1_box_row_high,
+  input  logic [RUN_BITS-1:0]      e1_run_first,
+  input  logic [RUN_BITS-1:0]      e1_run_last,
+  input  logic [4:0]               e1_row_last,
+
+  output logic                     e1_valid,
+  output logic                     e1_first,
+
+  output logic                     e2_valid,
+  output logic                     e2_first,
+  output logic signed [28:0]       e2_along [GROUPS],
+  output logic signed [29:0]       e2_along_end [GROUPS],
+  output logic signed [28:0]       e2_across [GROUPS],
+  output logic [LANES-1:0]         e2_lane_mask,
+  output logic                     e2_box_row,
+  output logic [3:0]               e2_row_select_low,
+  output logic [7:0]               e2_row_select_high,
+  output logic [RUNS_PER_ROW-1:0]  e2_run_select
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // Walk
+  logic                e1_clk;
+  logic [RUN_BITS-1:0] e1_run;
+  logic [4:0]          e1_row;
+  logic                row_done;
+
+  clock_gate u_e1_gate (
+    .clk(core_clk),
+    .enable(record_valid || e1_valid),
+    .test_enable(scan_en),
+    .gated_clk(e1_clk)
+  );
+
+  assign row_done = e1_run == e1_run_last;
+
+  always_ff @(posedge e1_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e1_valid <= 1'b0;
+      e1_first <= 1'b0;
+      e1_run <= '0;
+      e1_row <= '0;
+    end else if (record_valid) begin
+      e1_valid <= 1'b1;
+      e1_first <= 1'b1;
+      e1_run <= start_run;
+      e1_row <= start_row;
+    end else begin
+      e1_first <= 1'b0;
+      if (row_done) begin
+        e1_run <= e1_run_first;
+        e1_row <= e1_row + 5'd1;
+        if (e1_row == e1_row_last)
+          e1_valid <= 1'b0;
+      end else begin
+        e1_run <= e1_run + 1'b1;
+      end
+    end
+  end
+
+  // Run sums
+  logic signed [10:0] column_base;
+  logic signed [5:0]  row_base;
+  logic signed [28:0] run_along;
+  logic signed [29:0] run_along_end;
+  logic signed [28:0] run_across;
+
+  assign column_base = signed'({1'b0, e1_tile, e1_run, LANE_BITS'(0)});
+  assign row_base = signed'({1'b0, e1_row});
+
+  assign run_along = e1_along + 29'(column_base) * 29'(e1_direction_x) + 29'(row_base) * 29'(e1_direction_y);
+  assign run_along_end = 30'(e1_along) + 30'(column_base) * 30'(e1_direction_x)
+                       + 30'(row_base) * 30'(e1_direction_y) - 30'(signed'({1'b0, e1_length, 10'b0}));
+  assign run_across = e1_across + 29'(column_base) * 29'(e1_direction_y) - 29'(row_base) * 29'(e1_direction_x);
+
+  // Run stage registers
+  logic e2_clk;
+
+  clock_gate u_e2_gate (
+    .clk(core_clk),
+    .enable(e1_valid),
+    .test_enable(scan_en),
+    .gated_clk(e2_clk)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e2_valid <= 1'b0;
+      e2_first <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+      e2_first <= e1_valid && e1_first;
+    end
+  end
+
+  always_ff @(posedge e2_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e2_lane_mask <= '0;
+      e2_box_row <= 1'b0;
+      e2_row_select_low <= '0;
+      e2_row_select_high <= '0;
+      e2_run_select <= '0;
+    end else begin
+      e2_lane_mask <= e1_column_mask[e1_run * LANES +: LANES];
+      e2_box_row <= 6'(e1_row) >= e1_box_row_low && 6'(e1_row) < e1_box_row_high;
+      e2_row_select_low <= 4'b0001 << e1_row[1:0];
+      e2_row_select_high <= 8'b0000_0001 << e1_row[4:2];
+      e2_run_select <= RUNS_PER_ROW'(1) << e1_run;
+    end
+  end
+
+  // One copy of the run sums for every four lanes
+  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+    (* keep *) logic signed [28:0] e2_along_copy;
+    (* keep *) logic signed [29:0] e2_along_end_copy;
+    (* keep *) logic signed [28:0] e2_across_copy;
+
+    always_ff @(posedge e2_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        e2_along_copy <= '0;
+        e2_along_end_copy <= '0;
+        e2_across_copy <= '0;
+      end else begin
+        e2_along_copy <= run_along;
+        e2_along_end_copy <= run_along_end;
+        e2_across_copy <= run_across;
+      end
+    end
+
+    assign e2_along[group] = e2_along_copy;
+    assign e2_along_end[group] = e2_along_end_copy;
+    assign e2_across[group] = e2_across_copy;
+  end
+
+endmodule
