@@ -1,0 +1,896 @@
+// Top-level testbench
+module rast_top_tb;
+  import rast_pkg::*;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BANDS = 16;
+  localparam int MAX_ORDER = 64;
+  localparam int BAND_WORDS = 512;
+  localparam int READ_LATENCY = 4;
+  localparam int WATCHDOG_CYCLES = 300000;
+  localparam real AHB_PERIOD_NS = 20.0;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
+  localparam logic [11:0] REG_BAND_COUNT = 12'h010;
+  localparam logic [31:0] ID_VALUE = {16'h4B52, 8'(ENGINES), 8'(LANES)};
+
+  // formatter states
+  localparam int FMT_WAIT = 0;
+  localparam int FMT_BEFORE = 1;
+  localparam int FMT_READ = 2;
+  localparam int FMT_END = 3;
+  localparam int FMT_AFTER = 4;
+
+  // Plusargs
+  real period_ns = 8.68;
+  string test_name = "small";
+  int seed = 1;
+  bit stalls;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic ahb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ahb_rst_n = 1'b1;
+  logic prim_valid = 1'b0;
+  logic prim_ready;
+  logic prim_first = 1'b0;
+  logic [63:0] prim_data = '0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic fmt_band_valid;
+  logic fmt_band_release = 1'b0;
+  logic fmt_req = 1'b0;
+  logic [8:0] fmt_addr = '0;
+  logic fmt_rvalid;
+  logic [63:0] fmt_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  rast_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ahb_clk(ahb_clk),
+    .ahb_rst_n(ahb_rst_n),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_first(prim_first),
+    .prim_data(prim_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .fmt_band_valid(fmt_band_valid),
+    .fmt_band_release(fmt_band_release),
+    .fmt_req(fmt_req),
+    .fmt_addr(fmt_addr),
+    .fmt_rvalid(fmt_rvalid),
+    .fmt_rdata(fmt_rdata),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // Case files
+  logic [67:0] beats [0:MAX_BEATS];
+  logic [63:0] words [0:MAX_BANDS * BAND_WORDS];
+  logic [7:0] band_errors [0:MAX_BANDS];
+  int beat_total;
+  int band_total;
+  int band_first_beat [0:MAX_BANDS];
+  logic [1:0] case_errors;
+
+  // Shared state
+  int errors;
+  int cycle;
+  bit core_checks;
+  bit ahb_checks;
+  bit core_reset_event;
+
+  // Random sources, one a process so that every simulator repeats a run
+  logic [31:0] stream_random;
+  logic [31:0] format_random;
+  logic [31:0] ahb_random;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(AHB_PERIOD_NS / 2.0) ahb_clk = ~ahb_clk;
+  end
+
+  // Watchdog
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    $display("ERROR watchdog: no end after %0d cycles", WATCHDOG_CYCLES);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Monitor state
+  int band_order [0:MAX_ORDER-1];
+  int band_order_total;
+  int format_slot;
+  int bands_released;
+  int band_rises;
+  int rises_since_reset;
+  int rise_cycle [0:MAX_ORDER-1];
+  bit release_pending;
+  int release_cycle;
+  bit band_valid_previous;
+  int request_cycle [$];
+  int request_address [$];
+  int request_band [$];
+  int latency_min;
+  int latency_max;
+  int responses;
+  bit words_read [0:BAND_WORDS-1];
+  int reset_release_cycle;
+  int last_beat_cycle;
+
+  // Stream driver
+  int stream_next;
+  int stream_stop;
+  int stream_presented;
+  int stream_gap;
+  bit stream_gaps;
+
+  always @(negedge core_clk) begin
+    if (prim_valid && stream_presented == stream_next) begin
+      // held until prim_ready
+    end else begin
+      stream_random = xorshift(stream_random);
+      if (stream_gap > 0) begin
+        stream_gap--;
+      end else if (stream_gaps && stream_random[2:0] == 3'd0) begin
+        stream_gap = int'(stream_random[12:8]);
+      end
+      if (stream_next < stream_stop && stream_gap == 0) begin
+        prim_valid = 1'b1;
+        prim_data = beats[stream_next][63:0];
+        prim_first = beats[stream_next][64];
+        stream_presented = stream_next;
+      end else begin
+        prim_valid = 1'b0;
+        prim_data = {xorshift(stream_random ^ 32'h55aa_00ff), stream_random};
+        prim_first = stream_random[20];
+        stream_presented = -1;
+      end
+    end
+  end
+
+  // Formatter driver: reads every word of each readable band, then releases it
+  int format_state;
+  int format_address;
+  int format_wait;
+  bit format_slow;
+  bit format_stray;
+  bit format_poke;
+
+  always @(negedge core_clk) begin
+    format_random = xorshift(format_random);
+    fmt_req = 1'b0;
+    fmt_band_release = 1'b0;
+    fmt_addr = format_random[8:0];
+
+    // the cycle after a release: this request must go unanswered
+    if (format_state == FMT_AFTER) begin
+      fmt_req = 1'b1;
+      format_state = FMT_WAIT;
+    end else if (format_state == FMT_WAIT) begin
+      if (fmt_band_valid === 1'b1 && !release_pending) begin
+        format_address = 0;
+        format_wait = format_slow ? 500 + int'(format_random[19:8]) % 2500 : 0;
+        format_state = FMT_BEFORE;
+      end else if (format_poke || (format_stray && format_random[13:10] == 4'd0)) begin
+        fmt_req = 1'b1;
+      end else if (format_stray && format_random[17:14] == 4'd0 && fmt_band_valid === 1'b0) begin
+        fmt_band_release = 1'b1;
+      end
+    end
+
+    if (format_state == FMT_BEFORE) begin
+      if (format_wait > 0) format_wait--;
+      else format_state = FMT_READ;
+    end
+
+    if (format_state == FMT_READ) begin
+      if (!(format_slow && format_random[21:20] == 2'd0)) begin
+        fmt_req = 1'b1;
+        fmt_addr = 9'(format_address);
+        format_address++;
+        if (format_address == BAND_WORDS) begin
+          format_state = FMT_END;
+          format_wait = format_slow ? int'(format_random[30:22]) : int'(format_random[23:22]);
+        end
+      end
+    end else if (format_state == FMT_END) begin
+      if (format_wait > 0) format_wait--;
+    end
+
+    // a request in the release cycle is still answered
+    if (format_state == FMT_END && format_wait == 0) begin
+      fmt_band_release = 1'b1;
+      if (!fmt_req && format_random[31]) fmt_req = 1'b1;
+      format_state = FMT_AFTER;
+    end
+  end
+
+  // Core monitor: every check runs on the values of the cycle that ends at this edge
+  initial begin
+    errors = 0;
+    cycle = 0;
+    core_checks = 1'b0;
+    ahb_checks = 1'b0;
+    core_reset_event = 1'b0;
+    stream_next = 1;
+    stream_stop = 1;
+    stream_presented = -1;
+    stream_gap = 0;
+    stream_gaps = 1'b0;
+    format_state = FMT_WAIT;
+    format_address = 0;
+    format_wait = 0;
+    format_slow = 1'b0;
+    format_stray = 1'b0;
+    format_poke = 1'b0;
+    band_order_total = 0;
+    format_slot = 0;
+    bands_released = 0;
+    band_rises = 0;
+    rises_since_reset = 0;
+    release_pending = 1'b0;
+    release_cycle = -10;
+    band_valid_previous = 1'b0;
+    latency_min = 1000;
+    latency_max = -1;
+    responses = 0;
+    reset_release_cycle = -1;
+    last_beat_cycle = 0;
+    for (int a = 0; a < BAND_WORDS; a++) words_read[a] = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    in_reset = !core_rst_n || core_reset_event;
+    if (core_rst_n) core_reset_event = 1'b0;
+
+    if (core_checks && in_reset) begin
+      if (prim_ready !== 1'b0) fail("prim_ready is not low in core reset");
+      if (fmt_band_valid !== 1'b0) fail("fmt_band_valid is not low in core reset");
+      if (fmt_rvalid !== 1'b0) fail("fmt_rvalid is not low in core reset");
+      if (fmt_rdata !== '0) fail("fmt_rdata is not zero in core reset");
+      request_cycle.delete();
+      request_address.delete();
+      request_band.delete();
+      release_pending = 1'b0;
+      band_valid_previous = 1'b0;
+      rises_since_reset = 0;
+      reset_release_cycle = -1;
+    end else if (core_checks) begin
+      if (reset_release_cycle == -1) reset_release_cycle = cycle;
+      if ($isunknown({prim_ready, fmt_band_valid, fmt_rvalid})) fail("a core control output is unknown");
+
+      // Stream: ready again soon after a core reset
+      if (prim_ready === 1'b1) reset_release_cycle = -2;
+      else if (reset_release_cycle >= 0 && cycle > reset_release_cycle + 6)
+        fail("prim_ready still low 6 cycles after the core reset ended");
+      if (prim_valid && prim_ready === 1'b1 && stream_presented == stream_next) begin
+        stream_next++;
+        last_beat_cycle = cycle;
+      end
+
+      // Band valid: rises, and falls only after a release
+      if (fmt_band_valid && !band_valid_previous) begin
+        if (format_slot >= band_order_total) fail("a band became readable that the case does not have");
+        else if (band_rises < MAX_ORDER) rise_cycle[band_rises] = cycle;
+        band_rises++;
+        rises_since_reset++;
+        for (int a = 0; a < BAND_WORDS; a++) words_read[a] = 1'b0;
+      end
+      if (!fmt_band_valid && band_valid_previous && !(release_pending && cycle <= release_cycle + 2))
+        fail("fmt_band_valid fell with no release");
+      if (release_pending && cycle == release_cycle + 2 && fmt_band_valid)
+        fail("fmt_band_valid still high two cycles after a release");
+
+      // Requests
+      if (fmt_req && fmt_band_valid && !release_pending && format_slot < band_order_total) begin
+        request_cycle.push_back(cycle);
+        request_address.push_back(int'(fmt_addr));
+        request_band.push_back(band_order[format_slot]);
+        words_read[fmt_addr] = 1'b1;
+      end
+
+      // Responses
+      if (fmt_rvalid) begin
+        if (request_cycle.size() == 0) begin
+          fail("fmt_rvalid with no request to answer");
+        end else begin
+          int latency;
+          int address;
+          int band;
+          latency = cycle - request_cycle.pop_front();
+          address = request_address.pop_front();
+          band = request_band.pop_front();
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+          responses++;
+          if (latency != READ_LATENCY) fail($sformatf("read answered after %0d cycles", latency));
+          if (fmt_rdata !== words[1 + BAND_WORDS * band + address])
+            fail($sformatf("band %0d word %0d is %016h, model %016h", band, address, fmt_rdata,
+                           words[1 + BAND_WORDS * band + address]));
+        end
+      end else begin
+        if (fmt_rdata !== '0) fail("fmt_rdata is not zero without fmt_rvalid");
+        if (request_cycle.size() > 0 && request_cycle[0] + READ_LATENCY < cycle) begin
+          fail($sformatf("request of cycle %0d got no answer", request_cycle[0]));
+          void'(request_cycle.pop_front());
+          void'(request_address.pop_front());
+          void'(request_band.pop_front());
+        end
+      end
+
+      // Release
+      if (fmt_band_release && fmt_band_valid && !release_pending) begin
+        for (int a = 0; a < BAND_WORDS; a++) if (!words_read[a]) fail($sformatf("bench released a band without reading word %0d", a));
+        release_pending = 1'b1;
+        release_cycle = cycle;
+        format_slot++;
+        bands_released++;
+      end
+      if (!fmt_band_valid) release_pending = 1'b0;
+      band_valid_previous = fmt_band_valid;
+    end
+    cycle++;
+  end
+
+  // Register port monitor: zero-wait writes and idles, reads with one wait state, always OKAY
+  int ahb_phase;
+  int ahb_waits;
+  bit ahb_busy;
+
+  initial begin
+    ahb_phase = 0;
+    ahb_waits = 0;
+    ahb_busy = 1'b0;
+  end
+
+  always @(posedge ahb_clk) begin
+    if (ahb_checks) begin
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+      if (!ahb_rst_n) begin
+        ahb_phase = 0;
+      end else begin
+        if ($isunknown(ahb_hreadyout)) fail("ahb_hreadyout is unknown");
+        if (ahb_phase == 0 && ahb_hreadyout !== 1'b1) fail("wait state in the data phase of an idle");
+        if (ahb_phase == 1 && ahb_hreadyout !== 1'b1) fail("wait state in a write");
+        if (ahb_phase == 2) begin
+          if (ahb_hreadyout) begin
+            if (ahb_waits != 1) fail($sformatf("read with %0d wait states", ahb_waits));
+          end else begin
+            ahb_waits++;
+          end
+        end
+        if (ahb_hreadyout) begin
+          ahb_phase = (ahb_hsel && ahb_htrans[1]) ? (ahb_hwrite ? 1 : 2) : 0;
+          ahb_waits = 0;
+        end
+      end
+    end
+  end
+
+  // Register port master
+  logic [11:0] transfer_address [0:7];
+  logic [31:0] transfer_data [0:7];
+  bit transfer_write [0:7];
+
+  task automatic ahb_idle();
+    ahb_random = xorshift(ahb_random);
+    ahb_hsel = ahb_random[0];
+    ahb_htrans = 2'b00;
+    ahb_haddr = ahb_random[19:8];
+    ahb_hwrite = ahb_random[1];
+    ahb_hsize = 3'b010;
+    ahb_hwdata = xorshift(ahb_random);
+  endtask
+
+  always @(negedge ahb_clk) begin
+    if (!ahb_busy) ahb_idle();
+  end
+
+  // Runs transfer_* 0..count-1 back to back; starts at a falling edge of ahb_clk
+  task automatic ahb_execute(input int count);
+    int address_phase;
+    int data_phase;
+    ahb_busy = 1'b1;
+    address_phase = 0;
+    data_phase = -1;
+    while (address_phase < count || data_phase >= 0) begin
+      if (address_phase < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = transfer_address[address_phase];
+        ahb_hwrite = transfer_write[address_phase];
+        ahb_hsize = 3'b010;
+      end else begin
+        ahb_idle();
+      end
+      if (data_phase >= 0 && transfer_write[data_phase]) ahb_hwdata = transfer_data[data_phase];
+      else ahb_hwdata = xorshift(ahb_random ^ 32'h0f0f_3c3c);
+      @(posedge ahb_clk);
+      if (ahb_hreadyout) begin
+        if (data_phase >= 0 && !transfer_write[data_phase]) transfer_data[data_phase] = ahb_hrdata;
+        data_phase = address_phase < count ? address_phase : -1;
+        if (address_phase < count) address_phase++;
+      end
+      @(negedge ahb_clk);
+    end
+    ahb_idle();
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge ahb_clk);
+    transfer_address[0] = address;
+    transfer_write[0] = 1'b1;
+    transfer_data[0] = data;
+    ahb_execute(1);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    @(negedge ahb_clk);
+    transfer_address[0] = address;
+    transfer_write[0] = 1'b0;
+    ahb_execute(1);
+    data = transfer_data[0];
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
+  endtask
+
+  // Reads until the value arrives; crossings into ahb_clk take a few cycles
+  task automatic ahb_poll(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    ahb_read(address, data);
+    while (data !== expected && tries < 40) begin
+      ahb_read(address, data);
+      tries++;
+    end
+    if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
+  endtask
+
+  task automatic ahb_poll_bits(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    ahb_read(address, data);
+    while ((data & mask) !== expected && tries < 40) begin
+      ahb_read(address, data);
+      tries++;
+    end
+    if ((data & mask) !== expected) fail($sformatf("%s reads %08h, expected %08h in %08h", what, data, expected, mask));
+  endtask
+
+  // Write then read of one register, back to back
+  task automatic ahb_write_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected);
+    @(negedge ahb_clk);
+    transfer_address[0] = address;
+    transfer_write[0] = 1'b1;
+    transfer_data[0] = data;
+    transfer_address[1] = address;
+    transfer_write[1] = 1'b0;
+    ahb_execute(2);
+    if (transfer_data[1] !== expected)
+      fail($sformatf("read right after a write of %08h to %03h gives %08h, expected %08h", data, address, transfer_data[1], expected));
+  endtask
+
+  task automatic ahb_wait(input int cycles);
+    repeat (cycles) @(negedge ahb_clk);
+  endtask
+
+  task automatic register_checks();
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after reset");
+    ahb_expect(REG_BAND_COUNT, 32'h0, "BAND_COUNT after reset");
+
+    // unmapped and read-only addresses
+    ahb_write(12'h014, 32'hffff_ffff);
+    ahb_write(12'h804, 32'hffff_ffff);
+    ahb_write(12'h104, 32'hffff_ffff);
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hffff_ffff);
+    ahb_write(REG_BAND_COUNT, 32'hffff_ffff);
+    ahb_write(REG_ERROR, 32'hffff_ffff);
+    ahb_expect(12'h014, 32'h0, "unmapped 014");
+    ahb_expect(12'h804, 32'h0, "unmapped 804");
+    ahb_expect(12'hffc, 32'h0, "unmapped ffc");
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_CONTROL, 32'h0, "CONTROL after writes elsewhere");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    ahb_expect(REG_BAND_COUNT, 32'h0, "BAND_COUNT after a write");
+    ahb_wait(12);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after clearing nothing");
+
+    // a read right after a write returns the new value
+    ahb_write_read(REG_CONTROL, 32'hffff_ffff, 32'h1);
+    ahb_write_read(REG_CONTROL, 32'h0, 32'h0);
+  endtask
+
+  task automatic ahb_reset_pulse(input bit in_read);
+    @(negedge ahb_clk);
+    if (in_read) begin
+      ahb_busy = 1'b1;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = REG_STATUS;
+      ahb_hwrite = 1'b0;
+      @(negedge ahb_clk);
+      ahb_idle();
+    end
+
+    // asserted in the middle of a cycle, released just after a rising edge as the fabric does
+    #3;
+    ahb_rst_n = 1'b0;
+    repeat (3) @(posedge ahb_clk);
+    #1;
+    ahb_rst_n = 1'b1;
+    ahb_busy = 1'b0;
+  endtask
+
+  // Core reset, asserted in the middle of a cycle
+  task automatic core_reset_pulse(input int cycles);
+    #(period_ns / 4.0);
+    core_reset_event = 1'b1;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Sequencing
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic start_stream(input int first, input int stop);
+    @(negedge core_clk);
+    stream_next = first;
+    stream_stop = stop;
+  endtask
+
+  task automatic wait_stream(input int limit);
+    int waited;
+    waited = 0;
+    while (stream_next < stream_stop && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (stream_next < stream_stop) fail($sformatf("stream stuck at beat %0d of %0d", stream_next, stream_stop - 1));
+  endtask
+
+  task automatic wait_released(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (bands_released < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (bands_released < count) fail($sformatf("%0d bands released, waited for %0d", bands_released, count));
+  endtask
+
+  task automatic wait_rises(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (band_rises < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (band_rises < count) fail($sformatf("%0d bands readable, waited for %0d", band_rises, count));
+  endtask
+
+  task automatic order_case(input int replays);
+    band_order_total = 0;
+    for (int r = 0; r < replays; r++) begin
+      for (int k = 0; k < band_total; k++) begin
+        band_order[band_order_total] = k;
+        band_order_total++;
+      end
+    end
+  endtask
+
+  // Error bits of one band, then write-one-to-clear bit by bit
+  task automatic check_band_errors(input int band);
+    logic [31:0] expected;
+    expected = {30'b0, band_errors[1 + band][1:0]};
+    ahb_poll(REG_ERROR, expected, $sformatf("ERROR after band %0d", band));
+    if (expected == 32'h3) begin
+      ahb_write(REG_ERROR, 32'h1);
+      ahb_poll(REG_ERROR, 32'h2, "ERROR after clearing bit 0");
+      ahb_write(REG_ERROR, 32'h2);
+      ahb_poll(REG_ERROR, 32'h0, "ERROR after clearing bit 1");
+    end else if (expected != 32'h0) begin
+      ahb_write(REG_ERROR, 32'h0);
+      ahb_write(REG_ERROR, ~expected & 32'h3);
+      ahb_wait(12);
+      ahb_expect(REG_ERROR, expected, "ERROR after writing zeros to it");
+      ahb_write(REG_ERROR, expected);
+      ahb_poll(REG_ERROR, 32'h0, "ERROR after a clear");
+    end
+  endtask
+
+  task automatic final_checks(input logic [1:0] expected_error);
+    wait_released(band_order_total, 60000);
+    wait_core(2000);
+    if (band_rises != band_order_total)
+      fail($sformatf("%0d bands became readable, expected %0d", band_rises, band_order_total));
+    ahb_poll(REG_STATUS, 32'h0, "STATUS when idle");
+    ahb_poll(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT");
+    ahb_expect(REG_ERROR, {30'b0, expected_error}, "ERROR at the end");
+    if (expected_error != 2'b00) begin
+      ahb_write(REG_ERROR, {30'b0, expected_error});
+      ahb_poll(REG_ERROR, 32'h0, "ERROR after the final clear");
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    for (int i = 0; i <= MAX_BEATS; i++) beats[i] = '1;
+    for (int i = 0; i <= MAX_BANDS * BAND_WORDS; i++) words[i] = '1;
+    for (int i = 0; i <= MAX_BANDS; i++) band_errors[i] = '1;
+    $readmemh({"tests/cases/top_", name, ".beats.hex"}, beats);
+    $readmemh({"tests/cases/top_", name, ".bands.hex"}, words);
+    $readmemh({"tests/cases/top_", name, ".errors.hex"}, band_errors);
+    beat_total = int'(beats[0][31:0]);
+    band_total = int'(words[0][31:0]);
+    if (&beats[0] || &words[0] || &band_errors[0] || beat_total < 2 || beat_total > MAX_BEATS
+        || band_total < 1 || band_total > MAX_BANDS || int'(band_errors[0]) != band_total) begin
+      fail($sformatf("case top_%s is missing, inconsistent or too large", name));
+      beat_total = 0;
+      band_total = 0;
+      return;
+    end
+
+    // bands start at prim_first beats; every coordinate lies in the parser's clipping window
+    case_errors = 2'b00;
+    for (int k = 0; k < band_total; k++) case_errors |= band_errors[1 + k][1:0];
+    begin
+      int bands;
+      bands = 0;
+      for (int i = 1; i <= beat_total; i++) begin
+        if (beats[i][64]) begin
+          if (i % 2 == 0) fail($sformatf("prim_first on beat %0d, a second beat", i));
+          if (bands < MAX_BANDS) band_first_beat[bands] = i;
+          bands++;
+        end
+        if (i % 2 == 0 && !beats[i][27]) begin
+          int half;
+          int low;
+          half = int'(beats[i][11:0]) > int'(beats[i][23:12]) ? int'(beats[i][11:0]) : int'(beats[i][23:12]);
+          low = -half - 16;
+          if (int'($signed(beats[i - 1][15:0])) < low || int'($signed(beats[i - 1][15:0])) > 16384 + half + 16
+              || int'($signed(beats[i - 1][47:32])) < low || int'($signed(beats[i - 1][47:32])) > 16384 + half + 16
+              || int'($signed(beats[i - 1][31:16])) < low || int'($signed(beats[i - 1][31:16])) > 512 + half + 16
+              || int'($signed(beats[i - 1][63:48])) < low || int'($signed(beats[i - 1][63:48])) > 512 + half + 16)
+            fail($sformatf("primitive at beat %0d leaves the clipping window", i - 1));
+        end
+      end
+      if (bands != band_total || !beats[1][64] || beat_total % 2 != 0)
+        fail($sformatf("case has %0d bands and %0d band starts", band_total, bands));
+      band_first_beat[band_total] = beat_total + 1;
+    end
+  endtask
+
+  // Tests
+  task automatic hold_then_run();
+    ahb_write(REG_CONTROL, 32'h1);
+    start_stream(1, beat_total + 1);
+    wait_core(3000);
+    if (band_rises != 0) fail("a band was painted while CONTROL held the dispatcher");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS while held");
+    ahb_write(REG_CONTROL, 32'h0);
+    wait_stream(30000);
+  endtask
+
+  task automatic sequential_bands();
+    for (int k = 0; k < band_total; k++) begin
+      start_stream(band_first_beat[k], band_first_beat[k + 1]);
+      wait_stream(20000);
+      wait_released(k + 1, 40000);
+      check_band_errors(k);
+    end
+  endtask
+
+  task automatic slow_reader();
+    start_stream(1, beat_total + 1);
+    wait_rises(1, 40000);
+    while (format_state != FMT_BEFORE) @(negedge core_clk);
+    ahb_poll_bits(REG_STATUS, 32'h2, 32'h2, "STATUS while a band waits for the formatter");
+    wait_stream(60000);
+  endtask
+
+  // A core reset between the two beats of a primitive, with CONTROL held over it
+  task automatic core_reset_test();
+    int target;
+    order_case(2);
+    start_stream(1, beat_total + 1);
+    wait_released(band_total, 40000);
+    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR before the core reset");
+    ahb_poll(REG_BAND_COUNT, 32'(band_total), "BAND_COUNT before the core reset");
+    ahb_write(REG_CONTROL, 32'h1);
+
+    target = band_first_beat[band_total - 1] + 2 * ((band_first_beat[band_total] - band_first_beat[band_total - 1]) / 4) + 1;
+    start_stream(1, beat_total + 1);
+    while (stream_next < target) @(negedge core_clk);
+    format_poke = 1'b1;
+    core_reset_pulse(4);
+    wait_core(20);
+    format_poke = 1'b0;
+    wait_stream(20000);
+    if (band_rises != band_total) fail("a band of the interrupted run became readable");
+
+    ahb_poll(REG_ERROR, 32'h0, "ERROR after the core reset");
+    ahb_expect(REG_CONTROL, 32'h1, "CONTROL after the core reset");
+    ahb_poll(REG_BAND_COUNT, 32'h0, "BAND_COUNT after the core reset");
+
+    // the receiver waits for prim_first, so a fresh run must come out whole
+    start_stream(1, beat_total + 1);
+    wait_core(3000);
+    if (band_rises != band_total) fail("a band was painted while CONTROL held the dispatcher");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS while held");
+    ahb_write(REG_CONTROL, 32'h0);
+    wait_stream(30000);
+  endtask
+
+  // Register resets while the core paints and the formatter reads
+  task automatic ahb_reset_test();
+    order_case(2);
+    start_stream(1, beat_total + 1);
+    wait_released(band_total, 40000);
+    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after the first run");
+    ahb_write(REG_ERROR, {30'b0, case_errors});
+    ahb_poll(REG_ERROR, 32'h0, "ERROR after one clear");
+
+    // second run: its error stays pending over the resets
+    start_stream(1, beat_total + 1);
+    wait_rises(band_total + 1, 40000);
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_reset_pulse(1'b1);
+    @(negedge ahb_clk);
+    transfer_address[0] = REG_CONTROL;
+    transfer_write[0] = 1'b0;
+    transfer_address[1] = REG_ID;
+    transfer_write[1] = 1'b0;
+    ahb_execute(2);
+    if (transfer_data[0] !== 32'h0) fail($sformatf("CONTROL reads %08h in the first cycle after a register reset", transfer_data[0]));
+    if (transfer_data[1] !== ID_VALUE) fail($sformatf("ID reads %08h after a register reset", transfer_data[1]));
+    wait_stream(30000);
+    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after a register reset");
+
+    wait_rises(2 * band_total, 40000);
+    ahb_reset_pulse(1'b0);
+    @(negedge ahb_clk);
+    transfer_address[0] = REG_CONTROL;
+    transfer_write[0] = 1'b1;
+    transfer_data[0] = 32'h1;
+    transfer_address[1] = REG_CONTROL;
+    transfer_write[1] = 1'b0;
+    transfer_address[2] = REG_CONTROL;
+    transfer_write[2] = 1'b1;
+    transfer_data[2] = 32'h0;
+    ahb_execute(3);
+    if (transfer_data[1] !== 32'h1) fail($sformatf("write and read-back in the first cycle after a register reset read %08h", transfer_data[1]));
+    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after a second register reset");
+  endtask
+
+  initial begin
+    string case_name;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stalls = $test$plusargs("stalls");
+    stream_random = 32'h9e37_79b9 ^ seed;
+    format_random = 32'h85eb_ca6b ^ (seed << 3);
+    ahb_random = 32'hc2b2_ae35 ^ (seed << 7);
+    stream_gaps = stalls;
+    format_stray = 1'b1;
+    format_slow = stalls || test_name == "heavy_last";
+
+    if (test_name == "core_reset" || test_name == "ahb_reset") case_name = "bin_overflow";
+    else case_name = test_name;
+    load_case(case_name);
+    order_case(1);
+
+    // both resets from the start
+    #1;
+    core_rst_n = 1'b0;
+    ahb_rst_n = 1'b0;
+    core_reset_event = 1'b1;
+    core_checks = 1'b1;
+    ahb_checks = 1'b1;
+    wait_core(5);
+    core_rst_n = 1'b1;
+    @(posedge ahb_clk);
+    #1;
+    ahb_rst_n = 1'b1;
+
+    register_checks();
+    if (test_name == "small") hold_then_run();
+    else if (test_name == "heavy_last") slow_reader();
+    else if (test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256") sequential_bands();
+    else if (test_name == "core_reset") core_reset_test();
+    else if (test_name == "ahb_reset") ahb_reset_test();
+    else begin
+      start_stream(1, beat_total + 1);
+      wait_stream(60000);
+    end
+
+    if (test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256") final_checks(2'b00);
+    else final_checks(case_errors);
+
+    // Band cycles are the mean spacing of fmt_band_valid rises over the run, (last rise - first rise) / (bands - 1),
+    // with the stream and the formatter at full rate.
+    if (test_name == "workload") begin
+      int band_cycles;
+      if (band_rises < 2 || band_rises > MAX_ORDER) begin
+        fail("workload made too few bands to measure");
+      end else begin
+        band_cycles = (rise_cycle[band_rises - 1] - rise_cycle[0] + (band_rises - 1) / 2) / (band_rises - 1);
+        $display("FIGURE band_cycles %0d", band_cycles);
+        if (band_cycles * LANES > 20800) fail($sformatf("%0d cycles a band, above 20,800 / LANES", band_cycles));
+      end
+    end
+    if (responses == 0) fail("no formatter read was answered");
+    else $display("FIGURE read_latency %0d", latency_max);
+    if (latency_min != READ_LATENCY || latency_max != READ_LATENCY)
+      fail($sformatf("read latency from %0d to %0d cycles", latency_min, latency_max));
+    $display("FIGURE lanes %0d", LANES);
+
+    $display("%0d beats, %0d bands read, %0d words, %0d cycles", beat_total, bands_released, responses, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
