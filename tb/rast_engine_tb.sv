@@ -399,6 +399,7 @@ module rast_engine_tb;
     int latency;
     int offset [0:LATENCY_PROBES-1];
     bit shown [0:LATENCY_PROBES-1];
+    bit lost [0:LATENCY_PROBES-1];
 
     record = commands[1];
     drain = commands[2];
@@ -436,8 +437,10 @@ module rast_engine_tb;
       present(drain);
       wait_rows(2000);
       capture = 1'b0;
+      lost[p] = 1'b0;
       for (int r = 0; r < 32; r++) begin
-        if ((probe[r] | captured[r]) != expected[r] || (probe[r] & captured[r]) != '0)
+        if (r == first_row && probe[r] == '0 && captured[r] == '0) lost[p] = 1'b1;
+        else if ((probe[r] | captured[r]) != expected[r] || (probe[r] & captured[r]) != '0)
           fail($sformatf("probe %0d row %0d: drains gave %08h and %08h, model %08h", p, r, probe[r], captured[r], expected[r]));
       end
       shown[p] = (probe[first_row] & first_run) == (expected[first_row] & first_run);
@@ -453,8 +456,12 @@ module rast_engine_tb;
       fail("no drain showed the record");
       return;
     end
+    // The specification leaves open whether a run written in the cycle that its row is drained survives the
+    // clear, so only that probe may lose it.
     for (int p = 0; p < LATENCY_PROBES; p++) begin
       if (offset[p] >= latency && !shown[p]) fail($sformatf("a drain %0d cycles after the record missed it", offset[p]));
+      if (lost[p] && offset[p] != latency - 1) fail($sformatf("a drain %0d cycles after the record lost its run", offset[p]));
+      if (lost[p] && offset[p] == latency - 1) $display("note: a run written in the cycle its row was drained was cleared");
     end
     if (offset[0] >= latency) $display("note: the engine took no drain early enough to miss the record");
     $display("FIGURE record_latency %0d", latency);
