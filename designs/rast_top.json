@@ -31,7 +31,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rast_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "rast_engine"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/rast_top/settings.tcl", "sdc": ["constraints/rast_top.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
