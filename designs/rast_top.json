@@ -22,7 +22,7 @@
       "+test=store_overflow",
       "+test=bin_overflow",
       "+test=full256",
-      "+test=flash",
+      "+test=flash +releases",
       "+test=clipped",
       "+test=core_reset +seed=2",
       "+test=ahb_reset +seed=3",

@@ -17,7 +17,7 @@ module rast_engine_tb;
 
   // Ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic rec_valid = 1'b0;
   logic rec_ready;
   logic rec_drain = 1'b0;
@@ -517,6 +517,7 @@ module rast_engine_tb;
     case_name = test_name == "reset" ? "random" : test_name;
     load_case(case_name);
 
+    #1;
     core_rst_n = 1'b0;
     repeat (4) idle();
     core_rst_n = 1'b1;

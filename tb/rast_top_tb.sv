@@ -203,6 +203,7 @@ module rast_top_tb;
   bit format_slow;
   bit format_stray;
   bit format_poke;
+  bit format_releases;
 
   always @(negedge core_clk) begin
     format_random = xorshift(format_random);
@@ -219,10 +220,10 @@ module rast_top_tb;
         format_address = 0;
         format_wait = format_slow ? 500 + int'(format_random[19:8]) % 2500 : 0;
         format_state = FMT_BEFORE;
-      end else if (format_poke || (format_stray && format_random[13:10] == 4'd0)) begin
-        fmt_req = 1'b1;
-      end else if (format_stray && format_random[17:14] == 4'd0 && fmt_band_valid === 1'b0) begin
-        fmt_band_release = 1'b1;
+      end else begin
+        if (format_poke || (format_stray && format_random[13:10] == 4'd0)) fmt_req = 1'b1;
+        if ((format_releases || (format_stray && format_random[17:14] == 4'd0)) && fmt_band_valid === 1'b0)
+          fmt_band_release = 1'b1;
       end
     end
 
@@ -271,6 +272,7 @@ module rast_top_tb;
     format_slow = 1'b0;
     format_stray = 1'b0;
     format_poke = 1'b0;
+    format_releases = 1'b0;
     band_order_total = 0;
     format_slot = 0;
     bands_released = 0;
@@ -339,6 +341,12 @@ module rast_top_tb;
       end
 
       // Responses
+      while (request_cycle.size() > 0 && request_cycle[0] + READ_LATENCY < cycle) begin
+        fail($sformatf("request of cycle %0d for word %0d got no answer", request_cycle[0], request_address[0]));
+        void'(request_cycle.pop_front());
+        void'(request_address.pop_front());
+        void'(request_band.pop_front());
+      end
       if (fmt_rvalid) begin
         if (request_cycle.size() == 0) begin
           fail("fmt_rvalid with no request to answer");
@@ -357,14 +365,8 @@ module rast_top_tb;
             fail($sformatf("band %0d word %0d is %016h, model %016h", band, address, fmt_rdata,
                            words[1 + BAND_WORDS * band + address]));
         end
-      end else begin
-        if (fmt_rdata !== '0) fail("fmt_rdata is not zero without fmt_rvalid");
-        if (request_cycle.size() > 0 && request_cycle[0] + READ_LATENCY < cycle) begin
-          fail($sformatf("request of cycle %0d got no answer", request_cycle[0]));
-          void'(request_cycle.pop_front());
-          void'(request_address.pop_front());
-          void'(request_band.pop_front());
-        end
+      end else if (fmt_rdata !== '0) begin
+        fail("fmt_rdata is not zero without fmt_rvalid");
       end
 
       // Release
@@ -830,6 +832,7 @@ module rast_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     stalls = $test$plusargs("stalls");
+    format_releases = $test$plusargs("releases");
     stream_random = 32'h9e37_79b9 ^ seed;
     format_random = 32'h85eb_ca6b ^ (seed << 3);
     ahb_random = 32'hc2b2_ae35 ^ (seed << 7);
