@@ -2,7 +2,7 @@
 // A record's entry is appended to every tile column of its box, one even and
 // one odd tile a cycle, at the fill count of the tile's bin in the input
 // buffer. A full bin drops the entry and reports an overflow. The dispatcher
-// reads the other buffer's bins and fill counts.
+// reads the other buffer's bins and a copy of its fill counts.
 module binner (
   input  logic             clk,
   input  logic             rst_n,
@@ -79,7 +79,8 @@ module binner (
   logic [1:0][4:0] pair_tile;
   logic [1:0]      pair_valid;
   logic            second_valid;
-  logic [5:0]      fill [2][TILES];
+  logic [5:0]      input_fill [TILES];
+  logic [5:0]      dispatch_fill [TILES];
   logic [1:0][5:0] pair_count;
   logic [1:0]      append;
 
@@ -90,50 +91,69 @@ module binner (
   assign pair_valid[1] = job_active && (job_tile[0] || second_valid);
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_pair
-    assign pair_count[parity] = fill[input_buffer][pair_tile[parity]];
+    assign pair_count[parity] = input_fill[pair_tile[parity]];
     assign append[parity] = pair_valid[parity] && pair_count[parity] != 6'(BIN_DEPTH);
   end
 
   assign bin_overflow = (pair_valid[0] && !append[0]) || (pair_valid[1] && !append[1]);
 
-  // fill counters, cleared when their buffer returns to the input side
-  logic [1:0] clear;
-  logic [3:0] fill_enable;
-  logic [3:0] fill_clk;
+  // Fill counts of the input buffer, and a copy of the closed band's counts
+  // that the dispatcher reads. A flip moves the counts over and starts the
+  // input side from zero.
+  logic [1:0] input_fill_clk;
+  logic       dispatch_fill_clk;
 
-  assign clear[0] = flip && input_buffer;
-  assign clear[1] = flip && !input_buffer;
+  for (genvar parity = 0; parity < 2; parity++) begin : g_fill
+    logic [5:0] next_count;
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_fill_buffer
-    for (genvar parity = 0; parity < 2; parity++) begin : g_fill_parity
-      assign fill_enable[2 * buffer + parity] = clear[buffer] || (append[parity] && input_buffer == 1'(buffer));
+    assign next_count = pair_count[parity] + 6'd1;
 
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(fill_enable[2 * buffer + parity]),
-        .test_enable(scan_en),
-        .gated_clk(fill_clk[2 * buffer + parity])
-      );
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(flip || append[parity]),
+      .test_enable(scan_en),
+      .gated_clk(input_fill_clk[parity])
+    );
 
-      for (genvar pair = 0; pair < TILES / 2; pair++) begin : g_count
-        logic [5:0] count;
+    for (genvar pair = 0; pair < TILES / 2; pair++) begin : g_count
+      logic [5:0] count;
 
-        always_ff @(posedge fill_clk[2 * buffer + parity] or negedge rst_n) begin
-          if (!rst_n) begin
-            count <= '0;
-          end else if (clear[buffer]) begin
-            count <= '0;
-          end else if (pair_tile[parity][4:1] == 4'(pair)) begin
-            count <= count + 6'd1;
-          end
+      always_ff @(posedge input_fill_clk[parity] or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (flip) begin
+          count <= '0;
+        end else if (pair_tile[parity][4:1] == 4'(pair)) begin
+          count <= next_count;
         end
-
-        assign fill[buffer][2 * pair + parity] = count;
       end
+
+      assign input_fill[2 * pair + parity] = count;
     end
   end
 
-  assign fill_count = fill[!input_buffer][fill_tile];
+  clock_gate u_gate_dispatch_fill (
+    .clk(clk),
+    .enable(flip),
+    .test_enable(scan_en),
+    .gated_clk(dispatch_fill_clk)
+  );
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_dispatch_fill
+    logic [5:0] count;
+
+    always_ff @(posedge dispatch_fill_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= input_fill[tile];
+      end
+    end
+
+    assign dispatch_fill[tile] = count;
+  end
+
+  assign fill_count = dispatch_fill[fill_tile];
 
   // write registers, one for each parity
   logic [1:0]       write;

@@ -48,10 +48,11 @@ module setup (
     return root[9:0];
   endfunction
 
-  logic [9:0] seed_table [64:255];
+  // a nonzero square normalizes to an interval of 64 or more
+  logic [9:0] seed_table [256];
 
-  for (genvar interval = 64; interval < 256; interval++) begin : g_seed
-    assign seed_table[interval] = seed_value(interval);
+  for (genvar interval = 0; interval < 256; interval++) begin : g_seed
+    assign seed_table[interval] = interval < 64 ? 10'd0 : seed_value(interval);
   end
 
   // passed fields
@@ -164,11 +165,12 @@ module setup (
   logic signed [13:0] row_last_full;
   pass_t              pass_s1;
 
+  // the signs of the differences order the end points
   assign reach_y = rect ? 18'(half_y) : 18'(half_x);
-  assign box_x_min = (start_x < end_x ? 18'(start_x) : 18'(end_x)) - 18'(half_x);
-  assign box_x_max = (start_x < end_x ? 18'(end_x) : 18'(start_x)) + 18'(half_x);
-  assign box_y_min = (start_y < end_y ? 18'(start_y) : 18'(end_y)) - reach_y;
-  assign box_y_max = (start_y < end_y ? 18'(end_y) : 18'(start_y)) + reach_y;
+  assign box_x_min = (delta_x[16] ? 18'(end_x) : 18'(start_x)) - 18'(half_x);
+  assign box_x_max = (delta_x[16] ? 18'(start_x) : 18'(end_x)) + 18'(half_x);
+  assign box_y_min = (delta_y[16] ? 18'(end_y) : 18'(start_y)) - reach_y;
+  assign box_y_max = (delta_y[16] ? 18'(start_y) : 18'(end_y)) + reach_y;
 
   assign column_first_full = 14'((box_x_min + 18'sd7) >>> 4);
   assign column_last_full = 14'((box_x_max - 18'sd8) >>> 4);
@@ -246,7 +248,7 @@ module setup (
 
   assign norm = square_sum << {zero_pairs, 1'b0};
   assign interval = norm[33:26];
-  assign seed = interval[7:6] == 2'd0 ? 10'd0 : seed_table[interval];
+  assign seed = seed_table[interval];
   assign flash = square_sum == 34'd0;
 
   always_ff @(posedge stage_clk[4]) begin
