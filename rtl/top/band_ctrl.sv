@@ -4,8 +4,8 @@
 // buffer, and becomes readable once all its drains are written and the
 // formatter has released the band before it. A release is served like a
 // request: it counts only when fmt_band_valid was high in its cycle and no
-// release came in the cycle before, and fmt_band_valid is then low two cycles
-// after it for at least one cycle.
+// release was taken in the cycle before, and fmt_band_valid is then low two
+// cycles after it for at least one cycle.
 module band_ctrl
   import rast_pkg::*;
 (
@@ -97,7 +97,7 @@ module band_ctrl
       fmt_band_valid <= 1'b0;
     end else begin
       release_request <= fmt_band_release;
-      read_open <= fmt_band_valid && !release_request;
+      read_open <= fmt_band_valid && !release_accept;
       fmt_band_valid <= band_valid_next;
 
       if (band_start) begin
