@@ -47,7 +47,9 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ah
 
 # Core reset
 # core_rst_n is asynchronous and only clears and releases the two stages of the core's reset
-# synchronizer, which sits by the west pins; 3 ns bounds that wire and its buffers.
+# synchronizer, which sits by the west pins. The input delay of 0 makes its wire a timed path, and
+# 3 ns bounds that wire and its buffers in place of a check against core_clk.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # The release is retimed by the synchronizer, so the port has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -64,6 +66,17 @@ set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
 
 # Scan ports
-# Scan data moves only in shift mode, where these ports are timed.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan data moves only in shift, but the ports keep a 2 ns budget here too, the engines' own, so that
+# no port goes untimed in this mode. The last chain is the register file's, on ahb_clk.
+set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ahb_scan_names [list "scan_in\[$last_chain\]" "scan_out\[$last_chain\]"]
+set core_scan_inputs [lmap port [get_ports scan_in*] { expr {[get_full_name $port] in $ahb_scan_names ? [continue] : $port} }]
+set core_scan_outputs [lmap port [get_ports scan_out*] { expr {[get_full_name $port] in $ahb_scan_names ? [continue] : $port} }]
+set_input_delay {*}$core_outside -max 2.0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ahb_outside -max 2.0 [get_ports [lindex $ahb_scan_names 0]]
+set_input_delay {*}$ahb_outside -min 0.0 [get_ports [lindex $ahb_scan_names 0]]
+set_output_delay {*}$ahb_outside -max 2.0 [get_ports [lindex $ahb_scan_names 1]]
+set_output_delay {*}$ahb_outside -min 0.0 [get_ports [lindex $ahb_scan_names 1]]

@@ -26,8 +26,10 @@ set ahb_outside [at_mean_arrival ahb_clk]
 
 # Register port and its scan chain, tester budget
 # The register file's chain is the last scan port bit.
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_rst_n scan_in[20]}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[20]}]
+set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ahb_inputs [concat [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_rst_n}] \
+  [get_ports "scan_in\[$last_chain\]"]]
+set ahb_outputs [concat [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}] [get_ports "scan_out\[$last_chain\]"]]
 set_input_delay {*}$ahb_outside -max 10.0 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
