@@ -1,0 +1,95 @@
+# Top level, as built by the Makefile, with the engines as hardened blocks
+include = "signoff/rast_top.limits.toml"
+design = "designs/rast_top.json"
+
+[vars]
+build = "build/rast_top"
+engine = "build/rast_engine"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_top.shift.sdc"]
+
+# Scan ports keep the engines' 2 ns budget in the functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rast_engine"
+lef = "$engine/rast_engine.lef"
+gds = "$engine/final.gds"
+lib = { slow = "$engine/rast_engine_slow.lib", typical = "$engine/rast_engine_typical.lib", fast = "$engine/rast_engine_fast.lib" }
+
+# Register file to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.hold"]
+reason = "CONTROL hold level; the core samples it only when a band is about to start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.clear_request"]
+reason = "request level of the four-phase error clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.clear_mask"]
+reason = "bits to clear, held stable from before the clear request rises until its acknowledge returns, and used by the core only while the synchronized request is high"
+
+# Core to register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error_flags.clear_acknowledge"]
+reason = "acknowledge level of the four-phase error clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error_flags.errors", "u_band_ctrl.status"]
+reason = "sticky error bits and status levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_band_ctrl.band_count_gray"]
+reason = "band count in Gray code, so one bit changes per band and any sample is a count just read or the one before"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted at once from outside, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so the tester drives every core flop's reset directly"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
