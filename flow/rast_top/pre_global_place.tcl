@@ -20,9 +20,12 @@ proc ::fence_registers {iterm} {
     set master [$inst getMaster]
     if {[$master isSequential]} {
       lappend found $inst
-    } elseif {[$master isCore] && [llength [lmap other [$inst getITerms] { expr {[$other isSignal] ? 1 : [continue]} }]] == 2} {
-      foreach other [$inst getITerms] {
-        if {[$other isSignal] && $other ne $pin} { lappend found {*}[::fence_registers $other] }
+    } else {
+      set signals [lmap other [$inst getITerms] { expr {[$other getSigType] eq "SIGNAL" ? $other : [continue]} }]
+      if {[$master isCore] && [llength $signals] == 2} {
+        foreach other $signals {
+          if {$other ne $pin} { lappend found {*}[::fence_registers $other] }
+        }
       }
     }
   }
@@ -85,31 +88,22 @@ foreach lower $srams {
   ::make_fence capture_[$lower getName] [::fence_um [$low xMin]] [::fence_um [$low xMax]] $middle $registers
 }
 
-# Engine port registers
-# The dispatcher's four output register sets sit by the west edge of their engine, level with the
-# record pins, and the band writer's row registers by the east edge, level with the row pins. Each
-# fence is a 40 um band just outside the engine's 10 um halo, as tall as its registers need.
+# Dispatcher output registers
+# Each of the dispatcher's four command register sets sits by the west edge of its engine, level with
+# the record pins, in a 40 um band just outside the engine's 10 um halo and as tall as its registers
+# need. The band writer needs no fence, since rows from all four engines meet in its write registers.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
-  set box [$inst getBBox]
-  foreach {side pattern} {west rec_* east row_*} {
-    set low ""
-    set high ""
-    foreach iterm [$inst getITerms] {
-      if {![string match $pattern [[$iterm getMTerm] getName]]} continue
-      set pin [$iterm getBBox]
-      set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
-      set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
-    }
-    if {$side eq "west"} {
-      set right [expr {[::fence_um [$box xMin]] - 10.0}]
-      set left [expr {$right - 40.0}]
-    } else {
-      set left [expr {[::fence_um [$box xMax]] + 10.0}]
-      set right [expr {$left + 40.0}]
-    }
-    ::make_fence ${side}_[$inst getName] $left $right [::fence_um [expr {($low + $high) / 2}]] \
-      [::pin_registers $inst $pattern]
+  set low ""
+  set high ""
+  foreach iterm [$inst getITerms] {
+    if {![string match rec_* [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    set low [expr {$low eq "" ? [$pin yMin] : min($low, [$pin yMin])}]
+    set high [expr {$high eq "" ? [$pin yMax] : max($high, [$pin yMax])}]
   }
+  set right [expr {[::fence_um [[$inst getBBox] xMin]] - 10.0}]
+  ::make_fence dispatch_[$inst getName] [expr {$right - 40.0}] $right [::fence_um [expr {($low + $high) / 2}]] \
+    [::pin_registers $inst rec_*]
 }
