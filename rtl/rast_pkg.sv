@@ -13,7 +13,7 @@ package rast_pkg;
   localparam int BIN_DEPTH = 32;
 
   // engine record latency, accept to first bitmap write
-  localparam int RECORD_LATENCY = 4;
+  localparam int RECORD_LATENCY = 7;
 
   // scan chains: four in each engine, then the top's core chains, then one ahb_clk chain
   localparam int ENGINE_CHAINS = 4;

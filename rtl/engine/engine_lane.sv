@@ -1,6 +1,7 @@
 // One lane of the raster engine: offset, clamp and magnitudes (E3), then squares and the radius compare (E4).
 // The lane adds its per-record step to the shared run sums, so its sums are exactly those of its own pixel
-// center. A clamped distance or across magnitude of 4,096 or more is outside, since the radius is below 4,096.
+// center. The steps come biased by 2^18 and the run sums by -2^18, so the steps add as unsigned numbers.
+// A clamped distance or across magnitude of 4,096 or more is outside, since the radius is below 4,096.
 module engine_lane
   import rast_pkg::*;
 (
@@ -10,8 +11,8 @@ module engine_lane
   input  logic signed [28:0]    run_along,
   input  logic signed [29:0]    run_along_end,
   input  logic signed [28:0]    run_across,
-  input  logic signed [18:0]    offset_along,
-  input  logic signed [18:0]    offset_across,
+  input  logic [18:0]           offset_along,
+  input  logic [18:0]           offset_across,
   input  logic                  enable,
 
   input  logic                  rectangle,
@@ -27,9 +28,9 @@ module engine_lane
   logic signed [19:0] along_end;
   logic signed [18:0] across;
 
-  assign along_sum = run_along + 29'(offset_along);
-  assign along_end_sum = run_along_end + 30'(offset_along);
-  assign across_sum = run_across + 29'(offset_across);
+  assign along_sum = run_along + 29'(signed'({1'b0, offset_along}));
+  assign along_end_sum = run_along_end + 30'(signed'({1'b0, offset_along}));
+  assign across_sum = run_across + 29'(signed'({1'b0, offset_across}));
   assign along = 19'(along_sum >>> 10);
   assign along_end = 20'(along_end_sum >>> 10);
   assign across = 19'(across_sum >>> 10);

@@ -16,10 +16,12 @@ module engine_sequencer
   input  logic [4:0]               start_row,
 
   input  logic signed [28:0]       e1_along,
+  input  logic signed [29:0]       e1_along_end,
   input  logic signed [28:0]       e1_across,
-  input  logic signed [15:0]       e1_direction_x,
-  input  logic signed [15:0]       e1_direction_y,
-  input  logic [LEN_BITS-1:0]      e1_length,
+  input  logic signed [15:0]       e1_along_direction_x,
+  input  logic signed [15:0]       e1_along_direction_y,
+  input  logic signed [15:0]       e1_across_direction_x,
+  input  logic signed [15:0]       e1_across_direction_y,
   input  logic [4:0]               e1_tile,
   input  logic [31:0]              e1_column_mask,
   input  logic [5:0]               e1_box_row_low,
@@ -46,58 +48,87 @@ module engine_sequencer
   localparam int LANE_BITS = $clog2(LANES);
 
   // Walk
-  logic                e1_clk;
-  logic [RUN_BITS-1:0] e1_run;
-  logic [4:0]          e1_row;
-  logic                row_done;
+  logic                e1_walk_clk;
+  logic [RUN_BITS-1:0]     e1_run;
+  logic [RUNS_PER_ROW-1:0] e1_run_select;
+  logic [4:0]              e1_row;
+  (* keep *) logic [RUN_BITS-1:0] e1_run_along;
+  (* keep *) logic [RUN_BITS-1:0] e1_run_across;
+  (* keep *) logic [4:0]   e1_row_along;
+  (* keep *) logic [4:0]   e1_row_across;
+  logic                    row_done;
 
   clock_gate u_e1_gate (
     .clk(core_clk),
     .enable(record_valid || e1_valid),
     .test_enable(scan_en),
-    .gated_clk(e1_clk)
+    .gated_clk(e1_walk_clk)
   );
 
   assign row_done = e1_run == e1_run_last;
 
-  always_ff @(posedge e1_clk or negedge core_rst_n) begin
+  always_ff @(posedge e1_walk_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e1_valid <= 1'b0;
       e1_first <= 1'b0;
       e1_run <= '0;
+      e1_run_select <= '0;
       e1_row <= '0;
+      e1_run_along <= '0;
+      e1_run_across <= '0;
+      e1_row_along <= '0;
+      e1_row_across <= '0;
     end else if (record_valid) begin
       e1_valid <= 1'b1;
       e1_first <= 1'b1;
       e1_run <= start_run;
+      e1_run_select <= RUNS_PER_ROW'(1) << start_run;
       e1_row <= start_row;
+      e1_run_along <= start_run;
+      e1_run_across <= start_run;
+      e1_row_along <= start_row;
+      e1_row_across <= start_row;
     end else begin
       e1_first <= 1'b0;
       if (row_done) begin
         e1_run <= e1_run_first;
+        e1_run_select <= RUNS_PER_ROW'(1) << e1_run_first;
         e1_row <= e1_row + 5'd1;
+        e1_run_along <= e1_run_first;
+        e1_run_across <= e1_run_first;
+        e1_row_along <= e1_row_along + 5'd1;
+        e1_row_across <= e1_row_across + 5'd1;
         if (e1_row == e1_row_last)
           e1_valid <= 1'b0;
       end else begin
         e1_run <= e1_run + 1'b1;
+        e1_run_select <= e1_run_select << 1;
+        e1_run_along <= e1_run_along + 1'b1;
+        e1_run_across <= e1_run_across + 1'b1;
       end
     end
   end
 
-  // Run sums
-  logic signed [10:0] column_base;
-  logic signed [5:0]  row_base;
+  // Run sums, each product with its own copy of the run and row
+  logic signed [10:0] column_along;
+  logic signed [10:0] column_across;
+  logic signed [5:0]  row_along;
+  logic signed [5:0]  row_across;
+  logic signed [26:0] step_along;
+  logic signed [26:0] step_across;
   logic signed [28:0] run_along;
   logic signed [29:0] run_along_end;
   logic signed [28:0] run_across;
 
-  assign column_base = signed'({1'b0, e1_tile, e1_run, LANE_BITS'(0)});
-  assign row_base = signed'({1'b0, e1_row});
-
-  assign run_along = e1_along + 29'(column_base) * 29'(e1_direction_x) + 29'(row_base) * 29'(e1_direction_y);
-  assign run_along_end = 30'(e1_along) + 30'(column_base) * 30'(e1_direction_x)
-                       + 30'(row_base) * 30'(e1_direction_y) - 30'(signed'({1'b0, e1_length, 10'b0}));
-  assign run_across = e1_across + 29'(column_base) * 29'(e1_direction_y) - 29'(row_base) * 29'(e1_direction_x);
+  assign column_along = signed'({1'b0, e1_tile, e1_run_along, LANE_BITS'(0)});
+  assign column_across = signed'({1'b0, e1_tile, e1_run_across, LANE_BITS'(0)});
+  assign row_along = signed'({1'b0, e1_row_along});
+  assign row_across = signed'({1'b0, e1_row_across});
+  assign step_along = 27'(column_along) * 27'(e1_along_direction_x) + 27'(row_along) * 27'(e1_along_direction_y);
+  assign step_across = 27'(column_across) * 27'(e1_across_direction_y) - 27'(row_across) * 27'(e1_across_direction_x);
+  assign run_along = e1_along + 29'(step_along);
+  assign run_along_end = e1_along_end + 30'(step_along);
+  assign run_across = e1_across + 29'(step_across);
 
   // Run stage registers
   logic e2_clk;
@@ -119,6 +150,15 @@ module engine_sequencer
     end
   end
 
+  // Lane mask, the run's part of the column mask
+  logic [LANES-1:0] lane_mask;
+
+  always_comb begin
+    lane_mask = '0;
+    for (int run = 0; run < RUNS_PER_ROW; run++)
+      lane_mask = lane_mask | (e1_run_select[run] ? e1_column_mask[run * LANES +: LANES] : '0);
+  end
+
   always_ff @(posedge e2_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e2_lane_mask <= '0;
@@ -127,11 +167,11 @@ module engine_sequencer
       e2_row_select_high <= '0;
       e2_run_select <= '0;
     end else begin
-      e2_lane_mask <= e1_column_mask[e1_run * LANES +: LANES];
+      e2_lane_mask <= lane_mask;
       e2_box_row <= 6'(e1_row) >= e1_box_row_low && 6'(e1_row) < e1_box_row_high;
       e2_row_select_low <= 4'b0001 << e1_row[1:0];
       e2_row_select_high <= 8'b0000_0001 << e1_row[4:2];
-      e2_run_select <= RUNS_PER_ROW'(1) << e1_run;
+      e2_run_select <= e1_run_select;
     end
   end
 

@@ -1,11 +1,13 @@
 // Per-record setup (E1) of the raster engine.
-// It forms the record's along and across sums at the center of band pixel (0, 0) in sixteenths of the exact
-// sums, the tile's column mask, the rectangle's row bounds and the run range that the sequencer walks. The
-// results are the E1 coefficients, loaded once per record in the cycle after the port register takes it.
+// It forms the record's along and across sums at the center of band pixel (0, 0), in sixteenths of the exact
+// sums, together with the tile's column mask, the rectangle's row bounds and the run range that the sequencer
+// walks. Every record has at least four runs, so the port register holds it for four cycles, and one
+// multiplier forms the four products in turn. The coefficients load in the fourth cycle, with the sequencer.
 module engine_setup
   import rast_pkg::*;
 #(
-  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1)
+  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1),
+  localparam int PAIRS = LANES / 2
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
@@ -26,15 +28,20 @@ module engine_setup
   input  logic [2:0]               group_first,
   input  logic [2:0]               group_last,
 
+  output logic [RUN_COUNT_BITS-1:0] run_count,
+  output logic                     coefficients_valid,
   output logic [RUN_BITS-1:0]      start_run,
   output logic [4:0]               start_row,
-  output logic [RUN_COUNT_BITS-1:0] run_count,
 
   output logic signed [28:0]       e1_along,
+  output logic signed [29:0]       e1_along_end,
   output logic signed [28:0]       e1_across,
-  output logic signed [15:0]       e1_direction_x,
-  output logic signed [15:0]       e1_direction_y,
-  output logic [LEN_BITS-1:0]      e1_length,
+  output logic signed [15:0]       e1_along_direction_x,
+  output logic signed [15:0]       e1_along_direction_y,
+  output logic signed [15:0]       e1_across_direction_x,
+  output logic signed [15:0]       e1_across_direction_y,
+  output logic signed [15:0]       e1_lane_direction_x [PAIRS],
+  output logic signed [15:0]       e1_lane_direction_y [PAIRS],
   output logic [HALF_BITS-1:0]     e1_radius,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
@@ -71,15 +78,6 @@ module engine_setup
       return bound[5:0];
   endfunction
 
-  // Sums at pixel (0, 0)
-  logic signed [33:0] along_exact;
-  logic signed [33:0] across_exact;
-
-  assign along_exact = 34'sd8 * 34'(direction_x) + 34'sd8 * 34'(direction_y)
-                     - 34'(start_x) * 34'(direction_x) - 34'(start_y) * 34'(direction_y);
-  assign across_exact = 34'sd8 * 34'(direction_y) - 34'sd8 * 34'(direction_x)
-                      - 34'(start_x) * 34'(direction_y) + 34'(start_y) * 34'(direction_x);
-
   // Rectangle box in pixel centers
   logic signed [12:0] box_column_first;
   logic signed [12:0] box_column_last;
@@ -91,27 +89,24 @@ module engine_setup
   assign box_row_first = 13'((17'(start_y) + 17'sd7) >>> 4);
   assign box_row_last = 13'((17'(direction_y) - 17'sd8) >>> 4);
 
-  // Column mask
-  logic [5:0] mask_low;
-  logic [5:0] mask_high;
-  logic [5:0] box_low;
-  logic [5:0] box_high;
-  logic       groups_ordered;
+  // Column mask, the tile's part of the column range and, for a rectangle, of the box
+  logic [5:0]  mask_low;
+  logic [5:0]  mask_high;
+  logic [5:0]  box_low;
+  logic [5:0]  box_high;
+  logic [5:0]  column_low;
+  logic [5:0]  column_high;
+  logic        groups_ordered;
   logic [31:0] column_mask;
 
   assign mask_low = tile_bound(14'(signed'({1'b0, column_first})), tile);
   assign mask_high = tile_bound(14'(signed'({1'b0, column_last})) + 14'sd1, tile);
-  assign box_low = tile_bound(14'(box_column_first), tile);
-  assign box_high = tile_bound(14'(box_column_last) + 14'sd1, tile);
+  assign box_low = rectangle ? tile_bound(14'(box_column_first), tile) : 6'd0;
+  assign box_high = rectangle ? tile_bound(14'(box_column_last) + 14'sd1, tile) : 6'd32;
+  assign column_low = mask_low > box_low ? mask_low : box_low;
+  assign column_high = mask_high < box_high ? mask_high : box_high;
   assign groups_ordered = group_first <= group_last;
-
-  always_comb begin
-    for (int column = 0; column < 32; column++) begin
-      column_mask[column] = groups_ordered
-                          && 6'(column) >= mask_low && 6'(column) < mask_high
-                          && (!rectangle || (6'(column) >= box_low && 6'(column) < box_high));
-    end
-  end
+  assign column_mask = groups_ordered ? (32'hFFFF_FFFF << column_low) & ~(32'hFFFF_FFFF << column_high) : '0;
 
   // Run range and count
   logic [RUN_BITS-1:0] run_first;
@@ -132,12 +127,122 @@ module engine_setup
   assign start_run = run_first;
   assign start_row = {group_first, 2'b00};
 
+
+  // Steps 1 to 3 follow the port register's first cycle. Step 0 takes the operands that the selects give
+  // when idle. The selects have registers of their own, one for every eight or nine bits that they steer, so
+  // that none drives more than about twenty gates.
+  logic [2:0] e1_step;
+  logic [1:0] e1_select_start_y;
+  logic [1:0] e1_select_negated;
+  logic [1:0] e1_select_direction_y;
+  logic [1:0] e1_select_minus_x;
+  logic [3:0] e1_select_accumulator;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e1_step <= '0;
+      e1_select_start_y <= '0;
+      e1_select_negated <= '0;
+      e1_select_direction_y <= '0;
+      e1_select_minus_x <= '0;
+      e1_select_accumulator <= '0;
+    end else begin
+      e1_step <= {e1_step[1:0], record_valid};
+      e1_select_start_y <= {2{record_valid || e1_step[1]}};
+      e1_select_negated <= {2{e1_step[1]}};
+      e1_select_direction_y <= {2{record_valid || e1_step[0]}};
+      e1_select_minus_x <= {2{e1_step[0]}};
+      e1_select_accumulator <= {4{record_valid || e1_step[1]}};
+    end
+  end
+
+  assign coefficients_valid = e1_step[2];
+
+  // Multiply-accumulate, one product a step
+  // The sums are biased by -2^22 (-2^18 after the shift), which the lanes' steps carry the other way, so that
+  // the lane adders need no sign extension.
+  logic signed [16:0] start_y_wide;
+  logic signed [16:0] factor_start;
+  logic signed [15:0] factor_direction;
+  logic signed [15:0] direction_x_term;
+  logic signed [33:0] constant;
+  logic signed [33:0] base;
+  logic signed [33:0] accumulate;
+  logic signed [33:0] e1_accumulator;
+  logic signed [28:0] e1_along_hold;
+  logic signed [16:0] e1_start_y_negated;
+
+  assign start_y_wide = 17'(start_y);
+
+  always_comb begin
+    for (int i = 0; i < 17; i++)
+      factor_start[i] = e1_select_start_y[i / 9] ? (e1_select_negated[i / 9] ? e1_start_y_negated[i] : start_y_wide[i])
+                                                 : (i < 16 ? start_x[i] : start_x[15]);
+    for (int i = 0; i < 16; i++) begin
+      factor_direction[i] = e1_select_direction_y[i / 8] ? direction_y[i] : direction_x[i];
+      direction_x_term[i] = direction_x[i] ^ e1_select_minus_x[i / 8];
+    end
+    for (int i = 0; i < 34; i++)
+      base[i] = e1_select_accumulator[i / 9] ? e1_accumulator[i] : constant[i];
+  end
+
+  // 8 uy + 8 ux, or 8 uy - 8 ux from the one's complement of ux and a carry in
+  assign constant = 34'sd8 * 34'(direction_y) + 34'sd8 * 34'(direction_x_term) + (e1_select_minus_x[0] ? 34'sd8 : 34'sd0)
+                  - 34'sd4194304;
+  assign accumulate = base - 34'(factor_start) * 34'(factor_direction);
+
+  logic e1_multiply_clk;
+  logic e1_hold_clk;
+  logic e1_negate_clk;
+
+  clock_gate u_multiply_gate (
+    .clk(core_clk),
+    .enable(record_valid || e1_step[0] || e1_step[1]),
+    .test_enable(scan_en),
+    .gated_clk(e1_multiply_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk(core_clk),
+    .enable(e1_step[1]),
+    .test_enable(scan_en),
+    .gated_clk(e1_hold_clk)
+  );
+
+  clock_gate u_negate_gate (
+    .clk(core_clk),
+    .enable(record_valid),
+    .test_enable(scan_en),
+    .gated_clk(e1_negate_clk)
+  );
+
+  always_ff @(posedge e1_multiply_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      e1_accumulator <= '0;
+    else
+      e1_accumulator <= accumulate;
+  end
+
+  always_ff @(posedge e1_hold_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      e1_along_hold <= '0;
+    else
+      e1_along_hold <= 29'(e1_accumulator >>> 4);
+  end
+
+  always_ff @(posedge e1_negate_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      e1_start_y_negated <= '0;
+    else
+      e1_start_y_negated <= -17'(start_y);
+  end
+
   // E1 coefficients
   logic e1_clk;
 
   clock_gate u_e1_gate (
     .clk(core_clk),
-    .enable(record_valid),
+    .enable(coefficients_valid),
     .test_enable(scan_en),
     .gated_clk(e1_clk)
   );
@@ -145,10 +250,12 @@ module engine_setup
   always_ff @(posedge e1_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e1_along <= '0;
+      e1_along_end <= '0;
       e1_across <= '0;
-      e1_direction_x <= '0;
-      e1_direction_y <= '0;
-      e1_length <= '0;
+      e1_along_direction_x <= '0;
+      e1_along_direction_y <= '0;
+      e1_across_direction_x <= '0;
+      e1_across_direction_y <= '0;
       e1_radius <= '0;
       e1_rectangle <= 1'b0;
       e1_dark <= 1'b0;
@@ -160,11 +267,13 @@ module engine_setup
       e1_run_last <= '0;
       e1_row_last <= '0;
     end else begin
-      e1_along <= 29'(along_exact >>> 4);
-      e1_across <= 29'(across_exact >>> 4);
-      e1_direction_x <= direction_x;
-      e1_direction_y <= direction_y;
-      e1_length <= length;
+      e1_along <= e1_along_hold;
+      e1_along_end <= 30'(e1_along_hold) - 30'(signed'({1'b0, length, 10'b0}));
+      e1_across <= 29'(accumulate >>> 4);
+      e1_along_direction_x <= direction_x;
+      e1_along_direction_y <= direction_y;
+      e1_across_direction_x <= direction_x;
+      e1_across_direction_y <= direction_y;
       e1_radius <= radius;
       e1_rectangle <= rectangle;
       e1_dark <= dark;
@@ -176,6 +285,25 @@ module engine_setup
       e1_run_last <= run_last;
       e1_row_last <= {group_end, 2'b11};
     end
+  end
+
+  // One copy of the direction for the steps of every two lanes
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_copy
+    (* keep *) logic signed [15:0] e1_lane_direction_x_copy;
+    (* keep *) logic signed [15:0] e1_lane_direction_y_copy;
+
+    always_ff @(posedge e1_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        e1_lane_direction_x_copy <= '0;
+        e1_lane_direction_y_copy <= '0;
+      end else begin
+        e1_lane_direction_x_copy <= direction_x;
+        e1_lane_direction_y_copy <= direction_y;
+      end
+    end
+
+    assign e1_lane_direction_x[pair] = e1_lane_direction_x_copy;
+    assign e1_lane_direction_y[pair] = e1_lane_direction_y_copy;
   end
 
 endmodule

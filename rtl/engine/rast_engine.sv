@@ -1,8 +1,8 @@
 // Raster engine: paints the records of one tile into a 32 x 32 flop bitmap and drains it as 32-bit rows.
-// A record passes the port register, the per-record setup (E1), the run sequencer with the shared run sums
-// (E2), the lane offsets and clamp (E3) and the squares, compare and bitmap write (E4), so its first run is
-// written RECORD_LATENCY cycles after it is accepted. Every stage loads the record's coefficients as the
-// record's first run enters it, so records follow each other with no gap and no run sees another's.
+// A record passes the port register, the per-record setup (E1, four cycles), the run sequencer with the shared
+// run sums (E2), the lane offsets and clamp (E3) and the squares, compare and bitmap write (E4), so its first
+// run is written RECORD_LATENCY cycles after it is accepted. Every stage loads the record's coefficients as
+// the record's first run enters it, so records follow each other with no gap and no run sees another's.
 module rast_engine
   import rast_pkg::*;
 (
@@ -34,6 +34,7 @@ module rast_engine
 );
 
   localparam int GROUPS = (LANES + 3) / 4;
+  localparam int PAIRS = LANES / 2;
   localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1);
 
   // Scan chains are stitched after placement
@@ -105,14 +106,19 @@ module rast_engine
   end
 
   // Record setup (E1)
+  logic [RUN_COUNT_BITS-1:0] run_count;
+  logic                      coefficients_valid;
   logic [RUN_BITS-1:0]       start_run;
   logic [4:0]                start_row;
-  logic [RUN_COUNT_BITS-1:0] run_count;
   logic signed [28:0]        e1_along;
+  logic signed [29:0]        e1_along_end;
   logic signed [28:0]        e1_across;
-  logic signed [15:0]        e1_direction_x;
-  logic signed [15:0]        e1_direction_y;
-  logic [LEN_BITS-1:0]       e1_length;
+  logic signed [15:0]        e1_along_direction_x;
+  logic signed [15:0]        e1_along_direction_y;
+  logic signed [15:0]        e1_across_direction_x;
+  logic signed [15:0]        e1_across_direction_y;
+  logic signed [15:0]        e1_lane_direction_x [PAIRS];
+  logic signed [15:0]        e1_lane_direction_y [PAIRS];
   logic [HALF_BITS-1:0]      e1_radius;
   logic                      e1_rectangle;
   logic                      e1_dark;
@@ -142,14 +148,19 @@ module rast_engine
     .tile(e0_tile),
     .group_first(e0_group_first),
     .group_last(e0_group_last),
+    .run_count(run_count),
+    .coefficients_valid(coefficients_valid),
     .start_run(start_run),
     .start_row(start_row),
-    .run_count(run_count),
     .e1_along(e1_along),
+    .e1_along_end(e1_along_end),
     .e1_across(e1_across),
-    .e1_direction_x(e1_direction_x),
-    .e1_direction_y(e1_direction_y),
-    .e1_length(e1_length),
+    .e1_along_direction_x(e1_along_direction_x),
+    .e1_along_direction_y(e1_along_direction_y),
+    .e1_across_direction_x(e1_across_direction_x),
+    .e1_across_direction_y(e1_across_direction_y),
+    .e1_lane_direction_x(e1_lane_direction_x),
+    .e1_lane_direction_y(e1_lane_direction_y),
     .e1_radius(e1_radius),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
@@ -180,14 +191,16 @@ module rast_engine
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .record_valid(e0_valid),
+    .record_valid(coefficients_valid),
     .start_run(start_run),
     .start_row(start_row),
     .e1_along(e1_along),
+    .e1_along_end(e1_along_end),
     .e1_across(e1_across),
-    .e1_direction_x(e1_direction_x),
-    .e1_direction_y(e1_direction_y),
-    .e1_length(e1_length),
+    .e1_along_direction_x(e1_along_direction_x),
+    .e1_along_direction_y(e1_along_direction_y),
+    .e1_across_direction_x(e1_across_direction_x),
+    .e1_across_direction_y(e1_across_direction_y),
     .e1_tile(e1_tile),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
@@ -211,11 +224,16 @@ module rast_engine
 
   // E2 coefficients, loaded with the record's first run
   logic                 e2_coefficient_clk;
-  logic [HALF_BITS-1:0] e2_radius;
+  (* keep *) logic [5:0]           e2_radius_high;
+  (* keep *) logic [5:0]           e2_radius_high_copy;
+  (* keep *) logic [5:0]           e2_radius_high_cross;
+  (* keep *) logic [5:0]           e2_radius_low;
+  (* keep *) logic [5:0]           e2_radius_low_copy;
+  (* keep *) logic [5:0]           e2_radius_low_cross;
   logic                 e2_rectangle;
   logic                 e2_dark;
-  logic signed [18:0]   lane_offset_along [LANES];
-  logic signed [18:0]   lane_offset_across [LANES];
+  logic [18:0]          lane_offset_along [LANES];
+  logic [18:0]          lane_offset_across [LANES];
 
   clock_gate u_e2_coefficient_gate (
     .clk(core_clk),
@@ -226,31 +244,41 @@ module rast_engine
 
   always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e2_radius <= '0;
+      e2_radius_high <= '0;
+      e2_radius_high_copy <= '0;
+      e2_radius_high_cross <= '0;
+      e2_radius_low <= '0;
+      e2_radius_low_copy <= '0;
+      e2_radius_low_cross <= '0;
       e2_rectangle <= 1'b0;
       e2_dark <= 1'b0;
     end else begin
-      e2_radius <= e1_radius;
+      e2_radius_high <= e1_radius[11:6];
+      e2_radius_high_copy <= e1_radius[11:6];
+      e2_radius_high_cross <= e1_radius[11:6];
+      e2_radius_low <= e1_radius[5:0];
+      e2_radius_low_copy <= e1_radius[5:0];
+      e2_radius_low_cross <= e1_radius[5:0];
       e2_rectangle <= e1_rectangle;
       e2_dark <= e1_dark;
     end
   end
 
-  // Lane steps, 16 x lane x direction in sixteenths
-  assign lane_offset_along[0] = '0;
-  assign lane_offset_across[0] = '0;
+  // Lane steps, 16 x lane x direction in sixteenths of the exact sums, biased by 2^18
+  assign lane_offset_along[0] = 19'h40000;
+  assign lane_offset_across[0] = 19'h40000;
 
   for (genvar lane = 1; lane < LANES; lane++) begin : g_offset
-    (* keep *) logic signed [18:0] e2_offset_along;
-    (* keep *) logic signed [18:0] e2_offset_across;
+    (* keep *) logic [18:0] e2_offset_along;
+    (* keep *) logic [18:0] e2_offset_across;
 
     always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         e2_offset_along <= '0;
         e2_offset_across <= '0;
       end else begin
-        e2_offset_along <= 19'(e1_direction_x) * 19'(lane);
-        e2_offset_across <= 19'(e1_direction_y) * 19'(lane);
+        e2_offset_along <= 19'(e1_lane_direction_x[lane / 2]) * 19'(lane) + 19'h40000;
+        e2_offset_across <= 19'(e1_lane_direction_y[lane / 2]) * 19'(lane) + 19'h40000;
       end
     end
 
@@ -259,8 +287,10 @@ module rast_engine
   end
 
   // E3 coefficients
+  // The radius is squared from copies of its 6-bit halves, so that no register drives a whole multiplier, and
+  // the square has a copy for every four lanes.
   logic                   e3_coefficient_clk;
-  logic [2*HALF_BITS-1:0] e3_radius_squared;
+  logic [2*HALF_BITS-1:0] e3_radius_squared [GROUPS];
   logic                   e3_rectangle;
   logic                   e3_dark;
 
@@ -273,14 +303,31 @@ module rast_engine
 
   always_ff @(posedge e3_coefficient_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e3_radius_squared <= '0;
       e3_rectangle <= 1'b0;
       e3_dark <= 1'b0;
     end else begin
-      e3_radius_squared <= e2_radius * e2_radius;
       e3_rectangle <= e2_rectangle;
       e3_dark <= e2_dark;
     end
+  end
+
+  logic [2*HALF_BITS-1:0] radius_squared;
+
+  assign radius_squared = {12'(e2_radius_high * e2_radius_high_copy), 12'd0}
+                        + {5'd0, 12'(e2_radius_high_cross * e2_radius_low_cross), 7'd0}
+                        + {12'd0, 12'(e2_radius_low * e2_radius_low_copy)};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_radius
+    (* keep *) logic [2*HALF_BITS-1:0] e3_radius_squared_copy;
+
+    always_ff @(posedge e3_coefficient_clk or negedge core_rst_n) begin
+      if (!core_rst_n)
+        e3_radius_squared_copy <= '0;
+      else
+        e3_radius_squared_copy <= radius_squared;
+    end
+
+    assign e3_radius_squared[group] = e3_radius_squared_copy;
   end
 
   // Lane stage (E3) and bitmap write stage (E4)
@@ -328,7 +375,7 @@ module rast_engine
       .offset_across(lane_offset_across[lane]),
       .enable(e2_lane_mask[lane] && (!e2_rectangle || e2_box_row)),
       .rectangle(e3_rectangle),
-      .radius_squared(e3_radius_squared),
+      .radius_squared(e3_radius_squared[lane / 4]),
       .hit(lane_hit[lane])
     );
   end
