@@ -1,7 +1,8 @@
 // Sticky error bits and the core side of their clear handshake.
-// The register file raises clear_request with clear_mask held stable; the
-// core clears the masked bits, raises clear_acknowledge, and drops it once
-// the request has fallen. An overflow in the cycle of a clear stays set.
+// The register file raises clear_request with clear_mask held stable. The
+// core takes the mask in the first cycle of the synchronized request, clears
+// those bits in the next, and holds clear_acknowledge until the request has
+// fallen. An overflow in the cycle of a clear stays set.
 module error_flags (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,7 +16,9 @@ module error_flags (
 );
 
   logic       request;
-  logic [1:0] clear;
+  logic       take_mask;
+  logic       clear;
+  logic [1:0] mask;
 
   sync_2ff u_sync_request (
     .clk(clk),
@@ -24,14 +27,22 @@ module error_flags (
     .sync_out(request)
   );
 
-  assign clear = request && !clear_acknowledge ? clear_mask : 2'b00;
+  assign take_mask = request && !clear_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (take_mask) begin
+      mask <= clear_mask;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       errors <= '0;
+      clear <= 1'b0;
       clear_acknowledge <= 1'b0;
     end else begin
-      errors <= (errors & ~clear) | {store_overflow, bin_overflow};
+      errors <= (errors & ~(clear ? mask : 2'b00)) | {store_overflow, bin_overflow};
+      clear <= take_mask;
       clear_acknowledge <= request;
     end
   end
