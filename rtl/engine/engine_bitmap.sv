@@ -26,7 +26,7 @@ module engine_bitmap (
     logic read_select;
     logic read_row;
     logic row_clk;
-    logic [31:0] row_pixels;
+    logic [31:0] e4_pixels;
 
     assign write_row = write_valid && write_select_low[row % 4] && write_select_high[row / 4];
     assign read_select = read_select_low[row % 4] && read_select_high[row / 4];
@@ -41,14 +41,14 @@ module engine_bitmap (
 
     always_ff @(posedge row_clk or negedge core_rst_n) begin
       if (!core_rst_n)
-        row_pixels <= '0;
+        e4_pixels <= '0;
       else if (read_row)
-        row_pixels <= '0;
+        e4_pixels <= '0;
       else
-        row_pixels <= set_mask | (row_pixels & ~clear_mask);
+        e4_pixels <= set_mask | (e4_pixels & ~clear_mask);
     end
 
-    assign read_terms[row] = read_select ? row_pixels : '0;
+    assign read_terms[row] = read_select ? e4_pixels : '0;
   end
 
   // Read multiplexer
