@@ -67,6 +67,7 @@ module rast_top
   prim_rx u_prim_rx (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .prim_valid(prim_valid),
     .prim_first(prim_first),
     .prim_data(prim_data),

@@ -62,14 +62,26 @@ module binner (
     end
   end
 
+  logic job_clk;
+
+  clock_gate u_gate_job (
+    .clk(clk),
+    .enable(token_job),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_tile_last <= token_tile_last;
+    job_index <= token_index;
+    job_group_first <= token_group_first;
+    job_group_last <= token_group_last;
+    job_last <= token_last;
+  end
+
   always_ff @(posedge clk) begin
     if (token_job) begin
       job_tile <= token_tile_first;
-      job_tile_last <= token_tile_last;
-      job_index <= token_index;
-      job_group_first <= token_group_first;
-      job_group_last <= token_group_last;
-      job_last <= token_last;
     end else if (job_active) begin
       job_tile <= job_tile + 5'd2;
     end
@@ -169,13 +181,20 @@ module binner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_active) begin
-      write_buffer <= input_buffer;
-      write_address[0] <= {pair_tile[0][4:1], pair_count[0][4:0]};
-      write_address[1] <= {pair_tile[1][4:1], pair_count[1][4:0]};
-      write_entry <= {2'b00, job_group_last, job_group_first, job_index};
-    end
+  logic write_clk;
+
+  clock_gate u_gate_write (
+    .clk(clk),
+    .enable(job_active),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_buffer <= input_buffer;
+    write_address[0] <= {pair_tile[0][4:1], pair_count[0][4:0]};
+    write_address[1] <= {pair_tile[1][4:1], pair_count[1][4:0]};
+    write_entry <= {2'b00, job_group_last, job_group_first, job_index};
   end
 
   // bin macros and their capture registers

@@ -359,23 +359,50 @@ module dispatcher (
   end
 
   // tile and entry queues
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < 4; engine++) begin
-      if (assign_tile[engine]) begin
-        total[engine] <= fill_count;
-        tile[engine] <= next_tile[4:0];
-      end
+  logic [3:0] queue_clk;
+  logic [3:0] tile_clk;
 
+  for (genvar engine = 0; engine < 4; engine++) begin : g_queue
+    clock_gate u_gate_queue (
+      .clk(clk),
+      .enable(fetched[engine] || push[engine]),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[engine])
+    );
+
+    clock_gate u_gate_tile (
+      .clk(clk),
+      .enable(assign_tile[engine]),
+      .test_enable(scan_en),
+      .gated_clk(tile_clk[engine])
+    );
+
+    logic [4:0]  tile_column;
+    logic [5:0]  entries;
+    logic [13:0] head;
+    logic [13:0] second;
+
+    always_ff @(posedge tile_clk[engine]) begin
+      entries <= fill_count;
+      tile_column <= next_tile[4:0];
+    end
+
+    always_ff @(posedge queue_clk[engine]) begin
       if (fetched[engine]) begin
-        queue[engine][0] <= push[engine] && queue_count[engine] == 2'd1 ? push_entry[engine] : queue[engine][1];
-      end else if (push[engine] && queue_count[engine] == 2'd0) begin
-        queue[engine][0] <= push_entry[engine];
+        head <= push[engine] && queue_count[engine] == 2'd1 ? push_entry[engine] : second;
+      end else if (queue_count[engine] == 2'd0) begin
+        head <= push_entry[engine];
       end
 
-      if (push[engine] && queue_count[engine] == (fetched[engine] ? 2'd2 : 2'd1)) begin
-        queue[engine][1] <= push_entry[engine];
+      if (queue_count[engine] == (fetched[engine] ? 2'd2 : 2'd1)) begin
+        second <= push_entry[engine];
       end
     end
+
+    assign total[engine] = entries;
+    assign tile[engine] = tile_column;
+    assign queue[engine][0] = head;
+    assign queue[engine][1] = second;
   end
 
   // output registers, placed at the engines' west edges

@@ -6,6 +6,7 @@
 module prim_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        prim_valid,
   input  logic        prim_first,
@@ -83,20 +84,28 @@ module prim_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (push && count == 2'd1) begin
-        slot0 <= {prim_first, prim_data};
-      end else begin
-        slot0 <= slot1;
-      end
-    end else if (push && count == 2'd0) begin
-      slot0 <= {prim_first, prim_data};
-    end
+  logic [2:0] slot_clk;
+  logic [2:0] slot_load;
 
-    if (push && !pop && count == 2'd1) begin
-      slot1 <= {prim_first, prim_data};
-    end
+  assign slot_load[0] = pop || (push && count == 2'd0);
+  assign slot_load[1] = push && !pop && count == 2'd1;
+  assign slot_load[2] = start_pair || take_beat0;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_load[slot]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[slot])
+    );
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    slot0 <= pop && !(push && count == 2'd1) ? slot1 : {prim_first, prim_data};
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    slot1 <= {prim_first, prim_data};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,10 +119,8 @@ module prim_rx (
   end
 
   // pairing and store index
-  always_ff @(posedge clk) begin
-    if (start_pair || take_beat0) begin
-      beat0 <= slot0[63:0];
-    end
+  always_ff @(posedge slot_clk[2]) begin
+    beat0 <= slot0[63:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
