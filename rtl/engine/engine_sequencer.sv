@@ -48,15 +48,15 @@ module engine_sequencer
   localparam int LANE_BITS = $clog2(LANES);
 
   // Walk
-  logic                e1_walk_clk;
-  logic [RUN_BITS-1:0]     e1_run;
-  logic [RUNS_PER_ROW-1:0] e1_run_select;
-  logic [4:0]              e1_row;
+  logic                           e1_walk_clk;
+  logic [RUN_BITS-1:0]            e1_run;
+  logic [RUNS_PER_ROW-1:0]        e1_run_select;
+  logic [4:0]                     e1_row;
   (* keep *) logic [RUN_BITS-1:0] e1_run_along;
   (* keep *) logic [RUN_BITS-1:0] e1_run_across;
-  (* keep *) logic [4:0]   e1_row_along;
-  (* keep *) logic [4:0]   e1_row_across;
-  logic                    row_done;
+  (* keep *) logic [4:0]          e1_row_along;
+  (* keep *) logic [4:0]          e1_row_across;
+  logic                           row_done;
 
   clock_gate u_e1_gate (
     .clk(core_clk),

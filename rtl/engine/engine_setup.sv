@@ -1,8 +1,7 @@
-// Per-record setup (E1) of the raster engine.
-// It forms the record's along and across sums at the center of band pixel (0, 0), in sixteenths of the exact
-// sums, together with the tile's column mask, the rectangle's row bounds and the run range that the sequencer
-// walks. Every record has at least four runs, so the port register holds it for four cycles, and one
-// multiplier forms the four products in turn. The coefficients load in the fourth cycle, with the sequencer.
+// Per-record setup (E1): the record's along and across sums at the center of band pixel (0, 0), in sixteenths
+// of the exact sums, the tile's column mask, the rectangle's row bounds and the run range for the sequencer.
+// Every record has at least four runs, so the port register holds it for four cycles and one multiplier forms
+// the four products in turn. The coefficients load in the fourth cycle, together with the sequencer.
 module engine_setup
   import rast_pkg::*;
 #(
@@ -36,10 +35,10 @@ module engine_setup
   output logic signed [28:0]       e1_along,
   output logic signed [29:0]       e1_along_end,
   output logic signed [28:0]       e1_across,
-  output logic signed [15:0]       e1_along_direction_x,
-  output logic signed [15:0]       e1_along_direction_y,
-  output logic signed [15:0]       e1_across_direction_x,
-  output logic signed [15:0]       e1_across_direction_y,
+  (* keep *) output logic signed [15:0] e1_along_direction_x,
+  (* keep *) output logic signed [15:0] e1_along_direction_y,
+  (* keep *) output logic signed [15:0] e1_across_direction_x,
+  (* keep *) output logic signed [15:0] e1_across_direction_y,
   output logic signed [15:0]       e1_lane_direction_x [PAIRS],
   output logic signed [15:0]       e1_lane_direction_y [PAIRS],
   output logic [HALF_BITS-1:0]     e1_radius,
@@ -127,16 +126,15 @@ module engine_setup
   assign start_run = run_first;
   assign start_row = {group_first, 2'b00};
 
-
   // Steps 1 to 3 follow the port register's first cycle. Step 0 takes the operands that the selects give
   // when idle. The selects have registers of their own, one for every eight or nine bits that they steer, so
   // that none drives more than about twenty gates.
-  logic [2:0] e1_step;
-  logic [1:0] e1_select_start_y;
-  logic [1:0] e1_select_negated;
-  logic [1:0] e1_select_direction_y;
-  logic [1:0] e1_select_minus_x;
-  logic [3:0] e1_select_accumulator;
+  logic [2:0]            e1_step;
+  (* keep *) logic [1:0] e1_select_start_y;
+  (* keep *) logic [1:0] e1_select_negated;
+  (* keep *) logic [1:0] e1_select_direction_y;
+  (* keep *) logic [1:0] e1_select_minus_x;
+  (* keep *) logic [3:0] e1_select_accumulator;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -161,6 +159,7 @@ module engine_setup
   // Multiply-accumulate, one product a step
   // The sums are biased by -2^22 (-2^18 after the shift), which the lanes' steps carry the other way, so that
   // the lane adders need no sign extension.
+  logic signed [16:0] start_x_wide;
   logic signed [16:0] start_y_wide;
   logic signed [16:0] factor_start;
   logic signed [15:0] factor_direction;
@@ -172,12 +171,18 @@ module engine_setup
   logic signed [28:0] e1_along_hold;
   logic signed [16:0] e1_start_y_negated;
 
+  assign start_x_wide = 17'(start_x);
   assign start_y_wide = 17'(start_y);
 
   always_comb begin
-    for (int i = 0; i < 17; i++)
-      factor_start[i] = e1_select_start_y[i / 9] ? (e1_select_negated[i / 9] ? e1_start_y_negated[i] : start_y_wide[i])
-                                                 : (i < 16 ? start_x[i] : start_x[15]);
+    for (int i = 0; i < 17; i++) begin
+      if (!e1_select_start_y[i / 9])
+        factor_start[i] = start_x_wide[i];
+      else if (e1_select_negated[i / 9])
+        factor_start[i] = e1_start_y_negated[i];
+      else
+        factor_start[i] = start_y_wide[i];
+    end
     for (int i = 0; i < 16; i++) begin
       factor_direction[i] = e1_select_direction_y[i / 8] ? direction_y[i] : direction_x[i];
       direction_x_term[i] = direction_x[i] ^ e1_select_minus_x[i / 8];
@@ -187,8 +192,8 @@ module engine_setup
   end
 
   // 8 uy + 8 ux, or 8 uy - 8 ux from the one's complement of ux and a carry in
-  assign constant = 34'sd8 * 34'(direction_y) + 34'sd8 * 34'(direction_x_term) + (e1_select_minus_x[0] ? 34'sd8 : 34'sd0)
-                  - 34'sd4194304;
+  assign constant = 34'sd8 * 34'(direction_y) + 34'sd8 * 34'(direction_x_term)
+                  + (e1_select_minus_x[0] ? 34'sd8 : 34'sd0) - 34'sd4194304;
   assign accumulate = base - 34'(factor_start) * 34'(factor_direction);
 
   logic e1_multiply_clk;

@@ -223,17 +223,19 @@ module rast_engine
   );
 
   // E2 coefficients, loaded with the record's first run
-  logic                 e2_coefficient_clk;
-  (* keep *) logic [5:0]           e2_radius_high;
-  (* keep *) logic [5:0]           e2_radius_high_copy;
-  (* keep *) logic [5:0]           e2_radius_high_cross;
-  (* keep *) logic [5:0]           e2_radius_low;
-  (* keep *) logic [5:0]           e2_radius_low_copy;
-  (* keep *) logic [5:0]           e2_radius_low_cross;
-  logic                 e2_rectangle;
-  logic                 e2_dark;
-  logic [18:0]          lane_offset_along [LANES];
-  logic [18:0]          lane_offset_across [LANES];
+  // The radius is held in copies of its 6-bit halves, one for each operand of the three products that square
+  // it, so that no register drives a whole multiplier.
+  logic                  e2_coefficient_clk;
+  (* keep *) logic [5:0] e2_radius_high;
+  (* keep *) logic [5:0] e2_radius_high_copy;
+  (* keep *) logic [5:0] e2_radius_high_cross;
+  (* keep *) logic [5:0] e2_radius_low;
+  (* keep *) logic [5:0] e2_radius_low_copy;
+  (* keep *) logic [5:0] e2_radius_low_cross;
+  logic                  e2_rectangle;
+  logic                  e2_dark;
+  logic [18:0]           lane_offset_along [LANES];
+  logic [18:0]           lane_offset_across [LANES];
 
   clock_gate u_e2_coefficient_gate (
     .clk(core_clk),
@@ -287,8 +289,6 @@ module rast_engine
   end
 
   // E3 coefficients
-  // The radius is squared from copies of its 6-bit halves, so that no register drives a whole multiplier, and
-  // the square has a copy for every four lanes.
   logic                   e3_coefficient_clk;
   logic [2*HALF_BITS-1:0] e3_radius_squared [GROUPS];
   logic                   e3_rectangle;
@@ -311,6 +311,7 @@ module rast_engine
     end
   end
 
+  // Radius squared, one copy for every four lanes
   logic [2*HALF_BITS-1:0] radius_squared;
 
   assign radius_squared = {12'(e2_radius_high * e2_radius_high_copy), 12'd0}
