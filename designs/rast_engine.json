@@ -21,7 +21,9 @@
       "+test=random +gaps +seed=2",
       "+test=random +stalls +seed=3",
       "+test=diagonal +gaps +stalls +seed=4",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=sweep +seed=6",
+      "+test=sweep +seed=7 +gaps +stalls"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,6 +143,7 @@ module rast_engine_tb;
   int previous_runs;
   bit valid_held;
   int drain_cycle;
+  int release_cycle;
   logic [4:0] drain_tile;
   logic drain_band;
   bit drain_unstalled;
@@ -167,6 +168,7 @@ module rast_engine_tb;
     previous_runs = 0;
     valid_held = 1'b0;
     drain_cycle = 0;
+    release_cycle = -1;
     drain_tile = '0;
     drain_band = 1'b0;
     drain_unstalled = 1'b0;
@@ -180,6 +182,7 @@ module rast_engine_tb;
 
     if (!core_rst_n) begin
       reset_seen = 1'b1;
+      release_cycle = cycle + 1;
       if (rec_ready !== 1'b0) fail("rec_ready is not low in reset");
       if (row_valid !== 1'b0) fail("row_valid is not low in reset");
       rows_left = 0;
@@ -241,8 +244,14 @@ module rast_engine_tb;
         fail($sformatf("row %0d missing in its cycle with row_ready high", 32 - rows_left));
       end
 
-      // Commands
+      // Commands: a record waits only while runs are left to walk, and the engine is ready soon after reset
       if (!rec_valid) valid_held = 1'b0;
+      if (rec_valid && !rec_drain && !rec_ready && rows_left == 0 && previous_is_record && accepted > 0
+          && cycle >= accept_cycle[accepted - 1] + previous_runs)
+        fail($sformatf("record held back %0d cycles after one of %0d runs", cycle - accept_cycle[accepted - 1], previous_runs));
+      if (release_cycle >= 0 && rec_ready !== 1'b1 && cycle > release_cycle + 4)
+        fail("rec_ready still low 4 cycles after reset with nothing to do");
+      if (rec_ready === 1'b1 || rec_take) release_cycle = -1;
       if (rec_take) begin
         accept_cycle[accepted] = cycle;
         runs = rec_drain ? 0 : record_runs(rec_data, rec_tile, rec_group_first, rec_group_last);
@@ -380,6 +389,196 @@ module rast_engine_tb;
     end
   endtask
 
+  // Random records through the specification's setup and pixel test, a check apart from the model's cases
+  logic [31:0] sweep_random;
+
+  function automatic int sweep_range(input int low, input int high);
+    sweep_random = xorshift(sweep_random);
+    return low + int'(sweep_random % 32'(high - low + 1));
+  endfunction
+
+  function automatic int sweep_half();
+    sweep_random = xorshift(sweep_random);
+    case (sweep_random[1:0])
+      2'd0: return sweep_range(0, 64);
+      2'd1: return sweep_range(0, 600);
+      2'd2: return sweep_range(0, 4095);
+      default: return sweep_range(3000, 4095);
+    endcase
+  endfunction
+
+  function automatic int floor_shift(input longint value, input int bits);
+    return int'(value >>> bits);
+  endfunction
+
+  function automatic bit pixel_inside(input logic [127:0] record, input int cx, input int cy);
+    longint sx;
+    longint sy;
+    longint ux;
+    longint uy;
+    longint rx;
+    longint ry;
+    longint along;
+    longint across;
+    longint distance;
+    longint radius;
+    sx = longint'($signed(record[15:0]));
+    sy = longint'($signed(record[31:16]));
+    ux = longint'($signed(record[47:32]));
+    uy = longint'($signed(record[63:48]));
+    if (record[REC_RECT]) return sx <= cx && cx <= ux && sy <= cy && cy <= uy;
+    rx = cx - sx;
+    ry = cy - sy;
+    along = (rx * ux + ry * uy) >>> 14;
+    across = (rx * uy - ry * ux) >>> 14;
+    if (along < 0) distance = along;
+    else if (along > longint'(record[REC_LEN +: LEN_BITS])) distance = along - longint'(record[REC_LEN +: LEN_BITS]);
+    else distance = 0;
+    radius = longint'(record[REC_HX +: HALF_BITS]);
+    return distance * distance + across * across <= radius * radius;
+  endfunction
+
+  task automatic sweep_record(input int tile, output logic [127:0] record, output logic [2:0] group_first,
+                              output logic [2:0] group_last);
+    int hx;
+    int hy;
+    int half;
+    int sx;
+    int sy;
+    int ex;
+    int ey;
+    int xmin;
+    int xmax;
+    int ymin;
+    int ymax;
+    int xf;
+    int xl;
+    int yf;
+    int yl;
+    bit rectangle;
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      hx = sweep_half();
+      hy = sweep_half();
+      half = hx > hy ? hx : hy;
+      rectangle = sweep_range(0, 2) == 0;
+      sx = sweep_range(-half - 16, 16384 + half + 16);
+      if (sweep_range(0, 1) == 0) sx = 512 * tile + sweep_range(-3000, 3000);
+      if (sx < -half - 16) sx = -half - 16;
+      if (sx > 16384 + half + 16) sx = 16384 + half + 16;
+      sy = sweep_range(-half - 16, 512 + half + 16);
+      ex = sweep_range(-half - 16, 16384 + half + 16);
+      ey = sweep_range(-half - 16, 512 + half + 16);
+      case (sweep_range(0, 3))
+        0: begin
+          ex = sx;
+          ey = sy;
+        end
+        1: ex = sx;
+        2: ey = sy;
+        default: if (rectangle) ey = sy;
+      endcase
+      if (rectangle) begin
+        xmin = (sx < ex ? sx : ex) - hx;
+        xmax = (sx > ex ? sx : ex) + hx;
+        ymin = (sy < ey ? sy : ey) - hy;
+        ymax = (sy > ey ? sy : ey) + hy;
+      end else begin
+        xmin = (sx < ex ? sx : ex) - hx;
+        xmax = (sx > ex ? sx : ex) + hx;
+        ymin = (sy < ey ? sy : ey) - hx;
+        ymax = (sy > ey ? sy : ey) + hx;
+      end
+      xf = floor_shift(xmin + 7, 4);
+      xl = floor_shift(xmax - 8, 4);
+      yf = floor_shift(ymin + 7, 4);
+      yl = floor_shift(ymax - 8, 4);
+      if (xf < 0) xf = 0;
+      if (xl > 1023) xl = 1023;
+      if (yf < 0) yf = 0;
+      if (yl > 31) yl = 31;
+      found = xf <= xl && yf <= yl && (xf >> 5) <= tile && tile <= (xl >> 5);
+    end
+
+    record = '0;
+    if (rectangle) begin
+      record[15:0] = 16'(xmin);
+      record[31:16] = 16'(ymin);
+      record[47:32] = 16'(xmax);
+      record[63:48] = 16'(ymax);
+    end else begin
+      real dx;
+      real dy;
+      real length;
+      dx = real'(ex - sx);
+      dy = real'(ey - sy);
+      length = $sqrt(dx * dx + dy * dy);
+      record[15:0] = 16'(sx);
+      record[31:16] = 16'(sy);
+      if (length == 0.0) begin
+        record[47:32] = 16'd16384;
+      end else begin
+        record[47:32] = 16'($rtoi($floor(dx / length * 16384.0 + 0.5)));
+        record[63:48] = 16'($rtoi($floor(dy / length * 16384.0 + 0.5)));
+        record[REC_LEN +: LEN_BITS] = LEN_BITS'($rtoi($floor(length + 0.5)));
+      end
+    end
+    record[REC_HX +: HALF_BITS] = HALF_BITS'(hx);
+    record[REC_HY +: HALF_BITS] = HALF_BITS'(hy);
+    record[REC_RECT] = rectangle;
+    record[REC_DARK] = sweep_range(0, 3) != 0;
+    record[REC_XFIRST +: COL_BITS] = COL_BITS'(xf);
+    record[REC_XLAST +: COL_BITS] = COL_BITS'(xl);
+    group_first = 3'(yf >> 2);
+    group_last = 3'(yl >> 2);
+  endtask
+
+  task automatic generate_sweep(input int tiles);
+    logic [31:0] bitmap [0:31];
+    int count;
+    count = 0;
+    row_total = 0;
+    for (int k = 0; k < tiles; k++) begin
+      int tile;
+      int records;
+      logic band;
+      tile = sweep_range(0, 31);
+      records = sweep_range(1, 6);
+      band = 1'(sweep_range(0, 1));
+      for (int r = 0; r < 32; r++) bitmap[r] = '0;
+      for (int n = 0; n < records; n++) begin
+        logic [127:0] record;
+        logic [2:0] group_first;
+        logic [2:0] group_last;
+        int first_column;
+        int last_column;
+        sweep_record(tile, record, group_first, group_last);
+        count++;
+        commands[count] = {3'b000, 1'b0, band, group_last, group_first, 5'(tile), record};
+        first_column = int'(record[REC_XFIRST +: COL_BITS]);
+        last_column = int'(record[REC_XLAST +: COL_BITS]);
+        for (int y = 4 * int'(group_first); y <= 4 * int'(group_last) + 3; y++) begin
+          for (int i = 0; i < 32; i++) begin
+            int x;
+            x = 32 * tile + i;
+            if (x >= first_column && x <= last_column && pixel_inside(record, 16 * x + 8, 16 * y + 8))
+              bitmap[y][i] = record[REC_DARK];
+          end
+        end
+      end
+      count++;
+      commands[count] = {3'b000, 1'b1, band, 3'b000, 3'b000, 5'(tile), 128'b0};
+      for (int r = 0; r < 32; r++) begin
+        row_total++;
+        rows[row_total] = {1'b0, band, 5'(tile), 5'(r), bitmap[r]};
+      end
+    end
+    command_total = count;
+    commands[0] = 144'(count);
+    rows[0] = 44'(row_total);
+  endtask
+
   task automatic apply_reset(input int cycles);
     #(period_ns / 4.0);
     core_rst_n = 1'b0;
@@ -514,8 +713,10 @@ module rast_engine_tb;
     stalls = $test$plusargs("stalls");
     driver_random = 32'h9e37_79b9 ^ seed;
     ready_random = 32'h85eb_ca6b ^ (seed << 4);
+    sweep_random = 32'h27d4_eb2f ^ (seed << 9);
     case_name = test_name == "reset" ? "random" : test_name;
-    load_case(case_name);
+    if (test_name == "sweep") generate_sweep(80);
+    else load_case(case_name);
 
     #1;
     core_rst_n = 1'b0;
