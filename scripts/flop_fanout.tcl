@@ -36,9 +36,7 @@ if {![llength $flops]} {
   cannot_run "$layout has no flops"
 }
 
-set worst ""
-set worst_count -1
-set over 0
+set counts {}
 foreach flop $flops {
   set count 0
   set visited [dict create]
@@ -47,15 +45,23 @@ foreach flop $flops {
       incr count [sinks [$iterm getNet] visited]
     }
   }
-  if {$count > $limit} {
-    miss "[plain [$flop getName]] drives $count sinks"
-    incr over
-  }
-  if {$count > $worst_count} {
-    set worst_count $count
-    set worst [plain [$flop getName]]
+  lappend counts [list [plain [$flop getName]] $count]
+}
+set counts [lsort -integer -decreasing -index 1 [lsort -index 0 $counts]]
+
+# The twenty worst misses are listed
+set over 0
+foreach entry $counts {
+  lassign $entry name count
+  if {$count <= $limit} break
+  if {[incr over] <= 20} {
+    miss "$name drives $count sinks"
   }
 }
+if {$over > 20} {
+  miss "[expr {$over - 20}] more flops drive over $limit sinks"
+}
 
+lassign [lindex $counts 0] worst worst_count
 puts "flop fanout: $worst_count sinks at $worst, limit $limit, $over of [llength $flops] flops over"
 finish "flop fanout"

@@ -14,7 +14,7 @@ proc cannot_run {message} {
 
 proc finish {check} {
   if {$::check_misses} {
-    puts "$check: FAIL ($::check_misses misses)"
+    puts "$check: FAIL"
     exit 1
   }
   puts "$check: PASS"

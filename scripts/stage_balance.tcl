@@ -11,7 +11,8 @@ set period [get_property [get_clocks core_clk] period]
 
 # Stages by register name
 # A stage's registers carry its prefix (e1_ to eN_) in their own name. E0 is the port register and
-# does no arithmetic. The last stage writes the bitmap, so its paths end at the bitmap registers.
+# does no arithmetic. The last stage writes the bitmap, so where the bitmap registers carry no
+# prefix of their own, their paths make one more stage.
 set stages [dict create]
 set bitmap {}
 foreach cell [get_cells *] {
@@ -26,8 +27,8 @@ foreach cell [get_cells *] {
     lappend bitmap {*}$data
   }
 }
-if {![dict size $stages] || ![llength $bitmap]} {
-  cannot_run "no stage registers (e1_ ...) or no bitmap registers ($bitmap_pattern) in $layout"
+if {![dict size $stages]} {
+  cannot_run "no stage registers (e1_ ...) in $layout"
 }
 set last [tcl::mathfunc::max {*}[dict keys $stages]]
 for {set number 1} {$number <= $last} {incr number} {
@@ -35,7 +36,9 @@ for {set number 1} {$number <= $last} {incr number} {
     cannot_run "stage e$number has no registers"
   }
 }
-dict set stages [expr {$last + 1}] $bitmap
+if {[llength $bitmap]} {
+  dict set stages [expr {$last + 1}] $bitmap
+}
 
 foreach number [lsort -integer [dict keys $stages]] {
   set pins [dict get $stages $number]

@@ -1,0 +1,66 @@
+# Project checks of what sign-off does not measure: placed layouts, scan, reset and flat timing
+
+CHECKS := $(BUILD)/checks
+CHECK_LEVELS := rast_engine rast_top
+
+# Placed databases the layout checks read, and the stitched netlists of the scan check
+FLOORPLAN_STAGE := 5_scan_stitch
+PLACED_STAGE := 6_place
+STITCHED_STAGE := 6_place
+
+# Sign-off output folders of the routed levels, for flat timing
+FLAT_TOP := $(BUILD)/signoff/rast_top
+FLAT_ENGINE := $(BUILD)/signoff/rast_engine
+
+# layout_check LEVEL DEF SCRIPT
+layout_check = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(1)/$(2).def \
+  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/$(3).tcl
+
+.PHONY: checks check-fanout check-stage-balance check-floorplan check-scan check-reset check-flat-timing
+
+checks: check-fanout check-stage-balance check-floorplan check-scan check-reset
+
+# Engine after placement and timing repair
+check-fanout:
+	$(call layout_check,rast_engine,$(PLACED_STAGE),flop_fanout)
+
+check-stage-balance:
+	$(call layout_check,rast_engine,$(PLACED_STAGE),stage_balance)
+
+# Floorplan and scan targets of every level that the Makefile builds
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-scan-$(level) check-reset-$(level))
+
+$(foreach level,$(CHECK_LEVELS),check-floorplan-$(level)): check-floorplan-%:
+	$(call layout_check,$*,$(FLOORPLAN_STAGE),floorplan_targets)
+
+# Scan shift through every chain; the top's chains run through the engines' own netlist
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+check-scan-rast_engine:
+	python3 scripts/scan_shift.py --design designs/rast_engine.json \
+	  --netlist $(BUILD)/rast_engine/$(STITCHED_STAGE).v --out $(CHECKS)/scan/rast_engine
+
+check-scan-rast_top:
+	python3 scripts/scan_shift.py --design designs/rast_top.json \
+	  --netlist $(BUILD)/rast_top/$(STITCHED_STAGE).v --netlist $(BUILD)/rast_engine/$(STITCHED_STAGE).v \
+	  --out $(CHECKS)/scan/rast_top
+
+# Four-state reset check of each level's RTL
+check-reset: $(foreach level,$(CHECK_LEVELS),check-reset-$(level))
+
+$(foreach level,$(CHECK_LEVELS),check-reset-$(level)): check-reset-%:
+	python3 scripts/reset_check.py --design designs/$*.json --simulator '$(FOUR_STATE_SIMULATOR)' \
+	  --out $(CHECKS)/reset/$*
+
+# Flat timing of the routed top with its engines, both modes at the slow and fast corners
+check-flat-timing:
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_TOP=$(FLAT_TOP) FLAT_ENGINE=$(FLAT_ENGINE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status

@@ -1,0 +1,77 @@
+# Flat timing of the top with its engines: routed netlists and parasitics of both levels, one mode and corner
+foreach variable {FLAT_TOP FLAT_ENGINE CHECK_MODE CHECK_CORNER} {
+  if {![info exists ::env($variable)]} {
+    puts "ERROR $variable is not set"
+    exit 2
+  }
+}
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![dict exists $corner_names $corner]} {
+  puts "ERROR no corner $corner"
+  exit 2
+}
+
+# Inputs
+# Each level's folder holds its final netlist and one extracted parasitics file a corner.
+set sdc constraints/rast_top.$mode.sdc
+set top_netlist $::env(FLAT_TOP)/layout/final.v
+set engine_netlist $::env(FLAT_ENGINE)/layout/final.v
+set top_parasitics $::env(FLAT_TOP)/parasitics/[dict get $corner_names $corner].spef
+set engine_parasitics $::env(FLAT_ENGINE)/parasitics/[dict get $corner_names $corner].spef
+foreach file [list $sdc $top_netlist $engine_netlist $top_parasitics $engine_parasitics] {
+  if {![file readable $file]} {
+    puts "ERROR cannot read $file"
+    exit 2
+  }
+}
+
+proc read_checked {args} {
+  utl::redirectStringBegin
+  set failed [catch {uplevel 1 $args} result]
+  set messages [utl::redirectStringEnd]
+  if {$failed || [regexp {\[(ERROR|WARNING) (STA|ORD|ODB)-} $messages]} {
+    puts $messages
+    puts "ERROR [lrange $args 0 end] did not read cleanly: $result"
+    exit 2
+  }
+}
+
+read_checked read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_checked read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
+}
+read_checked read_verilog $engine_netlist
+read_checked read_verilog $top_netlist
+read_checked link_design rast_top
+read_checked read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# The engines' own parasitics are read under each instance's path.
+set engines [get_cells -filter "ref_name == rast_engine" *]
+if {[llength $engines] != 4} {
+  puts "ERROR the top holds [llength $engines] engines, not 4"
+  exit 2
+}
+read_checked read_spef $top_parasitics
+foreach engine $engines {
+  read_checked read_spef -path [get_full_name $engine] $engine_parasitics
+}
+set unannotated [report_parasitic_annotation]
+
+# Results
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "flat timing %s %s: worst setup slack %.3f ns" $mode $corner $setup]
+puts [format "flat timing %s %s: worst hold slack %.3f ns" $mode $corner $hold]
+if {$setup < 0 || $hold < 0} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  puts "flat timing $mode $corner: FAIL"
+  exit 1
+}
+puts "flat timing $mode $corner: PASS"
