@@ -1,11 +1,12 @@
 // Bin sequencer.
 // Tiles go in order to free engines. For each engine a two-entry queue is
 // filled from its tile's bin, and one record a cycle is fetched from the
-// store for the engine whose next record is due soonest. Every engine's
+// store, in turn among the engines whose next record is due. Every engine's
 // readiness is predicted from the run counts of its records, so a record is
-// fetched three cycles before the engine can take it; a record that lands
-// while its engine's output register is still full stops the fetch
-// pipeline. The drain follows the tile's last record by count.
+// fetched up to six cycles before the engine can take it and lands three
+// cycles later; a record that lands while its engine's output register is
+// still full stops the fetch pipeline. The drain follows the tile's last
+// record by count.
 module dispatcher (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -40,7 +41,7 @@ module dispatcher (
 
   localparam int RUN_SHIFT = 5 - RUN_BITS;
   localparam int COUNT_BITS = 9;
-  localparam logic [COUNT_BITS-1:0] FETCH_AHEAD = 5;
+  localparam logic [COUNT_BITS-1:0] FETCH_AHEAD = 6;
   localparam logic [COUNT_BITS-1:0] DRAIN_WAIT = COUNT_BITS'(TILE_ROWS - 1);
 
   typedef logic [COUNT_BITS-1:0] count_t;
@@ -153,12 +154,13 @@ module dispatcher (
     end
   end
 
-  // record fetch: choose the engine whose next record is due soonest
+  // record fetch, round robin among the engines whose next record is due
   logic       stall;
   logic [3:0] fetch_request;
   logic       fetch;
   logic [1:0] fetch_engine;
-  count_t     fetch_best;
+  logic [1:0] fetch_last;
+  logic       fetch_found;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
@@ -169,15 +171,23 @@ module dispatcher (
           && wait_count[engine] <= FETCH_AHEAD;
     end
 
-    fetch_engine = '0;
-    fetch_best = '1;
-    for (int engine = 0; engine < 4; engine++) begin
-      if (fetch_request[engine] && wait_count[engine] < fetch_best) begin
-        fetch_engine = 2'(engine);
-        fetch_best = wait_count[engine];
+    fetch_engine = fetch_last;
+    fetch_found = 1'b0;
+    for (int step = 1; step <= 4; step++) begin
+      if (!fetch_found && fetch_request[2'(fetch_last + 2'(step))]) begin
+        fetch_engine = 2'(fetch_last + 2'(step));
+        fetch_found = 1'b1;
       end
     end
-    fetch = fetch_request != 4'd0 && !stall;
+    fetch = fetch_found && !stall;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_last <= 2'd3;
+    end else if (fetch) begin
+      fetch_last <= fetch_engine;
+    end
   end
 
   assign store_read = fetch;

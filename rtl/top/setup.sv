@@ -1,5 +1,5 @@
 // Record setup pipeline.
-// Ten stages S0 to S9 and an output register turn a primitive into its
+// Nine stages S0 to S8 and an output register turn a primitive into its
 // 128-bit record: box and columns, squared length, a table seed for the
 // reciprocal square root, one Newton step, then unit direction and length.
 // A primitive enters only when S0 is empty, so two neighbouring stages never
@@ -73,7 +73,7 @@ module setup (
     logic        last;
   } pass_t;
 
-  logic [9:0] valid;
+  logic [8:0] valid;
   logic       advance;
 
   assign advance = !out_valid || out_accept;
@@ -84,19 +84,19 @@ module setup (
       valid <= '0;
       out_valid <= 1'b0;
     end else if (advance) begin
-      valid <= {valid[8:0], issue_valid && take};
-      out_valid <= valid[9];
+      valid <= {valid[7:0], issue_valid && take};
+      out_valid <= valid[8];
     end
   end
 
   // clock gates, one for each register group; the multiplier outputs of
   // S1 to S2 and of S4 to S5 load in both stages of their pair
-  logic [10:0] load;
-  logic [10:0] gate_enable;
-  logic [10:0] stage_clk;
+  logic [9:0] load;
+  logic [9:0] gate_enable;
+  logic [9:0] stage_clk;
 
   assign load[0] = issue_valid && take;
-  assign load[10:1] = valid & {10{advance}};
+  assign load[9:1] = valid & {9{advance}};
 
   always_comb begin
     gate_enable = load;
@@ -104,7 +104,7 @@ module setup (
     gate_enable[5] = load[5] || load[6];
   end
 
-  for (genvar stage = 0; stage < 11; stage++) begin : g_gate
+  for (genvar stage = 0; stage < 10; stage++) begin : g_gate
     clock_gate u_gate (
       .clk(clk),
       .enable(gate_enable[stage]),
@@ -280,7 +280,6 @@ module setup (
   logic signed [17:0] scaled_x_s6;
   logic signed [17:0] scaled_y_s6;
   logic               flash_s6;
-  logic [15:0]        newton_factor;
   logic [16:0]        refined;
   logic [16:0]        inverse_root;
 
@@ -293,15 +292,15 @@ module setup (
     flash_s6 <= flash_s4;
   end
 
-  assign newton_factor = 16'd49152 - newton_product[53:38];
-  assign refined = 17'(26'(seed_s6 * newton_factor) >> 9);
+  // seed * (3 * 2^14 - t) as one sum of products
+  assign refined = 17'((26'(seed_s6) * 26'd49152 - 26'(seed_s6) * 26'(newton_product[53:38])) >> 9);
 
   always_ff @(posedge stage_clk[7]) begin
     inverse_root <= refined;
   end
 
-  // S7 and S8 share two multipliers: the direction products, and the
-  // length product in two halves
+  // S7 and S8 share two multipliers: the direction products with their
+  // rounding, and the length product in two halves, rounded in S8
   pass_t              pass_s8;
   logic [16:0]        inverse_root_s8;
   logic signed [17:0] scaled_y_s8;
@@ -310,16 +309,18 @@ module setup (
   logic signed [17:0] direction_in;
   logic [16:0]        root_in;
   logic [16:0]        length_in;
-  logic signed [17:0] direction_out;
-  logic [33:0]        length_out;
-  logic signed [17:0] direction_x_s8;
+  logic [48:0]        length_add;
+  logic signed [15:0] direction_out;
+  logic [48:0]        length_out;
+  logic signed [15:0] unit_x_s8;
   logic [33:0]        length_high_s8;
 
   assign direction_in = valid[8] ? scaled_y_s8 : scaled_x_s6;
   assign root_in = valid[8] ? inverse_root_s8 : inverse_root;
   assign length_in = valid[8] ? square_low_s8 : scaled_square_s6[33:17];
-  assign direction_out = 18'(36'(direction_in * $signed({1'b0, root_in})) >>> 17);
-  assign length_out = 34'(length_in * root_in);
+  assign length_add = valid[8] ? 49'({length_high_s8, 17'd0}) + 49'd2147483648 : 49'd0;
+  assign direction_out = 16'((36'(direction_in * $signed({1'b0, root_in})) + 36'sd131072) >>> 18);
+  assign length_out = 49'(length_in * root_in) + length_add;
 
   always_ff @(posedge stage_clk[8]) begin
     pass_s8 <= pass_s6;
@@ -327,29 +328,12 @@ module setup (
     scaled_y_s8 <= scaled_y_s6;
     square_low_s8 <= scaled_square_s6[16:0];
     flash_s8 <= flash_s6;
-    direction_x_s8 <= direction_out;
-    length_high_s8 <= length_out;
+    unit_x_s8 <= direction_out;
+    length_high_s8 <= length_out[33:0];
   end
 
-  logic signed [17:0] direction_y_s9;
-  logic [33:0]        length_low_s9;
-
-  always_ff @(posedge stage_clk[9]) begin
-    direction_y_s9 <= direction_out;
-    length_low_s9 <= length_out;
-  end
-
-  // S9: round half up and assemble the record
-  logic signed [15:0] unit_x;
-  logic signed [15:0] unit_y;
-  logic [19:0]        length_sum;
-  logic [16:0]        length_round;
-  logic [127:0]       record;
-
-  assign unit_x = 16'((direction_x_s8 + 18'sd1) >>> 1);
-  assign unit_y = 16'((direction_y_s9 + 18'sd1) >>> 1);
-  assign length_sum = 20'(({length_high_s8, 17'd0} + 51'(length_low_s9)) >> 31);
-  assign length_round = 17'((length_sum + 20'd1) >> 1);
+  // S8: assemble the record
+  logic [127:0] record;
 
   always_comb begin
     record = '0;
@@ -361,9 +345,9 @@ module setup (
     end else if (flash_s8) begin
       record[REC_UX +: 16] = 16'd16384;
     end else begin
-      record[REC_UX +: 16] = unit_x;
-      record[REC_UY +: 16] = unit_y;
-      record[REC_LEN +: LEN_BITS] = length_round;
+      record[REC_UX +: 16] = unit_x_s8;
+      record[REC_UY +: 16] = direction_out;
+      record[REC_LEN +: LEN_BITS] = length_out[48:32];
     end
     record[REC_HX +: HALF_BITS] = pass_s8.half_x;
     record[REC_HY +: HALF_BITS] = pass_s8.half_y;
@@ -373,7 +357,7 @@ module setup (
     record[REC_XLAST +: COL_BITS] = pass_s8.column_last;
   end
 
-  always_ff @(posedge stage_clk[10]) begin
+  always_ff @(posedge stage_clk[9]) begin
     out_record <= record;
     out_index <= pass_s8.index;
     out_store <= pass_s8.store;
