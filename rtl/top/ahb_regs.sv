@@ -1,7 +1,7 @@
 // AHB-Lite register file on ahb_clk.
 // The address phase is decoded into data-phase registers. A write lands in
-// its register at the end of the data phase with no wait state; a read holds
-// ahb_hreadyout low for one cycle while the read data register loads. Status,
+// its register at the end of the data phase with no wait state, and a read
+// holds ahb_hreadyout low for one cycle while the read data register loads. Status,
 // error bits and band count come from the core through synchronizers, and a
 // write of ones to ERROR starts a four-phase clear handshake with the core.
 module ahb_regs (

@@ -23,8 +23,8 @@ module band_writer (
   output logic [3:0]      drain_written
 );
 
-  // macro m holds buffer m / 2 and tile parity m % 2; its owner keeps the
-  // last grant after the drain
+  // macro m holds buffer m / 2 and tile parity m % 2, and its owner keeps
+  // the last grant after the drain
   logic [3:0]      busy;
   logic [3:0]      owned;
   logic [1:0]      owner [4];

@@ -4,7 +4,7 @@
 // store, in turn among the engines whose next record is due. Every engine's
 // readiness is predicted from the run counts of its records, so a record is
 // fetched up to six cycles before the engine can take it and lands three
-// cycles later; a record that lands while its engine's output register is
+// cycles later. A record that lands while its engine's output register is
 // still full stops the fetch pipeline. The drain follows the tile's last
 // record by count.
 module dispatcher (

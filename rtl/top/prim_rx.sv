@@ -1,7 +1,7 @@
 // Primitive stream receiver.
 // Beats enter a two-entry queue whose ready flag is registered, so a beat
 // that arrives in the cycle that ready falls still has a place. Pairs of beats
-// leave the queue as one primitive with its store index; after every reset the
+// leave the queue as one primitive with its store index. After every reset the
 // receiver drops beats until one with prim_first starts a primitive.
 module prim_rx (
   input  logic        clk,
@@ -69,7 +69,7 @@ module prim_rx (
   assign issue_store = keep;
   assign issue_last = head_last;
 
-  // beats out of step are dropped; a pair waits only for setup
+  // beats out of step are dropped, and a pair waits only for setup
   assign pop = head_valid && !(end_pair && issue_valid && !setup_take);
 
   assign store_overflow = end_pair && pop && !head_null && index_full;
