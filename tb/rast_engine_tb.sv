@@ -438,8 +438,10 @@ module rast_engine_tb;
     return distance * distance + across * across <= radius * radius;
   endfunction
 
-  task automatic sweep_record(input int tile, output logic [127:0] record, output logic [2:0] group_first,
-                              output logic [2:0] group_last);
+  // Kinds: 0 any size anywhere, 1 small and near the tile, 2 an axis-parallel capsule with a pixel center exactly
+  // on or one sixteenth past its edge, 3 a wide steep trace across the band whose box holds pixels far from it
+  task automatic sweep_record(input int tile, input int kind, output logic [127:0] record,
+                              output logic [2:0] group_first, output logic [2:0] group_last);
     int hx;
     int hy;
     int half;
@@ -447,6 +449,9 @@ module rast_engine_tb;
     int sy;
     int ex;
     int ey;
+    int ux;
+    int uy;
+    int length;
     int xmin;
     int xmax;
     int ymin;
@@ -459,37 +464,80 @@ module rast_engine_tb;
     bit found;
     found = 1'b0;
     while (!found) begin
-      hx = sweep_half();
-      hy = sweep_half();
-      half = hx > hy ? hx : hy;
-      rectangle = sweep_range(0, 2) == 0;
-      sx = sweep_range(-half - 16, 16384 + half + 16);
-      if (sweep_range(0, 1) == 0) sx = 512 * tile + sweep_range(-3000, 3000);
-      if (sx < -half - 16) sx = -half - 16;
-      if (sx > 16384 + half + 16) sx = 16384 + half + 16;
-      sy = sweep_range(-half - 16, 512 + half + 16);
-      ex = sweep_range(-half - 16, 16384 + half + 16);
-      ey = sweep_range(-half - 16, 512 + half + 16);
-      case (sweep_range(0, 3))
-        0: begin
-          ex = sx;
-          ey = sy;
-        end
-        1: ex = sx;
-        2: ey = sy;
-        default: if (rectangle) ey = sy;
-      endcase
-      if (rectangle) begin
-        xmin = (sx < ex ? sx : ex) - hx;
-        xmax = (sx > ex ? sx : ex) + hx;
-        ymin = (sy < ey ? sy : ey) - hy;
-        ymax = (sy > ey ? sy : ey) + hy;
+      rectangle = kind != 2 && sweep_range(0, 2) == 0;
+      if (kind == 0) begin
+        hx = sweep_half();
+        hy = sweep_half();
+      end else if (kind == 3) begin
+        rectangle = 1'b0;
+        hx = sweep_range(2500, 4095);
+        hy = sweep_range(0, 4095);
       end else begin
-        xmin = (sx < ex ? sx : ex) - hx;
-        xmax = (sx > ex ? sx : ex) + hx;
-        ymin = (sy < ey ? sy : ey) - hx;
-        ymax = (sy > ey ? sy : ey) + hx;
+        hx = sweep_range(kind == 2 ? 16 : 0, kind == 2 ? 400 : 80);
+        hy = sweep_range(0, 80);
       end
+      half = hx > hy ? hx : hy;
+      if (kind == 2) begin
+        int cx;
+        int cy;
+        int along;
+        int side;
+        cx = 16 * (32 * tile + sweep_range(0, 31)) + 8;
+        cy = 16 * sweep_range(0, 31) + 8;
+        length = sweep_range(0, 300);
+        case (sweep_range(0, 4))
+          0: along = length + 1;
+          1: along = -1;
+          2: along = length;
+          3: along = 0;
+          default: along = length + 2;
+        endcase
+        side = sweep_range(0, 1) == 0 ? hx : -hx;
+        ux = 0;
+        uy = 0;
+        if (sweep_range(0, 1) == 0) begin
+          ux = sweep_range(0, 1) == 0 ? 16384 : -16384;
+          sx = cx - (ux > 0 ? along : -along);
+          sy = cy + side;
+          ex = sx + (ux > 0 ? length : -length);
+          ey = sy;
+        end else begin
+          uy = sweep_range(0, 1) == 0 ? 16384 : -16384;
+          sy = cy - (uy > 0 ? along : -along);
+          sx = cx + side;
+          ey = sy + (uy > 0 ? length : -length);
+          ex = sx;
+        end
+      end else if (kind == 3) begin
+        sx = 512 * tile + sweep_range(-9000, 9000);
+        ex = sx + sweep_range(-4000, 4000);
+        sy = sweep_range(0, 1) == 0 ? -half - 16 : 512 + half + 16;
+        ey = sy < 0 ? 512 + half + 16 : -half - 16;
+      end else begin
+        if (kind == 0) begin
+          sx = sweep_range(-half - 16, 16384 + half + 16);
+          if (sweep_range(0, 1) == 0) sx = 512 * tile + sweep_range(-3000, 3000);
+        end else begin
+          sx = 512 * tile + sweep_range(-40, 552);
+        end
+        sy = sweep_range(-half - 16, 512 + half + 16);
+        ex = kind == 0 ? sweep_range(-half - 16, 16384 + half + 16) : sx + sweep_range(-400, 400);
+        ey = kind == 0 ? sweep_range(-half - 16, 512 + half + 16) : sy + sweep_range(-300, 300);
+        case (sweep_range(0, 3))
+          0: begin
+            ex = sx;
+            ey = sy;
+          end
+          1: ex = sx;
+          2: ey = sy;
+          default: if (rectangle) ey = sy;
+        endcase
+      end
+
+      xmin = (sx < ex ? sx : ex) - hx;
+      xmax = (sx > ex ? sx : ex) + hx;
+      ymin = (sy < ey ? sy : ey) - (rectangle ? hy : hx);
+      ymax = (sy > ey ? sy : ey) + (rectangle ? hy : hx);
       xf = floor_shift(xmin + 7, 4);
       xl = floor_shift(xmax - 8, 4);
       yf = floor_shift(ymin + 7, 4);
@@ -499,6 +547,9 @@ module rast_engine_tb;
       if (yf < 0) yf = 0;
       if (yl > 31) yl = 31;
       found = xf <= xl && yf <= yl && (xf >> 5) <= tile && tile <= (xl >> 5);
+      if (sx < -half - 16 || sx > 16384 + half + 16 || ex < -half - 16 || ex > 16384 + half + 16
+          || sy < -half - 16 || sy > 512 + half + 16 || ey < -half - 16 || ey > 512 + half + 16)
+        found = 1'b0;
     end
 
     record = '0;
@@ -508,20 +559,26 @@ module rast_engine_tb;
       record[47:32] = 16'(xmax);
       record[63:48] = 16'(ymax);
     end else begin
-      real dx;
-      real dy;
-      real length;
-      dx = real'(ex - sx);
-      dy = real'(ey - sy);
-      length = $sqrt(dx * dx + dy * dy);
       record[15:0] = 16'(sx);
       record[31:16] = 16'(sy);
-      if (length == 0.0) begin
-        record[47:32] = 16'd16384;
+      if (kind == 2) begin
+        record[47:32] = 16'(ux);
+        record[63:48] = 16'(uy);
+        record[REC_LEN +: LEN_BITS] = LEN_BITS'(length);
       end else begin
-        record[47:32] = 16'($rtoi($floor(dx / length * 16384.0 + 0.5)));
-        record[63:48] = 16'($rtoi($floor(dy / length * 16384.0 + 0.5)));
-        record[REC_LEN +: LEN_BITS] = LEN_BITS'($rtoi($floor(length + 0.5)));
+        real dx;
+        real dy;
+        real distance;
+        dx = real'(ex - sx);
+        dy = real'(ey - sy);
+        distance = $sqrt(dx * dx + dy * dy);
+        if (distance == 0.0) begin
+          record[47:32] = 16'd16384;
+        end else begin
+          record[47:32] = 16'($rtoi($floor(dx / distance * 16384.0 + 0.5)));
+          record[63:48] = 16'($rtoi($floor(dy / distance * 16384.0 + 0.5)));
+          record[REC_LEN +: LEN_BITS] = LEN_BITS'($rtoi($floor(distance + 0.5)));
+        end
       end
     end
     record[REC_HX +: HALF_BITS] = HALF_BITS'(hx);
@@ -543,8 +600,10 @@ module rast_engine_tb;
       int tile;
       int records;
       logic band;
+      int style;
       tile = sweep_range(0, 31);
-      records = sweep_range(1, 6);
+      style = sweep_range(0, 2);
+      records = style == 0 ? 1 : style == 1 ? sweep_range(3, 8) : sweep_range(1, 6);
       band = 1'(sweep_range(0, 1));
       for (int r = 0; r < 32; r++) bitmap[r] = '0;
       for (int n = 0; n < records; n++) begin
@@ -553,7 +612,8 @@ module rast_engine_tb;
         logic [2:0] group_last;
         int first_column;
         int last_column;
-        sweep_record(tile, record, group_first, group_last);
+        sweep_record(tile, style == 1 ? 1 + sweep_range(0, 1) : style == 0 ? 3 * sweep_range(0, 1) : 0, record,
+                     group_first, group_last);
         count++;
         commands[count] = {3'b000, 1'b0, band, group_last, group_first, 5'(tile), record};
         first_column = int'(record[REC_XFIRST +: COL_BITS]);
@@ -715,7 +775,7 @@ module rast_engine_tb;
     ready_random = 32'h85eb_ca6b ^ (seed << 4);
     sweep_random = 32'h27d4_eb2f ^ (seed << 9);
     case_name = test_name == "reset" ? "random" : test_name;
-    if (test_name == "sweep") generate_sweep(80);
+    if (test_name == "sweep") generate_sweep(200);
     else load_case(case_name);
 
     #1;
