@@ -360,7 +360,7 @@ foreach name [lsort -dictionary [dict keys $ports]] {
       lappend flops $object
       set net [[$object findITerm Q] getNet]
     } else {
-      lappend blocks "[plain [$object getName]] $detail"
+      lappend blocks "[plain [$object getName]] chain $detail"
       dict lappend engine_chains [plain [$object getName]] $detail
       set net "NULL"
       foreach iterm [$object getITerms] {
@@ -391,8 +391,11 @@ foreach name [lsort -dictionary [dict keys $ports]] {
   if {[llength $blocks] > 1 || ([llength $blocks] && [llength $flops])} {
     miss "chain $index mixes engine chains and flops"
   }
-  puts [format "scan chain %d: %d flops%s, clock %s" $index [llength $flops] \
-    [expr {[llength $blocks] ? " through [join $blocks]" : ""}] [expr {[llength $clocks] ? [join $clocks] : "none"}]]
+  if {[llength $blocks]} {
+    puts "scan chain $index: through [join $blocks {, }]"
+  } else {
+    puts "scan chain $index: [llength $flops] flops, clock [join $clocks]"
+  }
 }
 
 # Every flop is a scan flop on a chain, with its scan enable from scan_en

@@ -120,6 +120,7 @@ class Module:
         self.directions = {}
         self.instances = []
         self.assigns = []
+        self.scan = {}
 
 
 def read_netlist(path, modules):
@@ -212,6 +213,31 @@ def read_netlist(path, modules):
         modules[module.name] = module
 
 
+def bit_port(module, bit):
+    """The port of module that holds a bit, and the bit's place in it."""
+    for port in module.ports:
+        bits = port_bits(module, port)
+        if bit in bits:
+            return port, bits.index(bit)
+    raise CheckError(f"{module.name} has no port bit {bit}")
+
+
+def scan_ports(module, kind):
+    """Bits of the scan_in or scan_out ports, whether written as a bus or as one port a bit."""
+    if kind not in module.scan:
+        direction = "input" if kind == "scan_in" else "output"
+        bits = [bit for port in module.ports if module.directions[port] == direction
+                for bit in port_bits(module, port) if re.fullmatch(kind + r"\[\d+\]", bit)]
+        module.scan[kind] = sorted(bits, key=lambda bit: int(bit[:-1].split("[")[1]))
+    return module.scan[kind]
+
+
+def reference(module, bit):
+    """How a bench names a port bit: a bus bit, or an escaped port of its own."""
+    port, _ = bit_port(module, bit)
+    return bit if port != bit else "\\" + bit + " "
+
+
 def port_bits(module, port):
     width = module.widths.get(port)
     if width is None:
@@ -254,15 +280,16 @@ def scan_loads(modules, cells, module, net):
         if net in seen:
             continue
         seen.add(net)
-        if net.startswith("scan_out[") and module.directions.get("scan_out") == "output":
+        if net in scan_ports(module, "scan_out"):
             found.append(("port", net, inverted))
         for master, instance, pin, index in loads.get(net, []):
             if master == "=":
                 pending.append((instance, inverted))
             elif master in modules:
-                if pin == "scan_in":
-                    child = modules[master]
-                    found.append(("module", (child, instance, port_bits(child, pin)[index]), inverted))
+                child = modules[master]
+                bit = port_bits(child, pin)[index]
+                if bit in scan_ports(child, "scan_in"):
+                    found.append(("module", (child, instance, bit), inverted))
             elif master in cells:
                 cell = cells[master]
                 if cell["kind"] in ("buffer", "inverter") and pin in cell["inputs"]:
@@ -298,26 +325,27 @@ def trace(modules, cells, module, net, stack=()):
             inner, inner_inverted, end = trace(modules, cells, child, port, stack + (instance,))
             flops += inner
             inverted ^= inner_inverted
-            name, index = end[:-1].split("[")
-            net = module.pins[instance][name][port_bits(child, name).index(end)]
+            name, index = bit_port(child, end)
+            net = module.pins[instance][name][index]
             if net is None:
                 raise CheckError(f"{module.name}: {instance}/{end} is not connected")
 
 
 # Simulation
 
-def testbench(top, clocks, resets, cycles, patterns):
+def testbench(top, clocks, resets, cycles, patterns, inputs, outputs):
     """A bench that shifts each chain's pattern in on scan_in and records scan_out before every rising edge."""
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    names = {port: "\\" + port + " " if "[" in port else port for port in top.ports}
     for port in top.ports:
         width = top.widths[port]
         vector = f"[{width[0]}:{width[1]}] " if width else ""
         kind = "logic" if top.directions[port] == "input" else "wire"
-        lines.append(f"  {kind} {vector}{port};")
+        lines.append(f"  {kind} {vector}{names[port]};")
     chains = len(patterns)
     lines.append(f"  logic [{cycles - 1}:0] pattern [{chains}];")
     lines.append(f"  logic [{cycles - 1}:0] observed [{chains}];")
-    lines.append(f"  {top.name} dut ({', '.join(f'.{port}({port})' for port in top.ports)});")
+    lines.append(f"  {top.name} dut ({', '.join(f'.{names[port]}({names[port]})' for port in top.ports)});")
     lines.append("  initial begin")
     for port in top.ports:
         if top.directions[port] != "input":
@@ -328,7 +356,7 @@ def testbench(top, clocks, resets, cycles, patterns):
             value = "1'b1"
         else:
             value = "'0"
-        lines.append(f"    {port} = {value};")
+        lines.append(f"    {names[port]} = {value};")
     for index, pattern in enumerate(patterns):
         lines.append(f"    pattern[{index}] = {cycles}'b{pattern[::-1]};")
     half = SHIFT_PERIOD_NS // 2
@@ -337,10 +365,9 @@ def testbench(top, clocks, resets, cycles, patterns):
     lines.append(f"    {clock_low}")
     lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
     lines.append(f"      #{half // 2};")
-    lines.append(f"      for (int chain = 0; chain < {chains}; chain++) begin")
-    lines.append("        observed[chain][cycle] = scan_out[chain];")
-    lines.append("        scan_in[chain] = pattern[chain][cycle];")
-    lines.append("      end")
+    for chain, (scan_in, scan_out) in enumerate(zip(inputs, outputs)):
+        lines.append(f"      observed[{chain}][cycle] = {reference(top, scan_out)};")
+        lines.append(f"      {reference(top, scan_in)} = pattern[{chain}][cycle];")
     lines.append(f"      #{half - half // 2} {clock_high}")
     lines.append(f"      #{half} {clock_low}")
     lines.append("    end")
@@ -396,12 +423,14 @@ def main():
     if design["top"] not in modules:
         raise CheckError(f"{args.netlist[0]} has no module {design['top']}")
     top = modules[design["top"]]
-    if top.directions.get("scan_in") != "input" or top.directions.get("scan_out") != "output":
-        raise CheckError(f"{top.name} has no scan_in and scan_out ports")
+    inputs = scan_ports(top, "scan_in")
+    outputs = [bit.replace("scan_in", "scan_out") for bit in inputs]
+    if not inputs or outputs != scan_ports(top, "scan_out"):
+        raise CheckError(f"{top.name} has no matching scan_in and scan_out ports")
 
     # Chains and their flops
     lengths = []
-    for port in reversed(port_bits(top, "scan_in")):
+    for port in inputs:
         index = int(port[:-1].split("[")[1])
         flops, inverted, end = trace(modules, cells, top, port)
         if end != f"scan_out[{index}]":
@@ -420,7 +449,7 @@ def main():
     resets = {reset["port"]: reset["active"] for reset in [design["reset"]] + design.get("more_resets", [])}
     bench = os.path.join(args.out, "scan_shift_tb.sv")
     with open(bench, "w") as output:
-        output.write(testbench(top, clocks, resets, cycles, patterns))
+        output.write(testbench(top, clocks, resets, cycles, patterns, inputs, outputs))
 
     masters = {master for module in modules.values() for master, _, _ in module.instances}
     models = cell_models(args.out, masters, cells, modules, set(design.get("macros", [])))
@@ -439,17 +468,18 @@ def main():
             if match:
                 observed[int(match.group(1))] = match.group(2)[::-1]
     failures = 0
-    for index, (length, pattern) in enumerate(zip(lengths, patterns)):
-        if index not in observed:
+    for chain, (port, length, pattern) in enumerate(zip(inputs, lengths, patterns)):
+        index = int(port[:-1].split("[")[1])
+        if chain not in observed:
             raise CheckError(f"the simulation gave no output of chain {index}")
-        seen = observed[index]
+        seen = observed[chain]
         delays = [delay for delay in range(1, cycles - 16) if seen[delay:] == pattern[:cycles - delay]]
         if delays == [length]:
             print(f"scan chain {index}: {length} flops, the pattern comes out unchanged after {length} shifts")
         else:
             failures += 1
-            found = f"after {delays[0]} shifts" if delays else "never unchanged"
-            print(f"MISS scan chain {index}: {length} flops, the pattern comes out {found}")
+            found = f"comes out after {delays[0]} shifts" if delays else "does not come out unchanged"
+            print(f"MISS scan chain {index}: {length} flops, the pattern {found}")
     print(f"scan shift: {len(lengths) - failures} of {len(lengths)} chains pass")
     return 1 if failures else 0
 

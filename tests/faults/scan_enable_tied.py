@@ -1,0 +1,14 @@
+"""deliberate test bug: one scan flop of the stitched engine netlist has its scan enable tied low."""
+
+import re
+
+path = "build/rast_engine/6_place.v"
+with open(path) as netlist:
+    text = netlist.read()
+flop = re.search(r"sg13g2_sdfrbpq_\w+\s+\S+\s*\(.*?\);", text, flags=re.S)
+if not flop or ".SCE(" not in flop.group(0):
+    raise SystemExit("no scan flop in " + path)
+tied = re.sub(r"\.SCE\([^)]*\)", ".SCE(1'b0)", flop.group(0))
+with open(path, "w") as netlist:
+    netlist.write(text[:flop.start()] + tied + text[flop.end():])
+print("tied the scan enable of one flop low")
