@@ -60,7 +60,7 @@ check-flat-timing:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_TOP=$(FLAT_TOP) FLAT_ENGINE=$(FLAT_ENGINE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	      openroad -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || status=1; \
+	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || status=1; \
 	  done; \
 	done; \
 	exit $$status

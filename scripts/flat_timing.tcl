@@ -30,10 +30,10 @@ foreach file [list $sdc $top_netlist $engine_netlist $top_parasitics $engine_par
 }
 
 proc read_checked {args} {
-  utl::redirectStringBegin
+  sta::redirect_string_begin
   set failed [catch {uplevel 1 $args} result]
-  set messages [utl::redirectStringEnd]
-  if {$failed || [regexp {\[(ERROR|WARNING) (STA|ORD|ODB)-} $messages]} {
+  set messages [sta::redirect_string_end]
+  if {$failed || [regexp {(Error|Warning)} $messages]} {
     puts $messages
     puts "ERROR [lrange $args 0 end] did not read cleanly: $result"
     exit 2
@@ -61,7 +61,38 @@ read_checked read_spef $top_parasitics
 foreach engine $engines {
   read_checked read_spef -path [get_full_name $engine] $engine_parasitics
 }
-set unannotated [report_parasitic_annotation]
+# Every driver with a load must carry parasitics. Unread input bits and unused macro outputs
+# drive nothing and need none.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  puts $annotation
+  puts "ERROR no parasitic annotation report"
+  exit 2
+}
+set bare 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "ERROR unannotated driver $name not found"
+    exit 2
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts "unannotated: $name"
+    incr bare
+  }
+}
+if {$bare} {
+  puts "ERROR the parasitics leave $bare loaded drivers unannotated"
+  exit 2
+}
 
 # Results
 set setup [worst_slack -max]
