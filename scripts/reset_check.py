@@ -20,7 +20,7 @@ CELL_MODELS = [KIT + "/sg13g2_stdcell/verilog/sg13g2_udp.v", KIT + "/sg13g2_stdc
 # data while nothing is valid shows up.
 LEVELS = {
     "rast_engine": {
-        "held": {"rec_valid": (1, 0), "row_ready": (1, 1), "scan_mode": (1, 0), "scan_en": (1, 0)},
+        "held": {"rec_valid": (1, 0), "row_ready": (1, 0), "scan_mode": (1, 0), "scan_en": (1, 0)},
         "outputs": ["rec_ready", "row_valid"],
     },
     "rast_top": {
@@ -76,7 +76,7 @@ def testbench(design, level):
     lines.append(f"    repeat ({WATCHED_CYCLES}) begin")
     lines.append(f"      @(negedge {clocks[0]['port']});")
     for port in level["outputs"]:
-        lines.append(f"      if ($isunknown({port})) $display(\"UNKNOWN {port} %0t\", $time);")
+        lines.append(f"      if ($isunknown({port})) $display(\"UNKNOWN {port} %0.1f\", $realtime);")
     lines.append("    end")
     for port in level["outputs"]:
         lines.append(f"    $display(\"VALUE {port} %b\", {port});")
@@ -145,7 +145,7 @@ def main():
         if port not in values:
             raise CheckError(f"the simulation printed no value of {port}")
         if port in unknown:
-            print(f"MISS {port} is unknown at {unknown[port]} after reset, {values[port]} at the end")
+            print(f"MISS {port} is unknown at {unknown[port]} ns after reset, {values[port]} at the end")
         else:
             print(f"{port}: known in every cycle after reset, {values[port]} at the end")
     known = len(level["outputs"]) - len(unknown)
