@@ -145,7 +145,7 @@ def main():
         if port not in values:
             raise CheckError(f"the simulation printed no value of {port}")
         if port in unknown:
-            print(f"MISS {port} is unknown at {unknown[port]} ns after reset, {values[port]} at the end")
+            print(f"MISS {port} is unknown after reset, first at {unknown[port]} ns, {values[port]} at the end")
         else:
             print(f"{port}: known in every cycle after reset, {values[port]} at the end")
     known = len(level["outputs"]) - len(unknown)

@@ -1,8 +1,9 @@
-"""deliberate test bug: one scan flop of the stitched engine netlist has its scan enable tied low."""
+"""deliberate test bug: one scan flop of a stitched netlist (the engine's unless named) has its scan enable tied low."""
 
 import re
+import sys
 
-path = "build/rast_engine/6_place.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/rast_engine/6_place.v"
 with open(path) as netlist:
     text = netlist.read()
 flop = re.search(r"sg13g2_sdfrbpq_\w+\s+\S+\s*\(.*?\);", text, flags=re.S)
