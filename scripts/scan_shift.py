@@ -100,7 +100,7 @@ def read_cells(path):
 
 # Structural Verilog
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
+TOKEN = re.compile(r"\s+|(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#])|(.)")
 
 
 def tokens(path):
@@ -108,8 +108,12 @@ def tokens(path):
         text = netlist.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    for token in TOKEN.findall(text):
-        yield token[1:] if token.startswith("\\") else token
+    for match in TOKEN.finditer(text):
+        token, stray = match.groups()
+        if stray:
+            raise CheckError(f"{path}: unexpected '{stray}' at character {match.start()}")
+        if token:
+            yield token[1:] if token.startswith("\\") else token
 
 
 class Module:
