@@ -327,8 +327,8 @@ module rast_top_tb;
         rises_since_reset++;
         for (int a = 0; a < BAND_WORDS; a++) words_read[a] = 1'b0;
       end
-      if (!fmt_band_valid && band_valid_previous && !(release_pending && cycle <= release_cycle + 2))
-        fail("fmt_band_valid fell with no release");
+      if (!fmt_band_valid && band_valid_previous && !(release_pending && cycle == release_cycle + 2))
+        fail(release_pending ? "fmt_band_valid fell one cycle after a release, not two" : "fmt_band_valid fell with no release");
       if (release_pending && cycle == release_cycle + 2 && fmt_band_valid)
         fail("fmt_band_valid still high two cycles after a release");
 
@@ -866,6 +866,10 @@ module rast_top_tb;
     else if (test_name == "ahb_reset") ahb_reset_test();
     else begin
       start_stream(1, beat_total + 1);
+      if (test_name == "workload") begin
+        wait_rises(1, 40000);
+        ahb_poll_bits(REG_STATUS, 32'h1, 32'h1, "STATUS while the next band is painted");
+      end
       wait_stream(60000);
     end
 
