@@ -104,7 +104,7 @@ module rast_engine_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // Runs that a record walks in its tile, from the specification's Runs section
+  // Runs that a record walks in its tile
   function automatic int record_runs(input logic [127:0] record, input logic [4:0] tile,
                                      input logic [2:0] group_first, input logic [2:0] group_last);
     int first_column;
@@ -389,7 +389,7 @@ module rast_engine_tb;
     end
   endtask
 
-  // Random records through the specification's setup and pixel test, a check apart from the model's cases
+  // Random records with their own setup and pixel test, so that this run does not lean on the case files
   logic [31:0] sweep_random;
 
   function automatic int sweep_range(input int low, input int high);
@@ -715,8 +715,9 @@ module rast_engine_tb;
       fail("no drain showed the record");
       return;
     end
-    // The specification leaves open whether a run written in the cycle that its row is drained survives the
-    // clear, so only that probe may lose it.
+
+    // Whether a run written in the very cycle that its row is drained survives the clear is not defined, so
+    // only that probe may lose it.
     for (int p = 0; p < LATENCY_PROBES; p++) begin
       if (offset[p] >= latency && !shown[p]) fail($sformatf("a drain %0d cycles after the record missed it", offset[p]));
       if (lost[p] && offset[p] != latency - 1) fail($sformatf("a drain %0d cycles after the record lost its run", offset[p]));
