@@ -64,19 +64,19 @@ module rast_engine_tb;
   int row_total;
 
   // Shared state, written by the monitor at rising edges
-  int errors;
-  int cycle;
-  int accepted;
+  int errors = 0;
+  int cycle = 0;
+  int accepted = 0;
   int accept_cycle [0:MAX_COMMANDS];
-  int rows_seen;
-  int rows_left;
-  bit capture;
+  int rows_seen = 0;
+  int rows_left = 0;
+  bit capture = 1'b0;
   logic [31:0] captured [0:31];
-  int captured_count;
-  int tile_interval;
-  int tile_interval_count;
-  int first_row_offset;
-  bit reset_seen;
+  int captured_count = 0;
+  int tile_interval = -1;
+  int tile_interval_count = 0;
+  int first_row_offset = -1;
+  bit reset_seen = 1'b0;
 
   // Random sources, one a process so that every simulator repeats a run
   logic [31:0] driver_random;
@@ -135,44 +135,19 @@ module rast_engine_tb;
   end
 
   // Monitor: every check runs on the values of the cycle that ends at this edge
-  logic previous_row_wait;
-  logic [42:0] previous_row;
-  logic previous_rec_wait;
-  logic [143:0] previous_rec;
-  bit previous_is_record;
-  int previous_runs;
-  bit valid_held;
-  int drain_cycle;
-  int release_cycle;
-  logic [4:0] drain_tile;
-  logic drain_band;
-  bit drain_unstalled;
+  logic previous_row_wait = 1'b0;
+  logic [42:0] previous_row = '0;
+  logic previous_rec_wait = 1'b0;
+  logic [143:0] previous_rec = '0;
+  bit previous_is_record = 1'b0;
+  int previous_runs = 0;
+  bit valid_held = 1'b0;
+  int drain_cycle = 0;
+  int release_cycle = -1;
+  logic [4:0] drain_tile = '0;
+  logic drain_band = 1'b0;
+  bit drain_unstalled = 1'b0;
 
-  initial begin
-    errors = 0;
-    cycle = 0;
-    accepted = 0;
-    rows_seen = 0;
-    rows_left = 0;
-    capture = 1'b0;
-    captured_count = 0;
-    tile_interval = -1;
-    tile_interval_count = 0;
-    first_row_offset = -1;
-    reset_seen = 1'b0;
-    previous_row_wait = 1'b0;
-    previous_row = '0;
-    previous_rec_wait = 1'b0;
-    previous_rec = '0;
-    previous_is_record = 1'b0;
-    previous_runs = 0;
-    valid_held = 1'b0;
-    drain_cycle = 0;
-    release_cycle = -1;
-    drain_tile = '0;
-    drain_band = 1'b0;
-    drain_unstalled = 1'b0;
-  end
 
   always @(posedge core_clk) begin
     logic rec_take;

@@ -101,11 +101,11 @@ module rast_top_tb;
   logic [1:0] case_errors;
 
   // Shared state
-  int errors;
-  int cycle;
-  bit core_checks;
-  bit ahb_checks;
-  bit core_reset_event;
+  int errors = 0;
+  int cycle = 0;
+  bit core_checks = 1'b0;
+  bit ahb_checks = 1'b0;
+  bit core_reset_event = 1'b0;
 
   // Random sources, one a process so that every simulator repeats a run
   logic [31:0] stream_random;
@@ -146,30 +146,29 @@ module rast_top_tb;
 
   // Monitor state
   int band_order [0:MAX_ORDER-1];
-  int band_order_total;
-  int format_slot;
-  int bands_released;
-  int band_rises;
-  int rises_since_reset;
+  int band_order_total = 0;
+  int format_slot = 0;
+  int bands_released = 0;
+  int band_rises = 0;
+  int rises_since_reset = 0;
   int rise_cycle [0:MAX_ORDER-1];
-  bit release_pending;
-  int release_cycle;
-  bit band_valid_previous;
+  bit release_pending = 1'b0;
+  int release_cycle = -10;
+  bit band_valid_previous = 1'b0;
   int request_cycle [$];
   int request_address [$];
   int request_band [$];
-  int latency_min;
-  int latency_max;
-  int responses;
+  int latency_min = 1000;
+  int latency_max = -1;
+  int responses = 0;
   bit words_read [0:BAND_WORDS-1];
-  int reset_release_cycle;
-  int last_beat_cycle;
+  int reset_release_cycle = -1;
 
   // Stream driver
-  int stream_next;
-  int stream_stop;
-  int stream_presented;
-  int stream_gap;
+  int stream_next = 1;
+  int stream_stop = 1;
+  int stream_presented = -1;
+  int stream_gap = 0;
   bit stream_gaps;
 
   always @(negedge core_clk) begin
@@ -197,12 +196,12 @@ module rast_top_tb;
   end
 
   // Formatter driver: reads every word of each readable band, then releases it
-  int format_state;
-  int format_address;
-  int format_wait;
+  int format_state = FMT_WAIT;
+  int format_address = 0;
+  int format_wait = 0;
   bit format_slow;
   bit format_stray;
-  bit format_poke;
+  bit format_poke = 1'b0;
   bit format_releases;
 
   always @(negedge core_clk) begin
@@ -255,39 +254,6 @@ module rast_top_tb;
   end
 
   // Core monitor: every check runs on the values of the cycle that ends at this edge
-  initial begin
-    errors = 0;
-    cycle = 0;
-    core_checks = 1'b0;
-    ahb_checks = 1'b0;
-    core_reset_event = 1'b0;
-    stream_next = 1;
-    stream_stop = 1;
-    stream_presented = -1;
-    stream_gap = 0;
-    stream_gaps = 1'b0;
-    format_state = FMT_WAIT;
-    format_address = 0;
-    format_wait = 0;
-    format_slow = 1'b0;
-    format_stray = 1'b0;
-    format_poke = 1'b0;
-    format_releases = 1'b0;
-    band_order_total = 0;
-    format_slot = 0;
-    bands_released = 0;
-    band_rises = 0;
-    rises_since_reset = 0;
-    release_pending = 1'b0;
-    release_cycle = -10;
-    band_valid_previous = 1'b0;
-    latency_min = 1000;
-    latency_max = -1;
-    responses = 0;
-    reset_release_cycle = -1;
-    last_beat_cycle = 0;
-    for (int a = 0; a < BAND_WORDS; a++) words_read[a] = 1'b0;
-  end
 
   always @(posedge core_clk) begin
     bit in_reset;
@@ -314,10 +280,7 @@ module rast_top_tb;
       if (prim_ready === 1'b1) reset_release_cycle = -2;
       else if (reset_release_cycle >= 0 && cycle > reset_release_cycle + 6)
         fail("prim_ready still low 6 cycles after the core reset ended");
-      if (prim_valid && prim_ready === 1'b1 && stream_presented == stream_next) begin
-        stream_next++;
-        last_beat_cycle = cycle;
-      end
+      if (prim_valid && prim_ready === 1'b1 && stream_presented == stream_next) stream_next++;
 
       // Band valid: rises, and falls only after a release
       if (fmt_band_valid && !band_valid_previous) begin
@@ -384,15 +347,10 @@ module rast_top_tb;
   end
 
   // Register port monitor: zero-wait writes and idles, reads with one wait state, always OKAY
-  int ahb_phase;
-  int ahb_waits;
-  bit ahb_busy;
+  int ahb_phase = 0;
+  int ahb_waits = 0;
+  bit ahb_busy = 1'b0;
 
-  initial begin
-    ahb_phase = 0;
-    ahb_waits = 0;
-    ahb_busy = 1'b0;
-  end
 
   always @(posedge ahb_clk) begin
     if (ahb_checks) begin
