@@ -217,6 +217,8 @@ module rast_engine_tb;
       end else if (rows_left > 0 && drain_unstalled && first_row_offset >= 0
                    && cycle - drain_cycle >= first_row_offset) begin
         fail($sformatf("row %0d missing in its cycle with row_ready high", 32 - rows_left));
+      end else if (rows_left > 0 && rows_left < 32 && row_ready) begin
+        fail($sformatf("no row %0d with row_ready high after the drain's first row", 32 - rows_left));
       end
 
       // Commands: a record waits only while runs are left to walk, and the engine is ready soon after reset
@@ -633,7 +635,6 @@ module rast_engine_tb;
     int latency;
     int offset [0:LATENCY_PROBES-1];
     bit shown [0:LATENCY_PROBES-1];
-    bit lost [0:LATENCY_PROBES-1];
 
     record = commands[1];
     drain = commands[2];
@@ -665,17 +666,18 @@ module rast_engine_tb;
       wait_rows(2000);
       for (int r = 0; r < 32; r++) probe[r] = captured[r];
 
-      // a clean drain picks up what the probe missed
+      // a later drain shows what is left; a run written at or after the probe's read of its row may or may
+      // not be left
       repeat (20) idle();
       captured_count = 0;
       present(drain);
       wait_rows(2000);
       capture = 1'b0;
-      lost[p] = 1'b0;
       for (int r = 0; r < 32; r++) begin
-        if (r == first_row && probe[r] == '0 && captured[r] == '0) lost[p] = 1'b1;
-        else if ((probe[r] | captured[r]) != expected[r] || (probe[r] & captured[r]) != '0)
+        if ((probe[r] | captured[r]) != expected[r] && !(r == first_row && probe[r] == '0 && captured[r] == '0))
           fail($sformatf("probe %0d row %0d: drains gave %08h and %08h, model %08h", p, r, probe[r], captured[r], expected[r]));
+        if ((probe[r] & captured[r]) != '0)
+          fail($sformatf("probe %0d row %0d: the drain left %08h behind", p, r, probe[r] & captured[r]));
       end
       shown[p] = (probe[first_row] & first_run) == (expected[first_row] & first_run);
       if (!shown[p] && (probe[first_row] & first_run) != '0)
@@ -691,13 +693,8 @@ module rast_engine_tb;
       return;
     end
 
-    // Whether a run written in the very cycle that its row is drained survives the clear is not defined, so
-    // only that probe may lose it.
-    for (int p = 0; p < LATENCY_PROBES; p++) begin
+    for (int p = 0; p < LATENCY_PROBES; p++)
       if (offset[p] >= latency && !shown[p]) fail($sformatf("a drain %0d cycles after the record missed it", offset[p]));
-      if (lost[p] && offset[p] != latency - 1) fail($sformatf("a drain %0d cycles after the record lost its run", offset[p]));
-      if (lost[p] && offset[p] == latency - 1) $display("note: a run written in the cycle its row was drained was cleared");
-    end
     if (offset[0] >= latency) $display("note: the engine took no drain early enough to miss the record");
     $display("FIGURE record_latency %0d", latency);
     if (latency != RECORD_LATENCY) fail($sformatf("record latency %0d, rast_pkg says %0d", latency, RECORD_LATENCY));

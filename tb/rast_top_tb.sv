@@ -198,11 +198,14 @@ module rast_top_tb;
   // Formatter driver: reads every word of each readable band, then releases it
   int format_state = FMT_WAIT;
   int format_address = 0;
+  int format_count = 0;
+  int format_stride = 1;
   int format_wait = 0;
   bit format_slow;
   bit format_stray;
   bit format_poke = 1'b0;
   bit format_releases;
+  bit format_shuffle;
 
   always @(negedge core_clk) begin
     format_random = xorshift(format_random);
@@ -210,13 +213,16 @@ module rast_top_tb;
     fmt_band_release = 1'b0;
     fmt_addr = format_random[8:0];
 
-    // the cycle after a release: this request must go unanswered
+    // the cycle after a release: this request must go unanswered, and a second release is ignored
     if (format_state == FMT_AFTER) begin
       fmt_req = 1'b1;
+      fmt_band_release = format_stray && format_random[7];
       format_state = FMT_WAIT;
     end else if (format_state == FMT_WAIT) begin
       if (fmt_band_valid === 1'b1 && !release_pending) begin
-        format_address = 0;
+        format_address = format_shuffle ? int'(format_random[8:0]) : 0;
+        format_stride = format_shuffle ? int'({format_random[27:20], 1'b1}) : 1;
+        format_count = 0;
         format_wait = format_slow ? 500 + int'(format_random[19:8]) % 2500 : 0;
         format_state = FMT_BEFORE;
       end else begin
@@ -231,12 +237,16 @@ module rast_top_tb;
       else format_state = FMT_READ;
     end
 
+    // every word once, in an odd-stride order, with repeats of random words in the gaps
     if (format_state == FMT_READ) begin
-      if (!(format_slow && format_random[21:20] == 2'd0)) begin
+      if (format_slow && format_random[21:20] == 2'd0) begin
+        fmt_req = format_random[9];
+      end else begin
         fmt_req = 1'b1;
         fmt_addr = 9'(format_address);
-        format_address++;
-        if (format_address == BAND_WORDS) begin
+        format_address = (format_address + format_stride) % BAND_WORDS;
+        format_count++;
+        if (format_count == BAND_WORDS) begin
           format_state = FMT_END;
           format_wait = format_slow ? int'(format_random[30:22]) : int'(format_random[23:22]);
         end
@@ -276,10 +286,16 @@ module rast_top_tb;
       if (reset_release_cycle == -1) reset_release_cycle = cycle;
       if ($isunknown({prim_ready, fmt_band_valid, fmt_rvalid})) fail("a core control output is unknown");
 
-      // Stream: ready again soon after a core reset
-      if (prim_ready === 1'b1) reset_release_cycle = -2;
-      else if (reset_release_cycle >= 0 && cycle > reset_release_cycle + 6)
-        fail("prim_ready still low 6 cycles after the core reset ended");
+      // Stream: the synchronizer releases the core at the second edge after core_rst_n rises, and the
+      // stream is ready in the first cycle after that
+      if (reset_release_cycle >= 0) begin
+        if (cycle < reset_release_cycle + 2 && prim_ready !== 1'b0)
+          fail($sformatf("prim_ready high %0d cycles after core_rst_n rose", cycle - reset_release_cycle));
+        if (cycle == reset_release_cycle + 2) begin
+          if (prim_ready !== 1'b1) fail("prim_ready not high in the first cycle after the core's release");
+          reset_release_cycle = -2;
+        end
+      end
       if (prim_valid && prim_ready === 1'b1 && stream_presented == stream_next) stream_next++;
 
       // Band valid: rises, and falls only after a release
@@ -356,6 +372,7 @@ module rast_top_tb;
     if (ahb_checks) begin
       if (ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
       if (!ahb_rst_n) begin
+        if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not high in register reset");
         ahb_phase = 0;
       end else begin
         if ($isunknown(ahb_hreadyout)) fail("ahb_hreadyout is unknown");
@@ -380,11 +397,12 @@ module rast_top_tb;
   logic [11:0] transfer_address [0:7];
   logic [31:0] transfer_data [0:7];
   bit transfer_write [0:7];
+  logic [2:0] transfer_size [0:7] = '{default: 3'b010};
 
   task automatic ahb_idle();
     ahb_random = xorshift(ahb_random);
     ahb_hsel = ahb_random[0];
-    ahb_htrans = 2'b00;
+    ahb_htrans = {1'b0, ahb_random[2]};
     ahb_haddr = ahb_random[19:8];
     ahb_hwrite = ahb_random[1];
     ahb_hsize = 3'b010;
@@ -408,7 +426,7 @@ module rast_top_tb;
         ahb_htrans = 2'b10;
         ahb_haddr = transfer_address[address_phase];
         ahb_hwrite = transfer_write[address_phase];
-        ahb_hsize = 3'b010;
+        ahb_hsize = transfer_size[address_phase];
       end else begin
         ahb_idle();
       end
@@ -519,6 +537,32 @@ module rast_top_tb;
     // a read right after a write returns the new value
     ahb_write_read(REG_CONTROL, 32'hffff_ffff, 32'h1);
     ahb_write_read(REG_CONTROL, 32'h0, 32'h0);
+
+    // a write held through a read's wait state does not change what the read returns
+    ahb_write(REG_CONTROL, 32'h1);
+    @(negedge ahb_clk);
+    transfer_address[0] = REG_CONTROL;
+    transfer_write[0] = 1'b0;
+    transfer_address[1] = REG_CONTROL;
+    transfer_write[1] = 1'b1;
+    transfer_data[1] = 32'h0;
+    transfer_address[2] = REG_CONTROL;
+    transfer_write[2] = 1'b0;
+    ahb_execute(3);
+    if (transfer_data[0] !== 32'h1 || transfer_data[2] !== 32'h0)
+      fail($sformatf("read, write, read of CONTROL gave %08h and %08h", transfer_data[0], transfer_data[2]));
+
+    // other sizes and alignments keep the timing, which the port monitor checks
+    @(negedge ahb_clk);
+    transfer_address[0] = 12'h001;
+    transfer_write[0] = 1'b0;
+    transfer_size[0] = 3'b000;
+    transfer_address[1] = 12'h00a;
+    transfer_write[1] = 1'b0;
+    transfer_size[1] = 3'b001;
+    ahb_execute(2);
+    transfer_size[0] = 3'b010;
+    transfer_size[1] = 3'b010;
   endtask
 
   task automatic ahb_reset_pulse(input bit in_read);
@@ -606,19 +650,24 @@ module rast_top_tb;
   task automatic check_band_errors(input int band);
     logic [31:0] expected;
     expected = {30'b0, band_errors[1 + band][1:0]};
-    ahb_poll(REG_ERROR, expected, $sformatf("ERROR after band %0d", band));
+    ahb_expect(REG_ERROR, expected, $sformatf("ERROR after band %0d", band));
+
+    // a clear shows within 8 ahb_clk cycles
     if (expected == 32'h3) begin
       ahb_write(REG_ERROR, 32'h1);
-      ahb_poll(REG_ERROR, 32'h2, "ERROR after clearing bit 0");
+      ahb_wait(8);
+      ahb_expect(REG_ERROR, 32'h2, "ERROR after clearing bit 0");
       ahb_write(REG_ERROR, 32'h2);
-      ahb_poll(REG_ERROR, 32'h0, "ERROR after clearing bit 1");
+      ahb_wait(8);
+      ahb_expect(REG_ERROR, 32'h0, "ERROR after clearing bit 1");
     end else if (expected != 32'h0) begin
       ahb_write(REG_ERROR, 32'h0);
       ahb_write(REG_ERROR, ~expected & 32'h3);
       ahb_wait(12);
       ahb_expect(REG_ERROR, expected, "ERROR after writing zeros to it");
       ahb_write(REG_ERROR, expected);
-      ahb_poll(REG_ERROR, 32'h0, "ERROR after a clear");
+      ahb_wait(8);
+      ahb_expect(REG_ERROR, 32'h0, "ERROR after a clear");
     end
   endtask
 
@@ -627,12 +676,13 @@ module rast_top_tb;
     wait_core(2000);
     if (band_rises != band_order_total)
       fail($sformatf("%0d bands became readable, expected %0d", band_rises, band_order_total));
-    ahb_poll(REG_STATUS, 32'h0, "STATUS when idle");
-    ahb_poll(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS when idle");
+    ahb_expect(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT");
     ahb_expect(REG_ERROR, {30'b0, expected_error}, "ERROR at the end");
     if (expected_error != 2'b00) begin
       ahb_write(REG_ERROR, {30'b0, expected_error});
-      ahb_poll(REG_ERROR, 32'h0, "ERROR after the final clear");
+      ahb_wait(8);
+      ahb_expect(REG_ERROR, 32'h0, "ERROR after the final clear");
     end
   endtask
 
@@ -707,7 +757,12 @@ module rast_top_tb;
     start_stream(1, beat_total + 1);
     wait_rises(1, 40000);
     while (format_state != FMT_BEFORE) @(negedge core_clk);
-    ahb_poll_bits(REG_STATUS, 32'h2, 32'h2, "STATUS while a band waits for the formatter");
+    ahb_wait(3);
+    begin
+      logic [31:0] status;
+      ahb_read(REG_STATUS, status);
+      if (!status[1]) fail($sformatf("STATUS reads %08h three cycles after a band became readable", status));
+    end
     wait_stream(60000);
   endtask
 
@@ -717,8 +772,8 @@ module rast_top_tb;
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
-    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR before the core reset");
-    ahb_poll(REG_BAND_COUNT, 32'(band_total), "BAND_COUNT before the core reset");
+    ahb_expect(REG_ERROR, {30'b0, case_errors}, "ERROR before the core reset");
+    ahb_expect(REG_BAND_COUNT, 32'(band_total), "BAND_COUNT before the core reset");
     ahb_write(REG_CONTROL, 32'h1);
 
     target = band_first_beat[band_total - 1] + 2 * ((band_first_beat[band_total] - band_first_beat[band_total - 1]) / 4) + 1;
@@ -731,9 +786,10 @@ module rast_top_tb;
     wait_stream(20000);
     if (band_rises != band_total) fail("a band of the interrupted run became readable");
 
-    ahb_poll(REG_ERROR, 32'h0, "ERROR after the core reset");
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after the core reset");
     ahb_expect(REG_CONTROL, 32'h1, "CONTROL after the core reset");
-    ahb_poll(REG_BAND_COUNT, 32'h0, "BAND_COUNT after the core reset");
+    ahb_expect(REG_BAND_COUNT, 32'h0, "BAND_COUNT after the core reset");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after the core reset");
 
     // the receiver waits for prim_first, so a fresh run must come out whole
     start_stream(1, beat_total + 1);
@@ -746,28 +802,39 @@ module rast_top_tb;
 
   // Register resets while the core paints and the formatter reads
   task automatic ahb_reset_test();
+    int count_before;
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
-    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after the first run");
+    ahb_expect(REG_ERROR, {30'b0, case_errors}, "ERROR after the first run");
     ahb_write(REG_ERROR, {30'b0, case_errors});
-    ahb_poll(REG_ERROR, 32'h0, "ERROR after one clear");
+    ahb_wait(8);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after one clear");
 
     // second run: its error stays pending over the resets
     start_stream(1, beat_total + 1);
     wait_rises(band_total + 1, 40000);
     ahb_write(REG_CONTROL, 32'h1);
     ahb_reset_pulse(1'b1);
+
+    // the register side's synchronizers keep following the core through a register reset
     @(negedge ahb_clk);
+    count_before = rises_since_reset;
     transfer_address[0] = REG_CONTROL;
     transfer_write[0] = 1'b0;
-    transfer_address[1] = REG_ID;
+    transfer_address[1] = REG_ERROR;
     transfer_write[1] = 1'b0;
-    ahb_execute(2);
+    transfer_address[2] = REG_BAND_COUNT;
+    transfer_write[2] = 1'b0;
+    transfer_address[3] = REG_ID;
+    transfer_write[3] = 1'b0;
+    ahb_execute(4);
     if (transfer_data[0] !== 32'h0) fail($sformatf("CONTROL reads %08h in the first cycle after a register reset", transfer_data[0]));
-    if (transfer_data[1] !== ID_VALUE) fail($sformatf("ID reads %08h after a register reset", transfer_data[1]));
+    if (transfer_data[1] !== {30'b0, case_errors}) fail($sformatf("ERROR reads %08h right after a register reset", transfer_data[1]));
+    if (transfer_data[2] !== 32'(count_before) && transfer_data[2] !== 32'(rises_since_reset))
+      fail($sformatf("BAND_COUNT reads %08h right after a register reset", transfer_data[2]));
+    if (transfer_data[3] !== ID_VALUE) fail($sformatf("ID reads %08h after a register reset", transfer_data[3]));
     wait_stream(30000);
-    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after a register reset");
 
     wait_rises(2 * band_total, 40000);
     ahb_reset_pulse(1'b0);
@@ -780,9 +847,11 @@ module rast_top_tb;
     transfer_address[2] = REG_CONTROL;
     transfer_write[2] = 1'b1;
     transfer_data[2] = 32'h0;
-    ahb_execute(3);
+    transfer_address[3] = REG_ERROR;
+    transfer_write[3] = 1'b0;
+    ahb_execute(4);
     if (transfer_data[1] !== 32'h1) fail($sformatf("write and read-back in the first cycle after a register reset read %08h", transfer_data[1]));
-    ahb_poll(REG_ERROR, {30'b0, case_errors}, "ERROR after a second register reset");
+    if (transfer_data[3] !== {30'b0, case_errors}) fail($sformatf("ERROR reads %08h after a second register reset", transfer_data[3]));
   endtask
 
   initial begin
