@@ -33,6 +33,8 @@ python3 - "designs/$level.json" "$slow" "$work/job.yaml" <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[1]))
 clocks = [clock["port"] for clock in design["clocks"]]
+resets = [design["reset"]] + design.get("more_resets", [])
+reset = ", ".join(f"{r['port']}: {0 if r['active'] == 'low' else 1}" for r in resets)
 lines = [
     "input_paths:",
     "  - ['in/reference.v', 'in/reference.v.boxes']",
@@ -40,6 +42,9 @@ lines = [
     f"verilog_design1_top: '{design['top']}'",
     f"verilog_design2_top: '{design['top']}'",
     f"liberty_files: ['{sys.argv[2]}']",
+    "mode: replace",
+    f"reset: {{{reset}}}",
+    "reset_cycles: 2",
     "golden_x: free",
     "coarse_cells: true",
     f"clock: [{', '.join(clocks)}]",
