@@ -1,8 +1,9 @@
 # Engine outline and pins
 
 # Outline
-# The core holds the cells at the starting utilization with every flop already counted as a scan
-# flop, in a 3:1 rectangle. The die keeps a margin of four rows round the core for the pins' wires.
+# The die is a 3:1 rectangle, and its core, four rows in from each edge, holds the cells at the
+# starting utilization with every flop already counted as a scan flop. The margin leaves room for
+# the wires from the pins.
 set tech [[ord::get_db] getTech]
 set unit [$tech getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
@@ -13,18 +14,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $unit}]
 set row_height [expr {double([$site_master getHeight]) / $unit}]
+set margin_y [expr {4 * $row_height}]
+set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
 
+# With core height h, the core is (3 (h + 2 margin_y) - 2 margin_x) wide, so its area gives h.
 set core_area [expr {[scan_cell_area] / $core_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set linear [expr {2 * $aspect_ratio * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_height * $aspect_ratio / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-
-set margin_x [expr {32 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
