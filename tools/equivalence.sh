@@ -13,7 +13,12 @@ mkdir -p "$work/in"
 slow=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Scan outputs exist only in the layout, so they leave both sides.
-gatesyn ref --top "$level" --lib "$slow" --remove-port scan_out --threads 4 \
+boxes=$(tclsh <<TCL
+source flow/$level/settings.tcl
+puts [join [lmap block \$hard_blocks {string cat --blackbox " " \$block}]]
+TCL
+)
+gatesyn ref --top "$level" --lib "$slow" $boxes --remove-port scan_out --threads 4 \
   --findings "$work/in/findings.txt" -o "$work/in/reference.v" "$@" > "$work/reference.log" 2>&1
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
 import re, sys

@@ -27,7 +27,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $design_top {*}$files
+# Blocks laid out at their own level stay instances of their views.
+set boxes {}
+foreach block $hard_blocks {
+  lappend boxes -blackbox $block
+}
+read_rtl -top $design_top {*}$boxes {*}$files
 read_sdc -read_dir /opt/signoff $flow_sdc
 
 file mkdir $out/equivalence
