@@ -16,9 +16,11 @@ scan_stitch_output := 5_scan_stitch.odb
 place_output := 6_place.odb
 
 # Levels
-LEVELS := rast_engine
+LEVELS := rast_engine rast_top
 rast_engine_last := views
 rast_engine_needs :=
+rast_top_last := place
+rast_top_needs := $(BUILD)/rast_engine/views.done
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),$(level)-$($(level)_last))
@@ -59,7 +61,8 @@ $(1)_previous := synth
 $(1)_previous_output := synth.v
 $$(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$$(stage))))
 
-# Block views from the placed database, one session a corner
+# Block views from the placed database, one session a corner. Their hashes go into views.done,
+# which the keys of a level above read.
 $$($(1)_build)/views.key: $$($(1)_build)/place.key FORCE
 	$$(call write_key,$$@,$$< flow/common/views.tcl $$($(1)_level_inputs))
 
@@ -67,7 +70,7 @@ $$($(1)_build)/views.done: $$($(1)_build)/views.key $$($(1)_build)/6_place.odb
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=slow $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_slow.log)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=typical $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_typical.log)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=fast $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_fast.log)
-	touch $$@
+	cd $$($(1)_build) && sha256sum $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib > views.done
 
 .PHONY: $(1)-views
 $(1)-views: $$($(1)_build)/views.done
@@ -113,6 +116,8 @@ ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
+	$(MAKE) rast_top-synth
+	signoff run signoff/rast_top.toml --early $(rast_top_build)/synth.v --out $(SIGNOFF_OUT)/rast_top.early
 	$(MAKE) check-floorplan
 
 .PHONY: clean

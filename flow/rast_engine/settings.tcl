@@ -5,6 +5,7 @@ set design_top rast_engine
 set flow_sdc constraints/rast_engine.func.sdc
 
 # Synthesis and repair
+set hard_blocks {}
 set dont_use {sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold}
 
 # Floorplan
