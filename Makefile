@@ -110,9 +110,8 @@ check-floorplan:
 
 .PHONY: ci
 ci:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
-	done
+	signoff run signoff/rast_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rast_engine.function
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rast_top.function
 	python3 -m pytest -q tests/model
 	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
