@@ -21,9 +21,9 @@ set target [dict get $targets $level]
 set top_layer Metal5
 set channel_limit 30.0
 
-# Utilization may stray from the target by the rounding of the outline to rows and sites and by
-# the scan enable tree, well under a point, and by placement's port and repair buffers.
-set utilization_margin 2.0
+# The outline is rounded to whole rows and sites, which moves the starting utilization by far less
+# than a point.
+set utilization_margin 1.0
 
 # The floorplan cuts the rows 10 um beside a macro and one row above and below it.
 set keepout_x 10.0
@@ -51,34 +51,51 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The flow counts standard cells, with every flop as a scan flop, and macros and engine outlines
-# against the core. The scan swap has been made by now, so the cells are counted as they stand.
+# The floorplan sizes the core from the synthesized netlist, with every flop counted at the area of
+# its scan twin, and the macros and engine outlines. Placement adds the scan enable tree and repair
+# buffers on top, so the placed figure is only reported.
+set netlist [file join [file dirname $layout] synth.v]
+if {![file readable $netlist]} {
+  cannot_run "cannot read $netlist"
+}
+set synthesized 0.0
+set source [open $netlist]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(} $line -> name]} continue
+  regsub {^sg13g2_dfrbpq_} $name sg13g2_sdfrbpq_ name
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+close $source
+if {$synthesized == 0.0} {
+  cannot_run "$netlist holds no cells"
+}
+set starting [expr {100.0 * $synthesized / $core_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_target [dict get $target utilization]
-puts [format "utilization: %.1f%% of the core, target %.0f%%, settings %.0f%%" $utilization $utilization_target \
-  [expr {100.0 * $core_utilization}]]
+puts [format "utilization: %.1f%% as the floorplan counts it, target %.0f%%, settings %.0f%%, %.1f%% placed" \
+  $starting $utilization_target [expr {100.0 * $core_utilization}] $utilization]
 if {abs(100.0 * $core_utilization - $utilization_target) > 0.01} {
   miss "the settings start at [expr {100.0 * $core_utilization}]%, not $utilization_target%"
 }
-if {abs($utilization - $utilization_target) > $utilization_margin} {
-  miss [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $utilization_margin $utilization_target]
+if {abs($starting - $utilization_target) > $utilization_margin} {
+  miss [format "utilization %.1f%% is more than %.0f point from %.0f%%" $starting $utilization_margin $utilization_target]
 }
 
 # Outline
-# The flow sets the core's aspect and puts a margin round it for the pins, so the core is held to
-# the target within its rounding and the top's die must be square as well.
+# The die is the outline that the level above sees. The core sits a pin margin inside it, so its
+# aspect is only reported.
 set aspect_target [dict get $target aspect]
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "aspect: core %.3f, die %.3f, target %.1f" $core_aspect $die_aspect $aspect_target]
+puts [format "aspect: die %.3f, target %.1f, core %.3f" $die_aspect $aspect_target $core_aspect]
 if {abs($aspect_target - $aspect_ratio) > 1e-6} {
   miss "the settings ask for an aspect of $aspect_ratio, not $aspect_target"
 }
-if {abs($core_aspect / $aspect_target - 1.0) > 0.01} {
-  miss [format "core aspect %.3f is not %.1f" $core_aspect $aspect_target]
-}
-if {$level eq "rast_top" && abs($die_aspect - 1.0) > 0.01} {
-  miss [format "die aspect %.3f is not square" $die_aspect]
+if {abs($die_aspect / $aspect_target - 1.0) > 0.01} {
+  miss [format "die aspect %.3f is not %.1f" $die_aspect $aspect_target]
 }
 
 # Pin sides
