@@ -413,7 +413,7 @@ module rast_top_tb;
     if (!ahb_busy) ahb_idle();
   end
 
-  // Runs transfer_* 0..count-1 back to back; starts at a falling edge of ahb_clk
+  // Transfers 0 to count - 1 back to back, from a falling edge of ahb_clk
   task automatic ahb_execute(input int count);
     int address_phase;
     int data_phase;
@@ -466,19 +466,7 @@ module rast_top_tb;
     if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
   endtask
 
-  // Reads until the value arrives; crossings into ahb_clk take a few cycles
-  task automatic ahb_poll(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    int tries;
-    tries = 0;
-    ahb_read(address, data);
-    while (data !== expected && tries < 40) begin
-      ahb_read(address, data);
-      tries++;
-    end
-    if (data !== expected) fail($sformatf("%s reads %08h, expected %08h", what, data, expected));
-  endtask
-
+  // Reads until the bits show, for a change whose cycle the bench does not know
   task automatic ahb_poll_bits(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                                input string what);
     logic [31:0] data;
@@ -866,6 +854,7 @@ module rast_top_tb;
     stream_gaps = stalls;
     format_stray = 1'b1;
     format_slow = stalls || test_name == "heavy_last";
+    format_shuffle = test_name != "workload";
 
     if (test_name == "core_reset" || test_name == "ahb_reset") case_name = "bin_overflow";
     else case_name = test_name;
