@@ -11,6 +11,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { t
 # layout STAGE-SCRIPT LOG, with FLOW_LEVEL, FLOW_BUILD and FLOW_STAGE in the environment
 layout = laypnr -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
+# Four-state simulation of a file list and a bench, for the project's reset check
+FOUR_STATE_SIMULATOR := poppy sim -f {files} --top {top}
+
 # equivalence LEVEL NETLIST FILES
 equivalence = tools/equivalence.sh $(1) $(2) $(3)
 
