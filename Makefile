@@ -103,10 +103,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Checks
 SIGNOFF_OUT := $(BUILD)/signoff_runs
-
-.PHONY: check-floorplan
-check-floorplan:
-	python3 scripts/check_floorplan.py
+include scripts/checks.mk
 
 .PHONY: ci
 ci:
@@ -117,7 +114,7 @@ ci:
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
 	$(MAKE) rast_top-synth
 	signoff run signoff/rast_top.toml --early $(rast_top_build)/synth.v --out $(SIGNOFF_OUT)/rast_top.early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-rast_engine
 
 .PHONY: clean
 clean:
