@@ -75,6 +75,7 @@ module rast_engine_tb;
   int captured_count = 0;
   int tile_interval = -1;
   int tile_interval_count = 0;
+  int gapless_records = 0;
   int first_row_offset = -1;
   bit reset_seen = 1'b0;
 
@@ -239,6 +240,8 @@ module rast_engine_tb;
             fail($sformatf("record accepted %0d cycles after one of %0d runs", delta, previous_runs));
           else if (valid_held && delta != previous_runs)
             fail($sformatf("gap: record waited %0d cycles behind one of %0d runs", delta, previous_runs));
+          else if (valid_held)
+            gapless_records++;
           if (valid_held && runs == WHOLE_TILE_RUNS && previous_runs == WHOLE_TILE_RUNS) begin
             if (tile_interval_count > 0 && delta != tile_interval)
               fail($sformatf("whole-tile records %0d and %0d cycles apart", tile_interval, delta));
@@ -765,6 +768,10 @@ module rast_engine_tb;
 
     if (test_name == "latency") begin
       measure_latency();
+    end
+    if (test_name == "backtoback") begin
+      $display("%0d records followed the record before them with no gap", gapless_records);
+      if (gapless_records == 0) fail("no records back to back");
     end
     if (test_name == "whole") begin
       if (tile_interval_count == 0) fail("no back-to-back whole-tile records");
