@@ -29,6 +29,14 @@ report_tns -max
 report_tns -min
 report_design_area
 
+# Static drop estimate at the slow corner, fed from the top straps
+set block [ord::get_db_block]
+foreach net $supply_nets {
+  set voltage [expr {[[$block findNet $net] getSigType] eq "POWER" ? 1.08 : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage $voltage
+  analyze_power_grid -net $net -source_type STRAPS -corner slow
+}
+
 save_stage 6_place.odb
 write_def $build/6_place.def
 write_verilog $build/6_place.v
