@@ -112,9 +112,9 @@ ci:
 	python3 -m pytest -q tests/model
 	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
+	$(MAKE) check-floorplan-rast_engine
 	$(MAKE) rast_top-synth
 	signoff run signoff/rast_top.toml --early $(rast_top_build)/synth.v --out $(SIGNOFF_OUT)/rast_top.early
-	$(MAKE) check-floorplan-rast_engine
 
 .PHONY: clean
 clean:
