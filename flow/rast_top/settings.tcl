@@ -5,6 +5,7 @@ set design_top rast_top
 set flow_sdc constraints/rast_top.func.sdc
 
 # Synthesis and repair
+set hard_blocks {rast_engine}
 set dont_use {sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold}
 
 # Floorplan
