@@ -54,11 +54,13 @@ DR-18 from the second.
    * - DR-4
      - With one set of coefficient registers, a new record overwrites the
        direction, bounds and polarity while the previous record's last
-       runs are still in E3 to E5. Waiting for them costs 3 cycles a
+       runs are still in flight. Waiting for them costs 3 cycles a
        primitive, 768 cycles a band at 32 primitives a tile.
      - high
-     - Two coefficient banks, chosen by a bank bit that travels down the
-       lane pipeline, so records follow each other with no gap.
+     - Each pipeline stage loads the record's coefficients as its first run
+       enters, and they travel with the runs, so records follow each other
+       with no gap. The plan's two banks were dropped in implementation,
+       since they needed an interlock for records of few runs.
      - Engine bench, back-to-back short primitives of alternating shape and
        polarity, checked bit-exact and for their cycle count.
    * - DR-5
@@ -106,9 +108,10 @@ DR-18 from the second.
        against 8.42 ns. A clamp stage of its own is about 2.75 ns, well
        below the 5.21 ns that the 60% rule asks.
      - high
-     - Stages are cut at carry-save boundaries, with the squarer's partial
-       products in E4 and its final adds in E5. The run products are shared
-       by the lanes.
+     - The clamp shares its stage with the lane add and the magnitudes (E3),
+       the squares with the sum and compare (E4), and the heavy per-record
+       multiplies move to E1 with strength reduction in E2. The run sums
+       are shared by the lanes.
      - Placed timing at the slow corner and the stage-balance script on the
        placed engine.
    * - DR-10

@@ -405,11 +405,11 @@ Pipeline
 
 A record accepted at the west port in cycle ``a`` passes the stages below.
 The run sequencer in E2 issues one run a cycle, so run ``j`` of the record is
-in E3 to E5 in cycles ``a + 3 + j`` to ``a + 5 + j``.
+in E2 to E4 in cycles ``a + 5 + j`` to ``a + 7 + j``.
 
 .. list-table:: Engine stages
    :header-rows: 1
-   :widths: 8 14 78
+   :widths: 8 16 76
 
    * - stage
      - cycle
@@ -418,51 +418,55 @@ in E3 to E5 in cycles ``a + 3 + j`` to ``a + 5 + j``.
      - ``a``
      - west port register, loaded at the end of the cycle
    * - E1
-     - ``a + 1``
-     - tile-relative start, run range from the record's columns and the
-       group span, per-lane offsets into one of two coefficient banks
+     - ``a + 1`` to ``a + 4``
+     - per-record constants: the exact sums of the tile's first pixel
+       center, the lane steps ``16 j ux`` and ``16 j uy``, the radius
+       squared and the run range, formed by one shared multiply-accumulate
+       over four cycles
    * - E2
-     - ``a + 2 + j``
-     - run sequencer, ``rel`` of the run's first pixel
-   * - E3
-     - ``a + 3 + j``
-     - run products ``along`` and ``across`` of the first pixel, shared by
-       the lanes
-   * - E4
-     - ``a + 4 + j``
-     - per lane, add the offset, clamp, and form the squarer's partial
-       products
-   * - E5
      - ``a + 5 + j``
-     - per lane, the squarer's final adds, the sum, the compare with the
-       radius squared or the box, polarity, and the bitmap write at the end
-       of the cycle
+     - run sequencer, and the run's ``along`` and ``across`` sums from the
+       per-record constants plus small products of the run's column and row,
+       shared by the lanes
+   * - E3
+     - ``a + 6 + j``
+     - per lane, add the lane step, shift, clamp against the length, and form
+       the magnitudes and the flags for 4,096 or more
+   * - E4
+     - ``a + 7 + j``
+     - per lane, the squares, their sum, the compare with the radius squared
+       or the box, polarity, and the bitmap write at the end of the cycle
 
-The record latency is the count of stages from E1 to the bitmap write, one
-cycle each, so ``RECORD_LATENCY`` in ``rast_pkg`` is 5, within the 10 that
-the dispatcher's drain timing allows. The stages are a first cut. Where
-synthesis moves work between them, ``RECORD_LATENCY`` follows the stage
-count and the dispatcher follows ``RECORD_LATENCY``.
+The record latency is therefore 7 cycles, and ``RECORD_LATENCY`` in
+``rast_pkg`` is 7, within the limit of 10. The dispatcher times its drains
+from ``RECORD_LATENCY``.
 
-Every stage from E1 to E5 counts as arithmetic, and its worst slow-corner
+Every stage from E1 to E4 counts as arithmetic, and its worst slow-corner
 path must reach at least 60% of the period (see Clocks and timing budgets),
-so short stages are merged and never padded. The clamp and the squarer do not
-fit in one stage, and the clamp alone is far too short for one, so the
-squarer is cut at its carry-save boundary between E4 and E5. Where an add
-and a multiply or square would otherwise share a stage past the period, the
-stage is cut the same way.
+so short stages are merged and never padded. The per-record multiplies sit
+in E1, where four cycles share one multiplier, because every record walks at
+least four runs and so holds the port register that long. The per-run work
+in E2 needs only products of the 10-bit column and 5-bit row, which is
+strength reduction of the plan's full run products. The clamp and the
+squarer do not fit in one stage, and the clamp alone is too short for one,
+so the stage is cut after the clamp, where the magnitudes are formed.
 
-Two coefficient banks, with a bank bit carried down the pipeline, let a new
-record load in E1 while the last runs of the previous one are still in E3 to
-E5. Primitives then follow each other with no gap. The run products are
-formed once a run and shared by the lanes, and each lane adds its own offset
-register. The coefficients still fan out to every lane, and no flop may drive
-more than 24 sinks after placement, counted through buffers and inverters to
-the first logic input. A coefficient that needs more is copied, and the
-copies carry keep attributes so that synthesis does not merge them.
+Every stage loads the record's coefficients as the record's first run enters
+it, and they travel with the runs, so a new record loads while the last runs
+of the previous one are still in flight and no run sees another record's
+coefficients. Primitives then follow each other with no gap. This replaces
+the two coefficient banks of the plan, which needed an interlock for short
+records. The run sums are formed once a run and shared by the lanes, and each
+lane adds its own step. The coefficients still fan out to every lane, and no
+flop may drive more than 24 sinks after placement, counted through buffers
+and inverters to the first logic input. A coefficient that needs more is
+copied, and the copies carry keep attributes so that synthesis does not merge
+them.
 
 The bitmap rows, the lane pipeline and the coefficient registers are clock
-gated. The drain reads one row a cycle and clears it as it goes.
+gated. The drain reads one row a cycle and clears it as it goes. A run
+written in the same cycle as its row is drained is lost, since the clear
+wins. The dispatcher's drain timing never lets the two meet.
 
 Runs
 ~~~~
@@ -532,9 +536,12 @@ row by row.
 Only 4 and 8 lanes fit. At 16 lanes the drain and turnaround do not shrink,
 and 8 x (128 + 32 + 8) = 1,344 cycles already exceed the 1,300 allowed
 before the first round is counted. A move to 16 needs a drain that overlaps
-painting. At the first synthesis ``LANES`` is set to the value of 4 or 8
-whose engine comes nearest 18,000 cells, and the planned size is corrected if
-neither is near.
+painting. At the first synthesis ``LANES`` was set to the value of 4 or 8
+whose engine came nearest 18,000 cells. The engine synthesized to 19,765
+cells at 8 lanes and about 15,000 at 4, so ``LANES`` stays 8 and the planned
+engine size of 18,000 stands. The top synthesized to about 16,900 cells
+against the planned 13,000, most of it the five multipliers of setup, so the
+top's planned size is corrected to 17,000.
 
 The throughput figure is the mean cycles per band over a sustained run in
 which the formatter reads at full rate, and it must stay within
