@@ -141,10 +141,17 @@ buffers hold a closed band (the input side has closed band ``n + 1`` while
 band ``n`` is still being dispatched), and while the core is in reset. It can
 fall between the two beats of a primitive.
 
-In step, the receiver counts beats in pairs and ignores ``prim_first``. After
-every core reset it is out of step. It then takes every beat with
-``prim_ready`` high and discards it, until a beat with ``prim_first`` high,
-which it takes as beat 0 and from which it is in step again.
+In step, the receiver counts beats in pairs and checks ``prim_first``. It
+must be high on beat 0 of a band's first pair and low on every other beat. A
+beat that breaks the rule sets the sticky framing error (ERROR bit 2). A beat
+with ``prim_first`` low where it should be high is taken as usual. A beat
+with ``prim_first`` high where it should be low drops a beat 0 already taken
+for the current pair, closes the current band as a null pair with
+last-in-band would, and is taken as beat 0 of the next band's first pair.
+After every core reset the receiver is out of step. It then takes every beat
+with ``prim_ready`` high and discards it, until a beat with ``prim_first``
+high, which it takes as beat 0 and from which it is in step again. Beats
+discarded while out of step set no error.
 
 Within a band, each pair has the following outcome.
 
@@ -286,7 +293,7 @@ to them and to read-only registers change nothing.
      - 0
    * - 0x00C
      - ERROR
-     - 0 bin overflow, 1 store overflow
+     - 0 bin overflow, 1 store overflow, 2 stream framing
      - read, write 1 to clear
      - 0
    * - 0x010
@@ -477,8 +484,10 @@ Where requests meet
      - Old or new value of each STATUS and ERROR bit, and the old or the new
        BAND_COUNT, never a mix of the two counts.
    * - A read right after a write to the same register
-     - Transfers take effect in bus order. A read whose address phase is the
-       write's data phase returns the written value, and a write whose
+     - Transfers take effect in bus order. A read of CONTROL whose address
+       phase is the write's data phase returns the written value. A clear
+       of ERROR shows only after its handshake, within the bound given
+       under Register port. A write whose
        address phase is held through a read's wait state does not change
        what the read returns.
    * - A write of CONTROL hold while the dispatcher is about to start a band

@@ -281,8 +281,19 @@ Stream receiver
 setup cannot take a primitive, while both store buffers are full, and while
 the core is in reset. After every core reset it is out of step with the
 parser. It then accepts beats and discards them, with ``prim_ready`` high,
-until a beat with ``prim_first`` high, which it takes as beat 0. In step, it
-ignores ``prim_first``.
+until a beat with ``prim_first`` high, which it takes as beat 0.
+
+In step, it checks the framing. ``prim_first`` must be high on beat 0 of the
+first pair of a band, that is the pair after one with last-in-band set, and
+low on every other beat. A beat that breaks this rule sets the sticky
+framing error. A beat with ``prim_first`` low where it should be high is
+otherwise taken as usual. A beat with ``prim_first`` high where it should be
+low starts a new band. A beat 0 already taken for the current pair is
+dropped, the current band is closed as if a null pair with last-in-band had
+arrived, and the beat is taken as beat 0 of the new band's first pair. So a
+stream that lost its step, for example one whose ``prim_first`` came on a
+beat 1, is back in step at the next band's first beat, and the error shows
+that the band before it is suspect.
 
 The first 256 primitives of a band that are not null take store indices 0
 to 255. A later one is dropped, sets the sticky store-overflow error, and
@@ -492,21 +503,38 @@ accepted in cycle ``d`` reads row ``r`` no earlier than cycle ``d + 1 + r``,
 exactly then while ``row_ready`` stays high, and sees every write made
 before that cycle. It clears the row as it reads it. The engine takes no
 command from the cycle a drain is accepted until its last row has been
-handed over. So the earliest drain after a record that still shows the
-record's first run comes ``RECORD_LATENCY`` cycles after the record.
+handed over, which follows ``row_ready`` and not a count. So the earliest
+drain after a record that still shows the record's first run comes
+``RECORD_LATENCY`` cycles after the record. That holds for a record whose
+first run lies in row 0 and which has no more than ``RECORD_LATENCY`` runs,
+since the engine takes no drain before the record's last run has been
+issued. The record latency figure is measured on such a record (one run in
+each of rows 0 to 3).
 
-Reset clears the bitmap. After a drain the bitmap is clear again.
+A record whose group span is empty (``gl < gf``) or whose columns miss the
+tile lies outside the engine's contract, since the dispatcher never sends
+one. The engine still walks at least one run in each of four rows for it and
+paints nothing, so it never breaks the schedule of the records around it.
+
+The per-record multiply-accumulate of E1 takes four cycles on one
+multiplier, with the accumulate folded into the multiplier's adder tree.
+Every record walks at least four runs, so the next record reaches E1 only
+after the four cycles.
+
+Reset clears the bitmap. After a drain that comes after the last write the
+bitmap is clear again.
 
 Throughput
 ----------
 
 Four engines share 32 tiles, 8 each. The throughput workload has 256 runs in
 every tile at 8 lanes, so an engine paints for 8 x 256 = 2,048 cycles a band.
-Each tile adds 32 drain cycles and about 8 of turnaround, in which the next
-tile's first record waits out the record latency and the command handover,
-320 in all. The first round of tiles collides once on a bitmap macro (32)
-and starts after about 10 cycles of bin and store reads. This gives about
-2,410 cycles a band against 2,600 allowed, a margin of 7%. It needs
+Each tile adds 32 drain cycles and about 10 of turnaround, in which the
+drain waits out the record latency of 7 and the next tile's first record is
+handed over, 336 in all. The first round of tiles collides once on a bitmap
+macro (32) and starts after about 10 cycles of bin and store reads. This
+gives about 2,426 cycles a band against 2,600 allowed, a margin of 7%. The
+top bench measures 2,386 on its workload. It needs
 primitives with no gap between them and the band writer's whole-drain grant,
 without which two engines on even tiles stay in step and share the macro
 row by row.
@@ -522,19 +550,19 @@ row by row.
      - allowed, ``20,800 / LANES``
    * - 8
      - 2,048
-     - 320
+     - 336
      - 42
-     - about 2,410
+     - about 2,426
      - 2,600
    * - 4
      - 4,096
-     - 320
+     - 336
      - 42
-     - about 4,458
+     - about 4,474
      - 5,200
 
 Only 4 and 8 lanes fit. At 16 lanes the drain and turnaround do not shrink,
-and 8 x (128 + 32 + 8) = 1,344 cycles already exceed the 1,300 allowed
+and 8 x (128 + 32 + 10) = 1,360 cycles already exceed the 1,300 allowed
 before the first round is counted. A move to 16 needs a drain that overlaps
 painting. At the first synthesis ``LANES`` was set to the value of 4 or 8
 whose engine came nearest 18,000 cells. The engine synthesized to 19,765
