@@ -7,7 +7,13 @@ review then went through the ports, the clock crossings and the resets of the
 specification's first draft. Every row below is a case that failed, with its
 severity, the fix that the specification now holds and the test or run that
 covers it. Rows DR-1 to DR-13 come from the first review and rows DR-14 to
-DR-18 from the second.
+DR-18 from the second. Rows DR-19 to DR-23 come from a third review, of the
+changes made in implementation (record latency 7, coefficients that travel
+with the runs in place of two banks, the shared multipliers of setup and the
+engine, and the stream and register rules of the second review). It found
+the other changes sound, including the drain timing by count, records of
+four runs back to back, the band budget at latency 7 and the clear
+handshake's timing.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +208,46 @@ DR-18 from the second.
        transfer gets a zero-wait OKAY.
      - Top bench, register accesses back to back and with IDLE transfers
        between them.
+   * - DR-19
+     - The specification still gave the planned record latency of 5, the
+       stage timing of run ``j`` and two coefficient banks, while the engine
+       and ``rast_pkg`` have latency 7. A bench written from the document
+       would check the wrong timing.
+     - medium
+     - The specification's stage table, latency and band budget now follow
+       the engine as built.
+     - Engine bench record latency figure against ``RECORD_LATENCY``.
+   * - DR-20
+     - A record with ``gl < gf`` or with columns that miss its tile has no
+       runs, so the next record could enter one cycle later and overwrite
+       the shared multiply-accumulate of E1.
+     - low
+     - Such records lie outside the engine's contract, and the engine
+       still walks at least one run in each of four rows for them.
+     - Engine bench random sweeps include records that miss their tile.
+   * - DR-21
+     - The record latency figure depends on the record measured. A
+       whole-tile record, or one that starts in a later group, gives 128 or
+       4.
+     - low
+     - The figure is defined on a record with one run in each of rows 0
+       to 3.
+     - Engine bench latency run, on the latency case of that shape.
+   * - DR-22
+     - If the engine took new records by count after a drain, an engine
+       that lost the bitmap macro for 32 cycles would paint the next tile
+       into rows it has not drained yet.
+     - low
+     - The engine takes no command until the drain's last row has been
+       handed over, which follows ``row_ready``.
+     - Engine bench runs with random ``row_ready`` stalls, and the top
+       workload, whose first round collides on a macro.
+   * - DR-23
+     - A parser that raises ``prim_first`` on a beat 1 after a core reset
+       puts the receiver out of step for good. Every later pair is built
+       from halves of two, and bands close at random with no error.
+     - low
+     - The receiver checks ``prim_first`` in step, sets a sticky framing
+       error on a mismatch, and restarts at a misplaced ``prim_first``,
+       closing the band before it.
+     - Top bench framing run, and the model's framing case.
