@@ -10,7 +10,7 @@ import numpy as np
 
 import geometry
 from rast_model import (BAND_COLUMNS, BAND_ROWS, BIN_DEPTH, TILE_SIZE, TILES, Engine, Primitive,
-                        check_window, clip_window, read_words, record_runs, run_primitives, setup,
+                        check_window, clip_window, read_words, record_runs, run_beats, setup,
                         stream_beats)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -344,7 +344,7 @@ def tile_primitives(rng, tile, count):
 
 def top_small():
     rng = random.Random(201)
-    return [random_band(rng, 10), random_band(rng, 24), random_band(rng, 6)]
+    return stream_beats([random_band(rng, 10), random_band(rng, 24), random_band(rng, 6)])
 
 
 RUN_SIZES = sorted({4 * groups * runs for groups in range(1, 9) for runs in range(1, 5)})
@@ -392,7 +392,7 @@ def top_workload():
                 band.append(runs_primitive(rng, tile, size))
         rng.shuffle(band)
         bands.append(close(band))
-    return bands
+    return stream_beats(bands)
 
 
 def top_heavy_last():
@@ -402,7 +402,7 @@ def top_heavy_last():
         band += tile_primitives(rng, tile, rng.randint(0, 2))
     for _ in range(24):
         band.append(primitive_in_box(rng, rng.random() < 0.3, tile_box(TILES - 1), (0, 31), rng.random() < 0.6))
-    return [close(band), random_band(rng, 20), random_band(rng, 12)]
+    return stream_beats([close(band), random_band(rng, 20), random_band(rng, 12)])
 
 
 def top_store_overflow():
@@ -412,7 +412,7 @@ def top_store_overflow():
         band += tile_primitives(rng, tile, 8)
     rng.shuffle(band)
     band += [random_primitive(rng, -200, 16 * BAND_COLUMNS + 200) for _ in range(44)]
-    return [close(band), random_band(rng, 16)]
+    return stream_beats([close(band), random_band(rng, 16)])
 
 
 def top_bin_overflow():
@@ -420,7 +420,7 @@ def top_bin_overflow():
     band = tile_primitives(rng, 5, 40)
     band += [random_primitive(rng, 16 * TILE_SPAN, 16 * BAND_COLUMNS) for _ in range(10)]
     rng.shuffle(band)
-    return [close(band), random_band(rng, 16)]
+    return stream_beats([close(band), random_band(rng, 16)])
 
 
 def top_full256():
@@ -435,7 +435,7 @@ def top_full256():
         second += tile_primitives(rng, tile, 8)
     rng.shuffle(second)
     second.append(primitive_in_box(rng, False, tile_box(3), (0, 31), True))
-    return [first, close(second), random_band(rng, 12)]
+    return stream_beats([first, close(second), random_band(rng, 12)])
 
 
 def top_flash():
@@ -443,7 +443,7 @@ def top_flash():
     band = [Primitive(256, 256, 256, 256, 80, 0, False, True)]
     band += [random_flash(rng, TILE_SPAN, 16 * BAND_COLUMNS + 40) for _ in range(40)]
     second = [random_flash(rng, -40, 16 * BAND_COLUMNS + 40) for _ in range(30)]
-    return [close(band), close(second)]
+    return stream_beats([close(band), close(second)])
 
 
 def top_clipped():
@@ -457,7 +457,39 @@ def top_clipped():
         clipped(-16 * 2000, -16 * 100, 16 * 3000, 16 * 100, 50),
         clipped(3000, 16 * 4000, 3000, -16 * 4000, 30, dark=False),
     ]
-    return [close(band), random_band(rng, 10)]
+    return stream_beats([close(band), random_band(rng, 10)])
+
+
+def top_framing():
+    """Framing broken in bands B and C of the parser's bands A to E.
+
+    The receiver closes B1 and B2 as a band at B3's beat 1, which carries
+    prim_first, and drops B3's beat 0. Out of step, it then pairs each beat 1
+    with the next beat 0. (B3.1, B4.0) and (B4.1, C1.0) form a band, closed by
+    C1's y bit 10, which reads as last-in-band. (C1.1, C2.0) and (C2.1, C3.0)
+    start the next band without prim_first (C1.0 lacks it too, but arrives as
+    a beat 1), and D1's prim_first on a beat 1 drops C3.1 and closes that
+    band. D and E are in step. So six bands come out, with the framing error
+    in the second and fourth. Every beat 0 from B4 to C3 ends at the origin
+    with y below 4,096, so it also reads as a valid beat 1.
+    """
+    rng = random.Random(209)
+    first = random_band(rng, 3)
+    second = [random_primitive(rng, -200, 16 * BAND_COLUMNS + 200) for _ in range(2)]
+    second += [
+        Primitive(3000, 256, 3000, 256, 300, 200 << 4, False, False),
+        Primitive(64, 512, 0, 0, 1200, 0, False, False, True),
+    ]
+    third = [
+        Primitive(520, 1536, 0, 0, 1024, 0, False, True),
+        Primitive(96, 512, 0, 0, 700, 100 << 4, False, False),
+        Primitive(40, 0, 0, 0, 24, 0, False, True, True),
+    ]
+    beats = stream_beats([first, second])
+    beats[-3] = (beats[-3][0], True)
+    beats += [(data, False) for data, _ in stream_beats([third])]
+    beats += stream_beats([random_band(rng, 3), random_band(rng, 2)])
+    return beats
 
 
 TOP_CASES = {
@@ -469,15 +501,13 @@ TOP_CASES = {
     "full256": top_full256,
     "flash": top_flash,
     "clipped": top_clipped,
+    "framing": top_framing,
 }
 
 
-def top_bands(name, primitive_bands):
-    primitives = [primitive for band in primitive_bands for primitive in band]
-    bands = run_primitives(primitives, 8)
-    other = run_primitives(primitives, 4)
-    if len(bands) != len(primitive_bands):
-        raise ValueError(f"top case {name} closes {len(bands)} bands")
+def top_bands(name, beats):
+    bands = run_beats(beats, 8)
+    other = run_beats(beats, 4)
     for band, band4 in zip(bands, other):
         if not np.array_equal(band.bitmap, band4.bitmap):
             raise ValueError(f"top case {name} differs between 4 and 8 lanes")
@@ -503,9 +533,8 @@ def engine_files(name, commands):
     }
 
 
-def top_files(name, primitive_bands):
-    bands = top_bands(name, primitive_bands)
-    beats = stream_beats(primitive_bands)
+def top_files(name, beats):
+    bands = top_bands(name, beats)
     words = [word for band in bands for word in read_words(band.bitmap)]
     return {
         f"top_{name}.beats.hex": hex_lines((data | int(first) << 64 for data, first in beats), 17),

@@ -16,6 +16,7 @@ ONE = 1 << 14
 
 BIN_OVERFLOW = 1
 STORE_OVERFLOW = 2
+STREAM_FRAMING = 4
 
 
 @dataclass(frozen=True)
@@ -361,12 +362,64 @@ def run_primitives(primitives, lanes=8, unit=unit_direction):
     return [paint_band(input_band(band, unit), lanes) for band in split_bands(primitives)]
 
 
-def run_beats(beats, lanes=8):
-    """Bands from stream beats (data, prim_first), two beats a primitive."""
-    if len(beats) % 2:
-        raise ValueError("odd number of beats")
-    primitives = [decode_beats(beats[i][0], beats[i + 1][0]) for i in range(0, len(beats), 2)]
-    return run_primitives(primitives, lanes)
+class StreamReceiver:
+    """The receiver in step: beats in pairs, with the specification's framing rules."""
+
+    def __init__(self):
+        self.bands = []
+        self.pairs = []
+        self.beat0 = None
+        self.framing = False
+
+    @property
+    def band_start(self):
+        return not self.pairs and self.beat0 is None
+
+    def take(self, data, first):
+        if first and not self.band_start:
+            self.framing = True
+            self.beat0 = None
+            self.pairs.append(Primitive(last=True, null=True))
+            self.close()
+        elif not first and self.band_start:
+            self.framing = True
+
+        if self.beat0 is None:
+            self.beat0 = data
+            return
+        primitive = decode_beats(self.beat0, data)
+        self.beat0 = None
+        self.pairs.append(primitive)
+        if primitive.last:
+            self.close()
+
+    def close(self):
+        self.bands.append((self.pairs, self.framing))
+        self.pairs = []
+        self.framing = False
+
+
+def receive(beats):
+    """Closed bands (pairs, framing error) of a stream that starts in step."""
+    if not beats or not beats[0][1]:
+        raise ValueError("the stream must start with prim_first")
+    receiver = StreamReceiver()
+    for data, first in beats:
+        receiver.take(data, first)
+    if not receiver.band_start:
+        raise ValueError("the stream ends inside a band")
+    return receiver.bands
+
+
+def run_beats(beats, lanes=8, unit=unit_direction):
+    """Bands from stream beats (data, prim_first), as the receiver closes them."""
+    bands = []
+    for pairs, framing in receive(beats):
+        band = input_band(pairs, unit)
+        if framing:
+            band.errors |= STREAM_FRAMING
+        bands.append(paint_band(band, lanes))
+    return bands
 
 
 def row_word(bitmap, tile, row):

@@ -7,8 +7,9 @@ import pytest
 import geometry
 import make_cases
 import rast_model
-from rast_model import (Engine, Primitive, decode_beats, decode_record, encode_beats, read_words,
-                        record_runs, run_beats, run_primitives, setup, stream_beats, unit_direction)
+from rast_model import (Engine, Primitive, StreamReceiver, decode_beats, decode_record, encode_beats,
+                        read_words, receive, record_runs, run_beats, run_primitives, setup, stream_beats,
+                        unit_direction)
 
 DR2_FLASH = Primitive(256, 256, 256, 256, 80, 0, False, True, True)
 LONG_TRACE = Primitive(5000, -16 * 3000, 5000, 16 * 500, 100, 0, False, True, True)
@@ -172,6 +173,119 @@ def test_drain_clears():
     assert all(data == 0 for data, _, _, _ in engine.drain(0, 1))
 
 
+# Stream framing
+
+def shapes(count, y=8):
+    return [Primitive(40 + 64 * n, y, 40 + 64 * n, y, 16, 16, True, True) for n in range(count)]
+
+
+def framing_summary(beats):
+    return [(len(pairs), framing) for pairs, framing in receive(beats)]
+
+
+def with_first(beats, positions, first):
+    beats = list(beats)
+    for position in positions:
+        beats[position] = (beats[position][0], first)
+    return beats
+
+
+def framing_case_problems(bands):
+    """The framing case's bands against the receiver's view worked out by hand."""
+    problems = []
+    if [band.errors for band in bands] != [0, 4, 0, 4, 0, 0]:
+        problems.append(("errors", [band.errors for band in bands]))
+    if [len(band.records) for band in bands] != [3, 2, 2, 2, 3, 2]:
+        problems.append(("records", [len(band.records) for band in bands]))
+    if len(bands) > 3 and bands[2].primitives[:1] != [Primitive(300, 200, 0, 0, 64, 0, False, True)]:
+        problems.append(("first pair out of step", bands[2].primitives[:1]))
+    return problems
+
+
+class KeepsBeatZero(StreamReceiver):
+    """Completes the pair with a misplaced prim_first beat instead of dropping its beat 0."""
+
+    def take(self, data, first):
+        if first and self.beat0 is not None:
+            self.framing = True
+            self.pairs.append(decode_beats(self.beat0, data & 0xFFFFFFF))
+            self.beat0 = None
+            self.pairs.append(Primitive(last=True, null=True))
+            self.close()
+            return
+        super().take(data, first)
+
+
+class FlagsNextBand(StreamReceiver):
+    """Puts the error of a band closed by prim_first on the band that the beat starts."""
+
+    def take(self, data, first):
+        closes = first and not self.band_start
+        super().take(data, first)
+        if closes:
+            self.bands[-1] = (self.bands[-1][0], False)
+            self.framing = True
+
+
+def test_framing_in_step():
+    bands = [shapes(3), [Primitive(last=True, null=True)], shapes(2)]
+    bands = [make_cases.close(band) for band in bands]
+    beats = stream_beats(bands)
+    assert framing_summary(beats) == [(3, False), (1, False), (2, False)]
+    assert [band.errors for band in run_beats(beats)] == [0, 0, 0]
+
+
+def test_first_on_beat_1_drops_beat_0():
+    beats = with_first(stream_beats([make_cases.close(shapes(3)), make_cases.close(shapes(2))]), [5], True)
+    received = receive(beats)
+    assert [(len(pairs), framing) for pairs, framing in received] == [(3, True), (1, True), (2, False)]
+    assert received[0][0] == shapes(2) + [Primitive(last=True, null=True)]
+    assert received[1][0] == [Primitive(last=True, null=True)]
+    assert [band.errors for band in run_beats(beats)] == [rast_model.STREAM_FRAMING] * 2 + [0]
+
+
+def test_first_on_beat_0_keeps_the_band():
+    beats = with_first(stream_beats([make_cases.close(shapes(4)), make_cases.close(shapes(2))]), [4], True)
+    received = receive(beats)
+    assert [(len(pairs), framing) for pairs, framing in received] == [(3, True), (2, False), (2, False)]
+    assert received[1][0] == make_cases.close(shapes(4))[2:]
+
+
+def test_missing_first_is_taken():
+    bands = [make_cases.close(shapes(2)), make_cases.close(shapes(3, y=200))]
+    beats = with_first(stream_beats(bands), [4], False)
+    received = receive(beats)
+    assert received == [(bands[0], False), (bands[1], True)]
+    assert [band.errors for band in run_beats(beats)] == [0, rast_model.STREAM_FRAMING]
+
+
+def test_framing_error_joins_overflow():
+    band = [Primitive(8 + 16 * n, 8, 8 + 16 * n, 8, 4, 4, True, True) for n in range(260)]
+    beats = with_first(stream_beats([band, make_cases.close(shapes(1))]), [len(band) * 2], True)
+    bands = run_beats(beats)
+    assert [band.errors for band in bands] == [rast_model.STORE_OVERFLOW | rast_model.STREAM_FRAMING, 0]
+
+
+def test_stream_starts_and_ends_in_step():
+    beats = stream_beats([make_cases.close(shapes(2))])
+    with pytest.raises(ValueError):
+        receive(with_first(beats, [0], False))
+    with pytest.raises(ValueError):
+        receive(beats[:-1])
+    with pytest.raises(ValueError):
+        receive(beats[:-2])
+
+
+def test_framing_case():
+    assert framing_case_problems(run_beats(make_cases.top_framing())) == []
+
+
+@pytest.mark.parametrize("variant", [KeepsBeatZero, FlagsNextBand])
+def test_framing_case_finds_variant(monkeypatch, variant):
+    monkeypatch.setattr(rast_model, "StreamReceiver", variant)
+    assert framing_case_problems(run_beats(make_cases.top_framing()))
+
+
 # Self-checks
 
 @pytest.mark.parametrize("name", sorted(make_cases.ENGINE_CASES))
@@ -183,14 +297,12 @@ def test_engine_case_geometry(name):
 
 @pytest.mark.parametrize("name", sorted(make_cases.TOP_CASES))
 def test_top_case_geometry(name):
-    primitives = [primitive for band in make_cases.TOP_CASES[name]() for primitive in band]
-    for band in run_primitives(primitives):
+    for band in run_beats(make_cases.TOP_CASES[name]()):
         assert geometry.check_band(band.primitives, band.bitmap) == []
 
 
 def test_geometry_check_finds_round_flash_box():
-    primitives = [primitive for band in make_cases.top_flash() for primitive in band]
-    band = run_primitives(primitives, unit=flash_at_zero)[0]
+    band = run_beats(make_cases.top_flash(), unit=flash_at_zero)[0]
     assert geometry.check_band(band.primitives, band.bitmap)
 
 
@@ -210,8 +322,8 @@ def test_engine_lanes(name):
 
 @pytest.mark.parametrize("name", sorted(make_cases.TOP_CASES))
 def test_top_lanes(name):
-    primitives = [primitive for band in make_cases.TOP_CASES[name]() for primitive in band]
-    for band4, band8 in zip(run_primitives(primitives, 4), run_primitives(primitives, 8)):
+    beats = make_cases.TOP_CASES[name]()
+    for band4, band8 in zip(run_beats(beats, 4), run_beats(beats, 8)):
         assert np.array_equal(band4.bitmap, band8.bitmap)
 
 
@@ -222,12 +334,10 @@ def test_lanes_check_finds_dropped_runs(monkeypatch):
 
 
 def test_workload_runs():
-    primitives = [primitive for band in make_cases.top_workload() for primitive in band]
-    bands = run_primitives(primitives, 8)
+    bands = run_beats(make_cases.top_workload(), 8)
     assert len(bands) >= 4
     assert workload_misses(bands) == []
-    primitives = [primitive for band in make_cases.top_heavy_last() for primitive in band]
-    assert workload_misses(run_primitives(primitives, 8))
+    assert workload_misses(run_beats(make_cases.top_heavy_last(), 8))
 
 
 def short_run_problems(commands):
