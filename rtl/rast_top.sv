@@ -62,6 +62,7 @@ module rast_top
   logic         issue_store;
   logic         issue_last;
   logic         store_overflow;
+  logic         framing_error;
   logic         bin_overflow;
 
   prim_rx u_prim_rx (
@@ -80,7 +81,8 @@ module rast_top
     .issue_index(issue_index),
     .issue_store(issue_store),
     .issue_last(issue_last),
-    .store_overflow(store_overflow)
+    .store_overflow(store_overflow),
+    .framing_error(framing_error)
   );
 
   logic         token_valid;
@@ -381,15 +383,16 @@ module rast_top
 
   // error bits and register file
   logic                  clear_request;
-  logic [1:0]            clear_mask;
+  logic [2:0]            clear_mask;
   logic                  clear_acknowledge;
-  logic [1:0]            core_errors;
+  logic [2:0]            core_errors;
 
   error_flags u_error_flags (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .bin_overflow(bin_overflow),
     .store_overflow(store_overflow),
+    .framing_error(framing_error),
     .clear_request(clear_request),
     .clear_mask(clear_mask),
     .clear_acknowledge(clear_acknowledge),

@@ -10,7 +10,7 @@ module ahb_regs (
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
-  // only NONSEQ and SEQ matter, and no register is wider than two bits
+  // only NONSEQ and SEQ matter, and no register is wider than three bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
@@ -24,9 +24,9 @@ module ahb_regs (
 
   output logic        hold,
   output logic        clear_request,
-  output logic [1:0]  clear_mask,
+  output logic [2:0]  clear_mask,
   input  logic        clear_acknowledge,
-  input  logic [1:0]  core_errors,
+  input  logic [2:0]  core_errors,
   input  logic [1:0]  core_status,
   input  logic [15:0] core_band_count_gray
 );
@@ -37,12 +37,12 @@ module ahb_regs (
 
   // core values
   logic        acknowledge;
-  logic [1:0]  errors;
+  logic [2:0]  errors;
   logic [1:0]  status;
   logic [15:0] band_count_gray;
   logic [15:0] band_count;
 
-  sync_2ff #(.WIDTH(21)) u_sync_core (
+  sync_2ff #(.WIDTH(22)) u_sync_core (
     .clk(clk),
     .rst_n(rst_n),
     .async_in({clear_acknowledge, core_errors, core_status, core_band_count_gray}),
@@ -109,7 +109,7 @@ module ahb_regs (
       read_data = {30'd0, status};
     end
     if (read_select[3]) begin
-      read_data = {30'd0, errors};
+      read_data = {29'd0, errors};
     end
     if (read_select[4]) begin
       read_data = {16'd0, band_count};
@@ -136,10 +136,10 @@ module ahb_regs (
   end
 
   // ERROR clear: writes during a handshake wait for the next one
-  logic [1:0] clear_pending;
+  logic [2:0] clear_pending;
   logic       clear_start;
 
-  assign clear_start = !clear_request && !acknowledge && clear_pending != 2'b00;
+  assign clear_start = !clear_request && !acknowledge && clear_pending != 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,12 +148,12 @@ module ahb_regs (
       clear_mask <= '0;
     end else begin
       if (clear_start) begin
-        clear_pending <= write_error ? ahb_hwdata[1:0] : 2'b00;
+        clear_pending <= write_error ? ahb_hwdata[2:0] : 3'b000;
         clear_mask <= clear_pending;
         clear_request <= 1'b1;
       end else begin
         if (write_error) begin
-          clear_pending <= clear_pending | ahb_hwdata[1:0];
+          clear_pending <= clear_pending | ahb_hwdata[2:0];
         end
         if (clear_request && acknowledge) begin
           clear_request <= 1'b0;

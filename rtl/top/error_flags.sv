@@ -2,23 +2,24 @@
 // The register file raises clear_request with clear_mask held stable. The
 // core takes the mask in the first cycle of the synchronized request, clears
 // those bits in the next, and holds clear_acknowledge until the request has
-// fallen. An overflow in the cycle of a clear stays set.
+// fallen. An error in the cycle of a clear stays set.
 module error_flags (
   input  logic       clk,
   input  logic       rst_n,
 
   input  logic       bin_overflow,
   input  logic       store_overflow,
+  input  logic       framing_error,
   input  logic       clear_request,
-  input  logic [1:0] clear_mask,
+  input  logic [2:0] clear_mask,
   output logic       clear_acknowledge,
-  output logic [1:0] errors
+  output logic [2:0] errors
 );
 
   logic       request;
   logic       take_mask;
   logic       clear;
-  logic [1:0] mask;
+  logic [2:0] mask;
 
   sync_2ff u_sync_request (
     .clk(clk),
@@ -41,7 +42,7 @@ module error_flags (
       clear <= 1'b0;
       clear_acknowledge <= 1'b0;
     end else begin
-      errors <= (errors & ~(clear ? mask : 2'b00)) | {store_overflow, bin_overflow};
+      errors <= (errors & ~(clear ? mask : 3'b000)) | {framing_error, store_overflow, bin_overflow};
       clear <= take_mask;
       clear_acknowledge <= request;
     end
