@@ -292,8 +292,9 @@ low starts a new band. A beat 0 already taken for the current pair is
 dropped, the current band is closed as if a null pair with last-in-band had
 arrived, and the beat is taken as beat 0 of the new band's first pair. So a
 stream that lost its step, for example one whose ``prim_first`` came on a
-beat 1, is back in step at the next band's first beat, and the error shows
-that the band before it is suspect.
+beat 1, is back in step at the next band's first beat. The error shows that
+every band from the one in which the step was lost up to that restart is
+suspect, since a band received out of step can look well formed.
 
 The first 256 primitives of a band that are not null take store indices 0
 to 255. A later one is dropped, sets the sticky store-overflow error, and
