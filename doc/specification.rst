@@ -294,7 +294,9 @@ arrived, and the beat is taken as beat 0 of the new band's first pair. So a
 stream that lost its step, for example one whose ``prim_first`` came on a
 beat 1, is back in step at the next band's first beat. The error shows that
 every band from the one in which the step was lost up to that restart is
-suspect, since a band received out of step can look well formed.
+suspect, since a band received out of step can look well formed. A ``prim_first`` on beat 1 of a band's first
+pair closes a band with no primitives, so the formatter sees an extra empty
+band, flagged like any other.
 
 The first 256 primitives of a band that are not null take store indices 0
 to 255. A later one is dropped, sets the sticky store-overflow error, and
@@ -387,7 +389,7 @@ The registers are ID, CONTROL, STATUS, ERROR and BAND_COUNT, and their map
 and reset values are given in the KOWARI-RAST interface, section Register
 port. CONTROL bit 0 (hold) stops the dispatcher from starting a new band,
 STATUS shows whether a band is being painted and whether one is readable,
-ERROR holds the sticky bin-overflow and store-overflow bits (write one to
+ERROR holds the sticky bin-overflow, store-overflow and stream framing bits (write one to
 clear), and BAND_COUNT counts the bands made readable since the core reset.
 The core samples CONTROL only when the dispatcher is about to start a band.
 
