@@ -24,6 +24,7 @@
       "+test=full256",
       "+test=flash +releases",
       "+test=clipped",
+      "+test=framing",
       "+test=core_reset +seed=2",
       "+test=ahb_reset +seed=3",
       "+test=small +stalls +seed=4"

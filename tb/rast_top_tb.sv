@@ -29,6 +29,7 @@ module rast_top_tb;
   string test_name = "small";
   int seed = 1;
   bit stalls;
+  bit sequential;
 
   // Ports
   logic core_clk = 1'b0;
@@ -97,8 +98,8 @@ module rast_top_tb;
   logic [7:0] band_errors [0:MAX_BANDS];
   int beat_total;
   int band_total;
-  int band_first_beat [0:MAX_BANDS];
-  logic [1:0] case_errors;
+  int band_start [0:MAX_BANDS];
+  logic [2:0] case_errors;
 
   // Shared state
   int errors = 0;
@@ -637,20 +638,24 @@ module rast_top_tb;
   // Error bits of one band, then write-one-to-clear bit by bit
   task automatic check_band_errors(input int band);
     logic [31:0] expected;
-    expected = {30'b0, band_errors[1 + band][1:0]};
+    logic [31:0] remaining;
+    expected = {29'b0, band_errors[1 + band][2:0]};
     ahb_expect(REG_ERROR, expected, $sformatf("ERROR after band %0d", band));
 
     // a clear shows within 8 ahb_clk cycles
-    if (expected == 32'h3) begin
-      ahb_write(REG_ERROR, 32'h1);
-      ahb_wait(8);
-      ahb_expect(REG_ERROR, 32'h2, "ERROR after clearing bit 0");
-      ahb_write(REG_ERROR, 32'h2);
-      ahb_wait(8);
-      ahb_expect(REG_ERROR, 32'h0, "ERROR after clearing bit 1");
+    if ($countones(expected) > 1) begin
+      remaining = expected;
+      for (int b = 0; b < 3; b++) begin
+        if (expected[b]) begin
+          ahb_write(REG_ERROR, 32'h1 << b);
+          ahb_wait(8);
+          remaining[b] = 1'b0;
+          ahb_expect(REG_ERROR, remaining, $sformatf("ERROR after clearing bit %0d", b));
+        end
+      end
     end else if (expected != 32'h0) begin
       ahb_write(REG_ERROR, 32'h0);
-      ahb_write(REG_ERROR, ~expected & 32'h3);
+      ahb_write(REG_ERROR, ~expected & 32'h7);
       ahb_wait(12);
       ahb_expect(REG_ERROR, expected, "ERROR after writing zeros to it");
       ahb_write(REG_ERROR, expected);
@@ -659,16 +664,16 @@ module rast_top_tb;
     end
   endtask
 
-  task automatic final_checks(input logic [1:0] expected_error);
+  task automatic final_checks(input logic [2:0] expected_error);
     wait_released(band_order_total, 60000);
     wait_core(2000);
     if (band_rises != band_order_total)
       fail($sformatf("%0d bands became readable, expected %0d", band_rises, band_order_total));
     ahb_expect(REG_STATUS, 32'h0, "STATUS when idle");
     ahb_expect(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT");
-    ahb_expect(REG_ERROR, {30'b0, expected_error}, "ERROR at the end");
-    if (expected_error != 2'b00) begin
-      ahb_write(REG_ERROR, {30'b0, expected_error});
+    ahb_expect(REG_ERROR, {29'b0, expected_error}, "ERROR at the end");
+    if (expected_error != 3'b000) begin
+      ahb_write(REG_ERROR, {29'b0, expected_error});
       ahb_wait(8);
       ahb_expect(REG_ERROR, 32'h0, "ERROR after the final clear");
     end
@@ -691,33 +696,70 @@ module rast_top_tb;
       return;
     end
 
-    // bands start at prim_first beats; every coordinate lies in the parser's clipping window
-    case_errors = 2'b00;
-    for (int k = 0; k < band_total; k++) case_errors |= band_errors[1 + k][1:0];
+    case_errors = 3'b000;
+    for (int k = 0; k < band_total; k++) case_errors |= band_errors[1 + k][2:0];
+
+    // Bands as the stream receiver frames them. A beat with prim_first where it should be low closes the
+    // band before it, so that band's input ends on that beat and its framing error belongs to it.
     begin
       int bands;
+      bit in_step;
+      bit have_beat0;
+      bit first_pair;
+      bit framing;
+      bit closes;
       bands = 0;
+      in_step = 1'b0;
+      have_beat0 = 1'b0;
+      first_pair = 1'b1;
+      framing = 1'b0;
+      band_start[0] = 1;
       for (int i = 1; i <= beat_total; i++) begin
-        if (beats[i][64]) begin
-          if (i % 2 == 0) fail($sformatf("prim_first on beat %0d, a second beat", i));
-          if (bands < MAX_BANDS) band_first_beat[bands] = i;
-          bands++;
+        closes = 1'b0;
+        if (!in_step) begin
+          in_step = beats[i][64];
+          have_beat0 = beats[i][64];
+        end else if (beats[i][64] != (first_pair && !have_beat0)) begin
+          framing = 1'b1;
+          closes = beats[i][64];
+          have_beat0 = 1'b1;
+          first_pair = 1'b1;
+        end else if (!have_beat0) begin
+          have_beat0 = 1'b1;
+        end else begin
+          have_beat0 = 1'b0;
+          first_pair = beats[i][26];
+          closes = beats[i][26];
         end
-        if (i % 2 == 0 && !beats[i][27]) begin
-          int half;
-          int low;
-          half = int'(beats[i][11:0]) > int'(beats[i][23:12]) ? int'(beats[i][11:0]) : int'(beats[i][23:12]);
-          low = -half - 16;
-          if (int'($signed(beats[i - 1][15:0])) < low || int'($signed(beats[i - 1][15:0])) > 16384 + half + 16
-              || int'($signed(beats[i - 1][47:32])) < low || int'($signed(beats[i - 1][47:32])) > 16384 + half + 16
-              || int'($signed(beats[i - 1][31:16])) < low || int'($signed(beats[i - 1][31:16])) > 512 + half + 16
-              || int'($signed(beats[i - 1][63:48])) < low || int'($signed(beats[i - 1][63:48])) > 512 + half + 16)
-            fail($sformatf("primitive at beat %0d leaves the clipping window", i - 1));
+
+        if (closes) begin
+          if (bands < band_total && band_errors[1 + bands][2] != framing)
+            fail($sformatf("case marks band %0d framing error %0b, its stream gives %0b", bands,
+                           band_errors[1 + bands][2], framing));
+          bands++;
+          if (bands <= MAX_BANDS) band_start[bands] = i + 1;
+          framing = 1'b0;
         end
       end
-      if (bands != band_total || !beats[1][64] || beat_total % 2 != 0)
-        fail($sformatf("case has %0d bands and %0d band starts", band_total, bands));
-      band_first_beat[band_total] = beat_total + 1;
+      if (bands != band_total || band_start[band_total] != beat_total + 1)
+        fail($sformatf("case has %0d bands, its stream closes %0d and ends at beat %0d", band_total, bands,
+                       band_start[band_total] - 1));
+    end
+
+    // every coordinate lies in the parser's clipping window
+    if (beat_total % 2 != 0) fail($sformatf("case has %0d beats, not whole primitives", beat_total));
+    for (int i = 2; i <= beat_total; i += 2) begin
+      if (!beats[i][27]) begin
+        int half;
+        int low;
+        half = int'(beats[i][11:0]) > int'(beats[i][23:12]) ? int'(beats[i][11:0]) : int'(beats[i][23:12]);
+        low = -half - 16;
+        if (int'($signed(beats[i - 1][15:0])) < low || int'($signed(beats[i - 1][15:0])) > 16384 + half + 16
+            || int'($signed(beats[i - 1][47:32])) < low || int'($signed(beats[i - 1][47:32])) > 16384 + half + 16
+            || int'($signed(beats[i - 1][31:16])) < low || int'($signed(beats[i - 1][31:16])) > 512 + half + 16
+            || int'($signed(beats[i - 1][63:48])) < low || int'($signed(beats[i - 1][63:48])) > 512 + half + 16)
+          fail($sformatf("primitive at beat %0d leaves the clipping window", i - 1));
+      end
     end
   endtask
 
@@ -734,7 +776,7 @@ module rast_top_tb;
 
   task automatic sequential_bands();
     for (int k = 0; k < band_total; k++) begin
-      start_stream(band_first_beat[k], band_first_beat[k + 1]);
+      start_stream(band_start[k], band_start[k + 1]);
       wait_stream(20000);
       wait_released(k + 1, 40000);
       check_band_errors(k);
@@ -760,11 +802,11 @@ module rast_top_tb;
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
-    ahb_expect(REG_ERROR, {30'b0, case_errors}, "ERROR before the core reset");
+    ahb_expect(REG_ERROR, {29'b0, case_errors}, "ERROR before the core reset");
     ahb_expect(REG_BAND_COUNT, 32'(band_total), "BAND_COUNT before the core reset");
     ahb_write(REG_CONTROL, 32'h1);
 
-    target = band_first_beat[band_total - 1] + 2 * ((band_first_beat[band_total] - band_first_beat[band_total - 1]) / 4) + 1;
+    target = band_start[band_total - 1] + 2 * ((band_start[band_total] - band_start[band_total - 1]) / 4) + 1;
     start_stream(1, beat_total + 1);
     while (stream_next < target) @(negedge core_clk);
     format_poke = 1'b1;
@@ -794,8 +836,8 @@ module rast_top_tb;
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
-    ahb_expect(REG_ERROR, {30'b0, case_errors}, "ERROR after the first run");
-    ahb_write(REG_ERROR, {30'b0, case_errors});
+    ahb_expect(REG_ERROR, {29'b0, case_errors}, "ERROR after the first run");
+    ahb_write(REG_ERROR, {29'b0, case_errors});
     ahb_wait(8);
     ahb_expect(REG_ERROR, 32'h0, "ERROR after one clear");
 
@@ -818,7 +860,7 @@ module rast_top_tb;
     transfer_write[3] = 1'b0;
     ahb_execute(4);
     if (transfer_data[0] !== 32'h0) fail($sformatf("CONTROL reads %08h in the first cycle after a register reset", transfer_data[0]));
-    if (transfer_data[1] !== {30'b0, case_errors}) fail($sformatf("ERROR reads %08h right after a register reset", transfer_data[1]));
+    if (transfer_data[1] !== {29'b0, case_errors}) fail($sformatf("ERROR reads %08h right after a register reset", transfer_data[1]));
     if (transfer_data[2] !== 32'(count_before) && transfer_data[2] !== 32'(rises_since_reset))
       fail($sformatf("BAND_COUNT reads %08h right after a register reset", transfer_data[2]));
     if (transfer_data[3] !== ID_VALUE) fail($sformatf("ID reads %08h after a register reset", transfer_data[3]));
@@ -839,7 +881,7 @@ module rast_top_tb;
     transfer_write[3] = 1'b0;
     ahb_execute(4);
     if (transfer_data[1] !== 32'h1) fail($sformatf("write and read-back in the first cycle after a register reset read %08h", transfer_data[1]));
-    if (transfer_data[3] !== {30'b0, case_errors}) fail($sformatf("ERROR reads %08h after a second register reset", transfer_data[3]));
+    if (transfer_data[3] !== {29'b0, case_errors}) fail($sformatf("ERROR reads %08h after a second register reset", transfer_data[3]));
   endtask
 
   initial begin
@@ -856,6 +898,8 @@ module rast_top_tb;
     format_slow = stalls || test_name == "heavy_last";
     format_shuffle = test_name != "workload";
 
+    sequential = test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256"
+                 || test_name == "framing";
     if (test_name == "core_reset" || test_name == "ahb_reset") case_name = "bin_overflow";
     else case_name = test_name;
     load_case(case_name);
@@ -877,7 +921,7 @@ module rast_top_tb;
     register_checks();
     if (test_name == "small") hold_then_run();
     else if (test_name == "heavy_last") slow_reader();
-    else if (test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256") sequential_bands();
+    else if (sequential) sequential_bands();
     else if (test_name == "core_reset") core_reset_test();
     else if (test_name == "ahb_reset") ahb_reset_test();
     else begin
@@ -889,7 +933,7 @@ module rast_top_tb;
       wait_stream(60000);
     end
 
-    if (test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256") final_checks(2'b00);
+    if (sequential) final_checks(3'b000);
     else final_checks(case_errors);
 
     // Band cycles are the mean spacing of fmt_band_valid rises over the run, (last rise - first rise) / (bands - 1),
