@@ -292,9 +292,11 @@ low starts a new band. A beat 0 already taken for the current pair is
 dropped, the current band is closed as if a null pair with last-in-band had
 arrived, and the beat is taken as beat 0 of the new band's first pair. So a
 stream that lost its step, for example one whose ``prim_first`` came on a
-beat 1, is back in step at the next band's first beat. The error shows that
-every band from the one in which the step was lost up to that restart is
-suspect, since a band received out of step can look well formed. A ``prim_first`` on beat 1 of a band's first
+beat 1, is back in step at the next band's first beat. A band received out
+of step can look well formed and set no error of its own, so the error only
+tells that some band since the last clear is suspect. A host that clears the
+bit after every band also treats the bands next to a flagged one as
+suspect. A ``prim_first`` on beat 1 of a band's first
 pair closes a band with no primitives, so the formatter sees an extra empty
 band, flagged like any other.
 
