@@ -8,9 +8,11 @@ FLOORPLAN_STAGE := 5_scan_stitch
 PLACED_STAGE := 6_place
 STITCHED_STAGE := 6_place
 
-# Sign-off output folders of the routed levels, for flat timing
-FLAT_TOP := $(BUILD)/signoff/rast_top
-FLAT_ENGINE := $(BUILD)/signoff/rast_engine
+# Routed netlists of both levels, and the folders of sign-off's parasitics, for flat timing
+FLAT_TOP_NETLIST := $(BUILD)/rast_top/final.v
+FLAT_ENGINE_NETLIST := $(BUILD)/rast_engine/final.v
+FLAT_TOP_PARASITICS := $(SIGNOFF_OUT)/rast_top/parasitics
+FLAT_ENGINE_PARASITICS := $(SIGNOFF_OUT)/rast_engine/parasitics
 
 # layout_check LEVEL DEF SCRIPT
 layout_check = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(1)/$(2).def \
@@ -59,7 +61,9 @@ check-flat-timing:
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLAT_TOP=$(FLAT_TOP) FLAT_ENGINE=$(FLAT_ENGINE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	    FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_ENGINE_PARASITICS=$(FLAT_ENGINE_PARASITICS) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	      sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || status=1; \
 	  done; \
 	done; \

@@ -1,5 +1,5 @@
 # Flat timing of the top with its engines: routed netlists and parasitics of both levels, one mode and corner
-foreach variable {FLAT_TOP FLAT_ENGINE CHECK_MODE CHECK_CORNER} {
+foreach variable {FLAT_TOP_NETLIST FLAT_ENGINE_NETLIST FLAT_TOP_PARASITICS FLAT_ENGINE_PARASITICS CHECK_MODE CHECK_CORNER} {
   if {![info exists ::env($variable)]} {
     puts "ERROR $variable is not set"
     exit 2
@@ -16,12 +16,12 @@ if {![dict exists $corner_names $corner]} {
 }
 
 # Inputs
-# Each level's folder holds its final netlist and one extracted parasitics file a corner.
+# Each level's parasitics folder holds one extracted file a corner, named after the corner.
 set sdc constraints/rast_top.$mode.sdc
-set top_netlist $::env(FLAT_TOP)/layout/final.v
-set engine_netlist $::env(FLAT_ENGINE)/layout/final.v
-set top_parasitics $::env(FLAT_TOP)/parasitics/[dict get $corner_names $corner].spef
-set engine_parasitics $::env(FLAT_ENGINE)/parasitics/[dict get $corner_names $corner].spef
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set engine_netlist $::env(FLAT_ENGINE_NETLIST)
+set top_parasitics $::env(FLAT_TOP_PARASITICS)/[dict get $corner_names $corner].spef
+set engine_parasitics $::env(FLAT_ENGINE_PARASITICS)/[dict get $corner_names $corner].spef
 foreach file [list $sdc $top_netlist $engine_netlist $top_parasitics $engine_parasitics] {
   if {![file readable $file]} {
     puts "ERROR cannot read $file"
@@ -47,8 +47,6 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM
 read_checked read_verilog $engine_netlist
 read_checked read_verilog $top_netlist
 read_checked link_design rast_top
-read_checked read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # Parasitics
 # The engines' own parasitics are read under each instance's path.
@@ -57,10 +55,24 @@ if {[llength $engines] != 4} {
   puts "ERROR the top holds [llength $engines] engines, not 4"
   exit 2
 }
-read_checked read_spef $top_parasitics
-foreach engine $engines {
-  read_checked read_spef -path [get_full_name $engine] $engine_parasitics
+proc read_parasitics {} {
+  global engines top_parasitics engine_parasitics
+  read_checked read_spef $top_parasitics
+  foreach engine $engines {
+    read_checked read_spef -path [get_full_name $engine] $engine_parasitics
+  }
 }
+read_parasitics
+
+# Constraints on the built tree
+# The port budgets count from the registers' mean clock arrival, which the constraints measure
+# once the clocks are propagated through the routed trees. They also set the port loads, which the
+# timer takes only once the parasitics are read again.
+set ::clock_tree_built 1
+read_checked read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
 # Every driver with a load must carry parasitics. Unread input bits and unused macro outputs
 # drive nothing and need none.
 sta::redirect_string_begin

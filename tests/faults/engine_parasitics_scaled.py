@@ -2,7 +2,7 @@
 
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/rast_engine/parasitics/slow_1p08V_125C.spef"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/signoff_runs/rast_engine/parasitics/slow_1p08V_125C.spef"
 section = None
 lines = []
 with open(path) as spef:
