@@ -7,23 +7,37 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-STAGES := floorplan scan_swap pdn global_place scan_stitch place
+STAGES := floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco fill
 floorplan_output := 1_floorplan.odb
 scan_swap_output := 2_scan_swap.odb
 pdn_output := 3_pdn.odb
 global_place_output := 4_global_place.odb
 scan_stitch_output := 5_scan_stitch.odb
 place_output := 6_place.odb
+cts_output := 7_cts.odb
+global_route_output := 8_global_route.odb
+route_output := 9_route.odb
+eco_output := 10_eco.odb
+fill_output := final.odb
 
 # Levels
 LEVELS := rast_engine rast_top
 rast_engine_last := views
 rast_engine_needs :=
-rast_top_last := place
-rast_top_needs := $(BUILD)/rast_engine/views.done
+rast_engine_layout_needs :=
+rast_top_last := views
+rast_top_needs := $(BUILD)/rast_engine/synthesis_views/views.done
+rast_top_layout_needs := $(BUILD)/rast_engine/views.done
 
 .PHONY: all
 all: $(foreach level,$(LEVELS),$(level)-$($(level)_last))
+
+# Platform views and the kit's layouts
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# A list that a level's settings hold, as make reads it
+level_setting = $(shell printf 'source flow/%s/settings.tcl\nputs [join $$%s]\n' $(1) $(2) | FLOW_STAGE=gds tclsh)
 
 # RTL files of a level, in the order of its design description
 design_files = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("designs/$(1).json"))["files"] for f in sorted(glob.glob(p))))')
@@ -61,19 +75,40 @@ $(1)_previous := synth
 $(1)_previous_output := synth.v
 $$(foreach stage,$(STAGES),$$(eval $$(call stage_rules,$(1),$$(stage))))
 
-# Block views from the placed database, one session a corner. Their hashes go into views.done,
-# which the keys of a level above read.
-$$($(1)_build)/views.key: $$($(1)_build)/place.key FORCE
+# GDS of the final database, with the kit's cells, the SRAMs and the hardened blocks merged in
+$$($(1)_build)/gds.key: $$($(1)_build)/fill.key FORCE
+	$$(call write_key,$$@,$$< flow/common/gds.py $$(call level_setting,$(1),macro_gds))
+
+$$($(1)_build)/final.gds: $$($(1)_build)/gds.key $$($(1)_build)/final.odb
+	$$(PYTHON_EXE) flow/common/gds.py --def $$($(1)_build)/final.def --map $$(PLATFORM)/sg13g2.map \
+	  --lef $$(PLATFORM)/lef/sg13g2_tech.lef --lef $$(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $$(addprefix --lef ,$$(call level_setting,$(1),macro_lefs)) \
+	  --gds $$(CELL_GDS) $$(addprefix --gds ,$$(call level_setting,$(1),macro_gds)) \
+	  --top $$(call level_setting,$(1),design_top) --out $$@ > $$($(1)_build)/gds.log 2>&1 || { tail -20 $$($(1)_build)/gds.log; false; }
+
+.PHONY: $(1)-gds
+$(1)-gds: $$($(1)_build)/final.gds
+
+# Block views, one session a corner. Their hashes go into views.done, which the keys of a level
+# above read. The level above synthesizes against the views of the placed block, so that its
+# synthesis need not wait for routing, and lays out against those of the routed block.
+$$($(1)_build)/views.key: $$($(1)_build)/gds.key FORCE
 	$$(call write_key,$$@,$$< flow/common/views.tcl $$($(1)_level_inputs))
 
-$$($(1)_build)/views.done: $$($(1)_build)/views.key $$($(1)_build)/6_place.odb
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=slow $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_slow.log)
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=typical $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_typical.log)
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=views FLOW_CORNER=fast $$(call layout,flow/common/views.tcl,$$($(1)_build)/views_fast.log)
-	cd $$($(1)_build) && sha256sum $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib > views.done
+$$($(1)_build)/views.done: $$($(1)_build)/views.key $$($(1)_build)/final.gds
+	$$(call block_views,$(1),final.odb,$$($(1)_build))
+	cd $$($(1)_build) && sha256sum $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib final.gds > views.done
 
-.PHONY: $(1)-views
+$$($(1)_build)/synthesis_views/views.key: $$($(1)_build)/place.key FORCE
+	$$(call write_key,$$@,$$< flow/common/views.tcl $$($(1)_level_inputs))
+
+$$($(1)_build)/synthesis_views/views.done: $$($(1)_build)/synthesis_views/views.key $$($(1)_build)/6_place.odb
+	$$(call block_views,$(1),6_place.odb,$$($(1)_build)/synthesis_views)
+	cd $$($(1)_build)/synthesis_views && sha256sum $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib > views.done
+
+.PHONY: $(1)-views $(1)-synthesis_views
 $(1)-views: $$($(1)_build)/views.done
+$(1)-synthesis_views: $$($(1)_build)/synthesis_views/views.done
 
 # Equivalence of the stitched netlist with the RTL
 $$($(1)_build)/equivalence/pass: $$($(1)_build)/5_scan_stitch.odb
@@ -84,10 +119,20 @@ $$($(1)_build)/equivalence/pass: $$($(1)_build)/5_scan_stitch.odb
 $(1)-equivalence: $$($(1)_build)/equivalence/pass
 endef
 
+# block_views LEVEL DATABASE FOLDER
+define block_views
+@mkdir -p $(3)
+for corner in slow typical fast; do \
+  FLOW_LEVEL=$(1) FLOW_BUILD=$($(1)_build) FLOW_STAGE=views FLOW_CORNER=$$corner FLOW_VIEWS_FROM=$(2) FLOW_VIEWS_DIR=$(3) \
+    $(call layout,flow/common/views.tcl,$(3)/views_$$corner.log) || exit 1; \
+done
+endef
+
 # stage_rules LEVEL STAGE
+# The floorplan also waits for the views of the blocks that the level lays out.
 define stage_rules
-$$($(1)_build)/$(2).key: $$($(1)_build)/$$($(1)_previous).key FORCE
-	$$(call write_key,$$@,$$< flow/common/$(2).tcl $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/pre_$(2).tcl flow/$(1)/post_$(2).tcl) $$($(1)_level_inputs))
+$$($(1)_build)/$(2).key: $$($(1)_build)/$$($(1)_previous).key $$(if $$(filter floorplan,$(2)),$$($(1)_layout_needs)) FORCE
+	$$(call write_key,$$@,$$< flow/common/$(2).tcl $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/pre_$(2).tcl flow/$(1)/post_$(2).tcl) $$($(1)_level_inputs) $$(if $$(filter floorplan,$(2)),$$($(1)_layout_needs)))
 
 $$($(1)_build)/$$($(2)_output): $$($(1)_build)/$(2).key $$($(1)_build)/$$($(1)_previous_output)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=$(2) $$(call layout,flow/common/$(2).tcl,$$($(1)_build)/$(2).log)

@@ -55,3 +55,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+# Record bits that the engine does not need, as the specification's Record section lays them out:
+# hy (104:93) only widens a rectangle's box, which the record already holds in bits 63:0, and a
+# round aperture ignores it; bit 127 is zero.
+[[allow]]
+what = "unread_input"
+names = ["rec_data[93]", "rec_data[94]", "rec_data[95]", "rec_data[96]", "rec_data[97]", "rec_data[98]",
+         "rec_data[99]", "rec_data[100]", "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[104]",
+         "rec_data[127]"]
+reason = "hy and the zero bit 127 of the record are not needed inside the engine"

@@ -41,6 +41,7 @@ name = "rast_engine"
 lef = "$engine/rast_engine.lef"
 gds = "$engine/final.gds"
 lib = { slow = "$engine/rast_engine_slow.lib", typical = "$engine/rast_engine_typical.lib", fast = "$engine/rast_engine_fast.lib" }
+report = "build/signoff_runs/rast_engine/report.json"
 
 # Register file to core
 [[crossing]]

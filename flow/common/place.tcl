@@ -16,18 +16,7 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-set reports $build/reports
-report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -format full_clock_expanded > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
-foreach corner $corners {
-  puts [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-report_tns -max
-report_tns -min
-report_design_area
+report_stage_timing
 
 # Static drop estimate at the slow corner, fed from the top straps
 set block [ord::get_db_block]

@@ -33,6 +33,28 @@ foreach lef $macro_lefs {
 }
 set site CoreSite
 
+# Stages behind the clock tree time the port budgets from the tree's mean arrival.
+set ::clock_tree_built [expr {$stage in {global_route route eco fill}}]
+
+# A constraint that names nothing, or any other warning while reading them, stops the stage.
+# From the placement on, repair also works against the level's repair_sdc.
+proc read_constraints {} {
+  global flow_sdc repair_sdc stage
+  set files [list $flow_sdc]
+  if {$stage in {place cts global_route route eco}} {
+    lappend files $repair_sdc
+  }
+  foreach file $files {
+    utl::redirectStringBegin
+    read_sdc $file
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {[regexp {\[(WARNING|ERROR) } $messages]} {
+      error "the constraints in $file do not read cleanly"
+    }
+  }
+}
+
 # Opens the stage's input (a netlist or a database), its constraints and wire model, then the pre hook.
 proc open_stage {input} {
   global build design_top flow_sdc dont_use min_routing_layer max_routing_layer platform level stage
@@ -43,14 +65,7 @@ proc open_stage {input} {
     read_db $build/$input
   }
 
-  # A constraint that names nothing, or any other warning while reading them, stops the stage.
-  utl::redirectStringBegin
-  read_sdc $flow_sdc
-  set messages [utl::redirectStringEnd]
-  puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) } $messages]} {
-    error "the constraints in $flow_sdc do not read cleanly"
-  }
+  read_constraints
 
   source $platform/setRC.tcl
   set_dont_use $dont_use
@@ -92,7 +107,22 @@ proc save_stage {output} {
     set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
   }
   check_setup -verbose {*}$checks > $build/reports/${stage}_check_setup.rpt
-  if {[file size $build/reports/${stage}_check_setup.rpt]} {
+
+  # Inputs that the RTL never reads (bits of a bus standard) drive nothing, but once their delay
+  # counts from a reference pin the timer lists them as unconstrained endpoints; only they are
+  # taken off the list.
+  set report [open $build/reports/${stage}_check_setup.rpt]
+  set gaps {}
+  foreach line [split [read $report] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+    set bterm [$block findBTerm $name]
+    if {[string match "  *" $line] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
+    lappend gaps $line
+  }
+  close $report
+  if {[llength $gaps]} {
     error "the constraints leave gaps, see $build/reports/${stage}_check_setup.rpt"
   }
 
@@ -125,3 +155,20 @@ proc make_level_tracks {} {
 }
 
 file mkdir $build/reports
+
+# Timing reports of a stage on the parasitics at hand, with a summary line for each corner
+proc report_stage_timing {} {
+  global build stage corners
+  set reports $build/reports
+  report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  foreach corner $corners {
+    puts [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  report_tns -max
+  report_tns -min
+  report_design_area
+}

@@ -1,12 +1,16 @@
-# Block views for the level above: abstract LEF and one corner's timing model
+# Block views for the level above: abstract LEF and one corner's timing model, from the placed or
+# the routed database
 set corners [list $::env(FLOW_CORNER)]
 source flow/common/setup.tcl
-read_db $build/6_place.odb
+set views $::env(FLOW_VIEWS_DIR)
+set routed [expr {$::env(FLOW_VIEWS_FROM) eq "final.odb"}]
+set ::clock_tree_built $routed
+read_db $build/$::env(FLOW_VIEWS_FROM)
 
 # The level above drives these ports with its own cells, so the views come from a copy of the
 # constraints without the driving cells, which would otherwise be counted twice.
 set source [open $flow_sdc]
-set copy [open $build/views.sdc w]
+set copy [open $views/views.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $copy $line
@@ -14,11 +18,16 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc $build/views.sdc
+read_sdc $views/views.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+source $::env(FLOW_TOOL_SETUP)
+if {$routed} {
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
-write_timing_model -corner [lindex $corners 0] $build/${design_top}_[lindex $corners 0].lib
+write_timing_model -corner [lindex $corners 0] $views/${design_top}_[lindex $corners 0].lib
 if {[lindex $corners 0] eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design_top.lef
 }

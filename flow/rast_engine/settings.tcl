@@ -3,6 +3,7 @@ set design_top rast_engine
 
 # Constraints
 set flow_sdc constraints/rast_engine.func.sdc
+set repair_sdc constraints/rast_engine.repair.sdc
 
 # Synthesis and repair
 set hard_blocks {}
@@ -30,3 +31,23 @@ set scan_no_chain_end {}
 # Timing repair
 set setup_margin 0.0
 set hold_margin 0.05
+
+# Clock tree
+# Leaves drive at most 8 registers, the kit's fanout limit. The skew bound keeps the registers on port
+# paths well inside sign-off's spread around the mean arrival.
+set clock_leaf_size 8
+set clock_max_skew 0.15
+set tree_macro_pins {}
+set clock_leaf_reach 100.0
+
+# Routing
+# Global routing keeps more of Metal2 and Metal3 free than of the layers above, which speeds up the
+# detailed router. The clock tree keeps off Metal2 for its lower resistance above.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set clock_min_routing_layer Metal3
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set macro_gds {}

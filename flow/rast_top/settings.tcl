@@ -3,6 +3,7 @@ set design_top rast_top
 
 # Constraints
 set flow_sdc constraints/rast_top.func.sdc
+set repair_sdc constraints/rast_top.repair.sdc
 
 # Synthesis and repair
 set hard_blocks {rast_engine}
@@ -15,12 +16,20 @@ set sram_cells {
   RM_IHPSG13_1P_512x16_c2_bm_bist
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
+# Synthesis takes the views of the placed engine, so that it need not wait for the engine's routing;
+# the layout stages take those of the routed engine.
 set engine_views build/rast_engine
+if {![info exists ::env(FLOW_STAGE)]} {
+  set engine_views build/rast_engine/synthesis_views
+}
 set core_utilization 0.52
 set aspect_ratio 1.0
 set macro_lefs [concat \
   [lmap cell $sram_cells { string cat $sram_folder/lef/$cell.lef }] \
   [list $engine_views/rast_engine.lef]]
+set macro_gds [concat \
+  [lmap cell $sram_cells { string cat $sram_folder/gds/$cell.gds }] \
+  [list build/rast_engine/final.gds]]
 set macro_libs [dict create]
 foreach {corner suffix} {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} {
   dict set macro_libs $corner [concat \
@@ -46,3 +55,23 @@ set scan_no_chain_end {*first_stage*}
 # Hold into the SRAMs' address and data pins needs about 0.85 ns at the slow corner, so repair keeps 0.1 ns of margin.
 set setup_margin 0.0
 set hold_margin 0.1
+
+# Clock tree
+# Leaves drive at most 7 registers, so each has a place left for an SRAM clock pin within the kit's
+# fanout limit of 8. The SRAMs hang on the register tree, so they are clocked with their capture
+# registers and not ahead of them.
+set clock_leaf_size 7
+set clock_max_skew 0.15
+set tree_macro_pins {RM_IHPSG13_1P_* A_CLK}
+set clock_leaf_reach 100.0
+
+# Routing
+# Global routing keeps more of Metal2 and Metal3 free than of the layers above, which speeds up the
+# detailed router. The clock tree keeps off Metal2 for its lower resistance above.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set clock_min_routing_layer Metal3
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

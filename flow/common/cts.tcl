@@ -1,0 +1,156 @@
+# Clock tree, then timing repair against port budgets that follow the tree
+source flow/common/setup.tcl
+open_stage 6_place.odb
+
+set block [ord::get_db_block]
+set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Macro clock pins leave the clock nets while the tree is built, so that the tree builder puts
+# them on no tree of their own, and hang on the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  foreach {master_pattern pin} $tree_macro_pins {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm $pin]
+    lappend macro_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Tree
+# IHP's fanout limit of 8 binds clock nets too, and a level with macro clock pins leaves one place
+# free on each leaf for them.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew
+
+proc is_tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# A small clock can be left without a tree; its port then gets one buffer, which sign-off counts as
+# a tree.
+foreach clock [all_clocks] {
+  foreach port [get_ports -quiet [get_property $clock sources]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[is_tree_cell [$iterm getInst]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      puts "clock [get_name $clock] has no tree, its port gets a buffer"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $port] \
+        -buffer_name clock_root_[get_name $clock] -net_name clock_root_[get_name $clock]
+    }
+  }
+}
+
+# Each macro clock pin joins the nearest leaf of registers that still has a free place, among the
+# nets that buffers and inverters drive from the pin's own clock net, so it keeps its clock and its
+# gating. A leaf that also clocks a hardened block arrives early by the block's own insertion delay,
+# so it takes no macro. Where that leaf is farther than clock_leaf_reach, the pin gets a copy of the leaf's buffer
+# beside it on the same parent net instead, which arrives with the leaf's registers, and the other
+# macro of its pair may join that copy.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock gates are sequential cells too, but no registers.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_count {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+set macro_leaves {}
+foreach {iterm root} $macro_clock_pins {
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance ""
+  foreach net [tree_nets $root] {
+    set registers 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} {
+        set registers 0
+        break
+      }
+      if {[$load isInputSignal] && [$master isSequential] && ![drives_clock [$load getInst]]} {
+        incr registers
+      }
+    }
+    if {(!$registers && $net ni $macro_leaves) || [input_count $net] >= 8 || [$net getFirstOutput] eq "NULL"} continue
+    lassign [pin_center [$net getFirstOutput]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$best_distance <= $clock_leaf_reach * $unit} {
+    $iterm connect $best
+    puts [format "macro clock pin %s on leaf %s, %.1f um from its driver" $name [$best getName] \
+      [expr {$best_distance / double($unit)}]]
+    continue
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {[input_count $parent] >= 8} {
+    error "the parent net [$parent getName] of the leaf nearest to $name has no free place"
+  }
+  $iterm connect $parent
+  set copy [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name clock_macro_leaf -net_name clock_macro_leaf]
+  [$iterm getNet] setSigType CLOCK
+  lappend macro_leaves [$iterm getNet]
+  puts [format "macro clock pin %s on a copy of leaf buffer %s from %s" $name [$leaf_buffer getName] [$parent getName]]
+}
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_cts -out_file $build/reports/cts_tree.rpt
+report_stage_timing
+save_stage 7_cts.odb

@@ -1,0 +1,18 @@
+# ECO on the routed database: what still misses on extracted wires is repaired and routed again
+source flow/common/setup.tcl
+open_stage 9_route.odb
+
+extract_parasitics -for_timing
+report_stage_timing
+
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+check_antennas -report_file $build/reports/eco_antennas.rpt
+detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+check_wiring
+
+# Extraction drops the router's patches, so the database is written first, timed on the global
+# routes for the check of the constraints.
+estimate_parasitics -global_routing
+save_stage 10_eco.odb
+extract_parasitics -for_timing
+report_stage_timing
