@@ -58,6 +58,7 @@ foreach file [list flow/$level/settings.tcl $layout] {
     cannot_run "cannot read $file"
   }
 }
+
 # The settings pick the views of a layout stage when the stage interface names one.
 if {![info exists ::env(FLOW_STAGE)]} {
   set ::env(FLOW_STAGE) check
