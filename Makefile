@@ -146,9 +146,46 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Hand-off views of each level: GDS, abstract LEF, Liberty at three corners, netlist, parasitics
+# and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_build)/views.done
+	@mkdir -p $$(HANDOFF)/$(1)
+	cp $$(addprefix $$($(1)_build)/,final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib) \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(HANDOFF)/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Layout pictures for the documents, drawn from each level's GDS
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+doc/images/%.png: $(BUILD)/%/final.gds flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py --gds $< --layers $(KIT_LAYERS) --out $@
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
 # Checks
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 include scripts/checks.mk
+
+# Sign-off of every level from a clean build, engine first since the top's run reads the engine's,
+# then the project's own checks. Every step runs; the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) all handoff
+	status=0; \
+	signoff run signoff/rast_engine.toml --out $(SIGNOFF_OUT)/rast_engine -j 6 || status=1; \
+	signoff run signoff/rast_top.toml --out $(SIGNOFF_OUT)/rast_top -j 6 || status=1; \
+	$(MAKE) -k checks check-flat-timing FLAT_TOP=$(SIGNOFF_OUT)/rast_top FLAT_ENGINE=$(SIGNOFF_OUT)/rast_engine || status=1; \
+	exit $$status
 
 .PHONY: ci
 ci:

@@ -65,3 +65,10 @@ names = ["rec_data[93]", "rec_data[94]", "rec_data[95]", "rec_data[96]", "rec_da
          "rec_data[99]", "rec_data[100]", "rec_data[101]", "rec_data[102]", "rec_data[103]", "rec_data[104]",
          "rec_data[127]"]
 reason = "hy and the zero bit 127 of the record are not needed inside the engine"
+
+# The engine takes its core reset from the top's synchronizer and has no clock mux, so the test
+# mode port has nothing to select inside it.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no reset bypass or clock mux inside the engine for scan_mode to select"

@@ -91,8 +91,7 @@ proc input_count {net} {
 set macro_leaves {}
 foreach {iterm root} $macro_clock_pins {
   lassign [pin_center $iterm] x y
-  set best ""
-  set best_distance ""
+  set candidates {}
   foreach net [tree_nets $root] {
     set registers 0
     foreach load [$net getITerms] {
@@ -107,34 +106,37 @@ foreach {iterm root} $macro_clock_pins {
     }
     if {(!$registers && $net ni $macro_leaves) || [input_count $net] >= 8 || [$net getFirstOutput] eq "NULL"} continue
     lassign [pin_center [$net getFirstOutput]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
   }
-  if {$best eq ""} {
-    error "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
+
+  # Nearest leaf first; a far one is copied only where its parent net has room.
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  if {$best_distance <= $clock_leaf_reach * $unit} {
-    $iterm connect $best
-    puts [format "macro clock pin %s on leaf %s, %.1f um from its driver" $name [$best getName] \
-      [expr {$best_distance / double($unit)}]]
-    continue
+  set placed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance leaf
+    if {$distance <= $clock_leaf_reach * $unit} {
+      $iterm connect $leaf
+      puts [format "macro clock pin %s on leaf %s, %.1f um from its driver" $name [$leaf getName] \
+        [expr {$distance / double($unit)}]]
+      set placed 1
+      break
+    }
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {[input_count $parent] >= 8} continue
+    $iterm connect $parent
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
+      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+      -buffer_name clock_macro_leaf -net_name clock_macro_leaf
+    [$iterm getNet] setSigType CLOCK
+    lappend macro_leaves [$iterm getNet]
+    puts [format "macro clock pin %s on a copy of leaf buffer %s from %s" $name [$leaf_buffer getName] [$parent getName]]
+    set placed 1
+    break
   }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {[input_count $parent] >= 8} {
-    error "the parent net [$parent getName] of the leaf nearest to $name has no free place"
+  if {!$placed} {
+    error "no leaf of [$root getName] has room for $name"
   }
-  $iterm connect $parent
-  set copy [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
-    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-    -buffer_name clock_macro_leaf -net_name clock_macro_leaf]
-  [$iterm getNet] setSigType CLOCK
-  lappend macro_leaves [$iterm getNet]
-  puts [format "macro clock pin %s on a copy of leaf buffer %s from %s" $name [$leaf_buffer getName] [$parent getName]]
 }
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.

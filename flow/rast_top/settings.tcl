@@ -66,9 +66,11 @@ set tree_macro_pins {RM_IHPSG13_1P_* A_CLK}
 set clock_leaf_reach 100.0
 
 # Routing
-# Global routing keeps more of Metal2 and Metal3 free than of the layers above, which speeds up the
-# detailed router. The clock tree keeps off Metal2 for its lower resistance above.
-set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# The top's wires crowd only the west column and the store channels, where the engines' command
+# buses and the 128-bit records run. With the engine's adjustments (Metal2 0.65, Metal3 0.5) global
+# routing overflowed there by 32,000 tracks, and by 1,000 with these; the detailed router closed
+# both with no violation. The clock tree keeps off Metal2 for its lower resistance above.
+set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set clock_min_routing_layer Metal3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
