@@ -8,9 +8,9 @@ FLOORPLAN_STAGE := 5_scan_stitch
 PLACED_STAGE := 6_place
 STITCHED_STAGE := 6_place
 
-# Routed netlists of both levels, and the folders of sign-off's parasitics, for flat timing
-FLAT_TOP_NETLIST := $(BUILD)/rast_top/final.v
-FLAT_ENGINE_NETLIST := $(BUILD)/rast_engine/final.v
+# Sign-off's netlists and parasitics of both routed levels, for flat timing
+FLAT_TOP_NETLIST := $(SIGNOFF_OUT)/rast_top/layout/final.v
+FLAT_ENGINE_NETLIST := $(SIGNOFF_OUT)/rast_engine/layout/final.v
 FLAT_TOP_PARASITICS := $(SIGNOFF_OUT)/rast_top/parasitics
 FLAT_ENGINE_PARASITICS := $(SIGNOFF_OUT)/rast_engine/parasitics
 
