@@ -7,6 +7,7 @@ module rast_engine_tb;
   localparam int WHOLE_TILE_RUNS = 1024 / LANES;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int LATENCY_PROBES = 14;
+  localparam int FEWEST_RUNS = 4;
 
   // Plusargs
   real period_ns = 8.68;
@@ -76,6 +77,9 @@ module rast_engine_tb;
   int tile_interval = -1;
   int tile_interval_count = 0;
   int gapless_records = 0;
+  int outside_records = 0;
+  int outside_walk_least = -1;
+  int outside_walk_most = -1;
   int first_row_offset = -1;
   bit reset_seen = 1'b0;
 
@@ -141,6 +145,7 @@ module rast_engine_tb;
   logic previous_rec_wait = 1'b0;
   logic [143:0] previous_rec = '0;
   bit previous_is_record = 1'b0;
+  bit previous_outside = 1'b0;
   int previous_runs = 0;
   bit valid_held = 1'b0;
   int drain_cycle = 0;
@@ -165,6 +170,7 @@ module rast_engine_tb;
       previous_row_wait = 1'b0;
       previous_rec_wait = 1'b0;
       previous_is_record = 1'b0;
+      previous_outside = 1'b0;
       valid_held = 1'b0;
     end else if (reset_seen) begin
       rec_take = rec_valid && rec_ready;
@@ -222,21 +228,30 @@ module rast_engine_tb;
         fail($sformatf("no row %0d with row_ready high after the drain's first row", 32 - rows_left));
       end
 
-      // Commands: a record waits only while runs are left to walk, and the engine is ready soon after reset
+      // Commands: a record waits only while runs are left to walk, and the engine is ready soon after reset.
+      // The specification gives an out-of-contract record at least four runs and no exact count, so the record
+      // behind it is held to that and to the runs of a whole tile.
       if (!rec_valid) valid_held = 1'b0;
       if (rec_valid && !rec_drain && !rec_ready && rows_left == 0 && previous_is_record && accepted > 0
-          && cycle >= accept_cycle[accepted - 1] + previous_runs)
-        fail($sformatf("record held back %0d cycles after one of %0d runs", cycle - accept_cycle[accepted - 1], previous_runs));
+          && cycle >= accept_cycle[accepted - 1] + (previous_outside ? WHOLE_TILE_RUNS : previous_runs))
+        fail($sformatf("record held back %0d cycles after one of %0d runs%s", cycle - accept_cycle[accepted - 1],
+                       previous_runs, previous_outside ? " or more, out of contract" : ""));
       if (release_cycle >= 0 && rec_ready !== 1'b1 && cycle > release_cycle + 4)
         fail("rec_ready still low 4 cycles after reset with nothing to do");
       if (rec_ready === 1'b1 || rec_take) release_cycle = -1;
       if (rec_take) begin
         accept_cycle[accepted] = cycle;
         runs = rec_drain ? 0 : record_runs(rec_data, rec_tile, rec_group_first, rec_group_last);
-        if (!rec_drain && runs == 0) fail("bench sent a record that covers no run of its tile");
         if (!rec_drain && previous_is_record && accepted > 0) begin
           delta = cycle - accept_cycle[accepted - 1];
-          if (delta < previous_runs)
+          if (previous_outside) begin
+            if (delta < FEWEST_RUNS)
+              fail($sformatf("record accepted %0d cycles after an out-of-contract record", delta));
+            if (valid_held) begin
+              if (outside_walk_least < 0 || delta < outside_walk_least) outside_walk_least = delta;
+              if (delta > outside_walk_most) outside_walk_most = delta;
+            end
+          end else if (delta < previous_runs)
             fail($sformatf("record accepted %0d cycles after one of %0d runs", delta, previous_runs));
           else if (valid_held && delta != previous_runs)
             fail($sformatf("gap: record waited %0d cycles behind one of %0d runs", delta, previous_runs));
@@ -257,7 +272,9 @@ module rast_engine_tb;
           drain_unstalled = 1'b1;
         end
         previous_is_record = !rec_drain;
-        previous_runs = runs;
+        previous_outside = !rec_drain && runs == 0;
+        if (previous_outside) outside_records++;
+        previous_runs = previous_outside ? FEWEST_RUNS : runs;
         accepted++;
         valid_held = 1'b1;
       end
@@ -571,11 +588,88 @@ module rast_engine_tb;
     group_last = 3'(yl >> 2);
   endtask
 
+  // Sweep commands and the rows they must drain
+  logic [31:0] sweep_bitmap [0:31];
+  int sweep_count = 0;
+
+  task automatic sweep_add(input logic [127:0] record, input int tile, input logic band,
+                           input logic [2:0] group_first, input logic [2:0] group_last);
+    int first_column;
+    int last_column;
+    sweep_count++;
+    commands[sweep_count] = {3'b000, 1'b0, band, group_last, group_first, 5'(tile), record};
+    first_column = int'(record[REC_XFIRST +: COL_BITS]);
+    last_column = int'(record[REC_XLAST +: COL_BITS]);
+    for (int y = 4 * int'(group_first); y <= 4 * int'(group_last) + 3; y++) begin
+      for (int i = 0; i < 32; i++) begin
+        int x;
+        x = 32 * tile + i;
+        if (x >= first_column && x <= last_column && pixel_inside(record, 16 * x + 8, 16 * y + 8))
+          sweep_bitmap[y][i] = record[REC_DARK];
+      end
+    end
+  endtask
+
+  task automatic sweep_drain(input int tile, input logic band);
+    sweep_count++;
+    commands[sweep_count] = {3'b000, 1'b1, band, 3'b000, 3'b000, 5'(tile), 128'b0};
+    for (int r = 0; r < 32; r++) begin
+      row_total++;
+      rows[row_total] = {1'b0, band, 5'(tile), 5'(r), sweep_bitmap[r]};
+      sweep_bitmap[r] = '0;
+    end
+  endtask
+
+  // A record of the tile taken out of the contract: its groups reversed, or its columns left of the tile,
+  // right of it or empty. Its geometry still covers the tile, so a pixel painted in error shows.
+  task automatic sweep_out_of_contract(input int tile, inout logic [127:0] record, inout logic [2:0] group_first,
+                                       inout logic [2:0] group_last);
+    int first_column;
+    int last_column;
+    int choice;
+    first_column = int'(record[REC_XFIRST +: COL_BITS]);
+    last_column = int'(record[REC_XLAST +: COL_BITS]);
+    choice = sweep_range(0, 3);
+    if (choice == 1 && tile == 0) choice = 2;
+    if (choice == 2 && tile == 31) choice = 3;
+    case (choice)
+      0: begin
+        logic [2:0] swap;
+        if (group_first == group_last) begin
+          if (group_first == 3'd0) group_first = 3'(sweep_range(1, 7));
+          else group_last = 3'(sweep_range(0, int'(group_first) - 1));
+        end else begin
+          swap = group_first;
+          group_first = group_last;
+          group_last = swap;
+        end
+      end
+      1: begin
+        last_column = sweep_range(0, 1) == 0 ? 32 * tile - 1 : sweep_range(0, 32 * tile - 1);
+        first_column = sweep_range(0, last_column);
+      end
+      2: begin
+        first_column = sweep_range(0, 1) == 0 ? 32 * tile + 32 : sweep_range(32 * tile + 32, 1023);
+        last_column = sweep_range(first_column, 1023);
+      end
+      default: begin
+        first_column = sweep_range(32 * tile + 1, 32 * tile + 31);
+        last_column = sweep_range(32 * tile - 1 < 0 ? 0 : 32 * tile - 1, first_column - 1);
+        if (sweep_range(0, 1) == 0) begin
+          logic [2:0] swap;
+          swap = group_first;
+          group_first = group_last;
+          group_last = swap;
+        end
+      end
+    endcase
+    record[REC_XFIRST +: COL_BITS] = COL_BITS'(first_column);
+    record[REC_XLAST +: COL_BITS] = COL_BITS'(last_column);
+  endtask
+
   task automatic generate_sweep(input int tiles);
-    logic [31:0] bitmap [0:31];
-    int count;
-    count = 0;
     row_total = 0;
+    for (int r = 0; r < 32; r++) sweep_bitmap[r] = '0;
     for (int k = 0; k < tiles; k++) begin
       int tile;
       int records;
@@ -585,37 +679,225 @@ module rast_engine_tb;
       style = sweep_range(0, 2);
       records = style == 0 ? 1 : style == 1 ? sweep_range(3, 8) : sweep_range(1, 6);
       band = 1'(sweep_range(0, 1));
-      for (int r = 0; r < 32; r++) bitmap[r] = '0;
       for (int n = 0; n < records; n++) begin
         logic [127:0] record;
         logic [2:0] group_first;
         logic [2:0] group_last;
-        int first_column;
-        int last_column;
         sweep_record(tile, style == 1 ? 1 + sweep_range(0, 1) : style == 0 ? 3 * sweep_range(0, 1) : 0, record,
                      group_first, group_last);
-        count++;
-        commands[count] = {3'b000, 1'b0, band, group_last, group_first, 5'(tile), record};
-        first_column = int'(record[REC_XFIRST +: COL_BITS]);
-        last_column = int'(record[REC_XLAST +: COL_BITS]);
-        for (int y = 4 * int'(group_first); y <= 4 * int'(group_last) + 3; y++) begin
-          for (int i = 0; i < 32; i++) begin
-            int x;
-            x = 32 * tile + i;
-            if (x >= first_column && x <= last_column && pixel_inside(record, 16 * x + 8, 16 * y + 8))
-              bitmap[y][i] = record[REC_DARK];
+
+        // out-of-contract records between the others, one or two at a time
+        if (sweep_range(0, 3) == 0) begin
+          int extra;
+          extra = sweep_range(1, 2);
+          for (int m = 0; m < extra; m++) begin
+            logic [127:0] outside_record;
+            logic [2:0] outside_first;
+            logic [2:0] outside_last;
+            outside_record = record;
+            outside_first = group_first;
+            outside_last = group_last;
+            sweep_out_of_contract(tile, outside_record, outside_first, outside_last);
+            sweep_add(outside_record, tile, band, outside_first, outside_last);
+          end
+        end
+        sweep_add(record, tile, band, group_first, group_last);
+      end
+      // and sometimes one just before the drain
+      if (sweep_range(0, 5) == 0) begin
+        logic [127:0] record;
+        logic [2:0] group_first;
+        logic [2:0] group_last;
+        sweep_record(tile, 0, record, group_first, group_last);
+        sweep_out_of_contract(tile, record, group_first, group_last);
+        sweep_add(record, tile, band, group_first, group_last);
+      end
+      sweep_drain(tile, band);
+    end
+    command_total = sweep_count;
+    commands[0] = 144'(sweep_count);
+    rows[0] = 44'(row_total);
+  endtask
+
+  function automatic longint square_root(input longint value);
+    longint root;
+    root = longint'($floor($sqrt(real'(value))));
+    while (root * root > value) root--;
+    while ((root + 1) * (root + 1) <= value) root++;
+    return root;
+  endfunction
+
+  // A round record whose pixel in the given lane lies just inside or just outside it, past the start (region
+  // 0), past the end (1) or beside the segment (2). The radius is chosen so that one sixteenth more distance
+  // moves an inside pixel out, and one sixteenth less moves an outside pixel in. Near records put the pixel one
+  // sixteenth past either end.
+  task automatic sweep_edge(input int tile, input int group, input int lane, input int region, input bit inner,
+                            input bit near, output logic [127:0] record);
+    longint ux;
+    longint uy;
+    longint rx;
+    longint ry;
+    longint along;
+    longint across;
+    longint distance;
+    longint sum;
+    longint radius;
+    int column;
+    int row;
+    int run;
+    int sx;
+    int sy;
+    int ex;
+    int ey;
+    int length;
+    int along_target;
+    int across_target;
+    bit found;
+    found = 1'b0;
+    while (!found) begin
+      case (sweep_range(0, 3))
+        0: begin
+          ux = sweep_range(0, 1) == 0 ? 16384 : -16384;
+          uy = 0;
+          if (sweep_range(0, 1) == 0) begin
+            uy = ux;
+            ux = 0;
+          end
+        end
+        default: begin
+          ux = sweep_range(-16384, 16384);
+          uy = longint'($floor($sqrt(real'(16384 * 16384 - ux * ux)) + 0.5));
+          if (sweep_range(0, 1) == 0) uy = -uy;
+        end
+      endcase
+      run = sweep_range(0, RUNS_PER_ROW - 1);
+      column = 32 * tile + run * LANES + lane;
+      row = 4 * group + sweep_range(0, 3);
+      distance = near ? 1 : sweep_range(2, 200);
+      length = sweep_range(0, 300);
+      across_target = sweep_range(-250, 250);
+      along_target = region == 0 ? -int'(distance) : region == 1 ? length + int'(distance) : sweep_range(0, length);
+      rx = (longint'(along_target) * ux + longint'(across_target) * uy + 8192) >>> 14;
+      ry = (longint'(along_target) * uy - longint'(across_target) * ux + 8192) >>> 14;
+      sx = 16 * column + 8 - int'(rx);
+      sy = 16 * row + 8 - int'(ry);
+      along = (rx * ux + ry * uy) >>> 14;
+      across = (rx * uy - ry * ux) >>> 14;
+
+      // length and radius from the exact sums
+      found = 1'b1;
+      if (region == 0) begin
+        distance = -along;
+        if (along >= 0) found = 1'b0;
+      end else if (region == 1) begin
+        length = int'(along - distance);
+        if (length < 0) found = 1'b0;
+      end else begin
+        distance = 0;
+        if (along < 0) found = 1'b0;
+        if (length < along) length = int'(along);
+      end
+      sum = distance * distance + across * across;
+      if (inner) begin
+        radius = square_root(sum);
+        if (radius * radius < sum) radius++;
+        if (radius * radius >= sum + 2 * distance + 1) found = 1'b0;
+      end else begin
+        radius = sum > 0 ? square_root(sum - 1) : -1;
+        if (radius < 0 || (distance > 0 && radius * radius < sum - 2 * distance + 1)) found = 1'b0;
+      end
+      if (radius > 4095) found = 1'b0;
+      ex = sx + int'((longint'(length) * ux) >>> 14);
+      ey = sy + int'((longint'(length) * uy) >>> 14);
+      if (sx < -radius - 16 || sx > 16384 + radius + 16 || ex < -radius - 16 || ex > 16384 + radius + 16
+          || sy < -radius - 16 || sy > 512 + radius + 16 || ey < -radius - 16 || ey > 512 + radius + 16)
+        found = 1'b0;
+    end
+
+    record = '0;
+    record[15:0] = 16'(sx);
+    record[31:16] = 16'(sy);
+    record[47:32] = 16'(ux);
+    record[63:48] = 16'(uy);
+    record[REC_LEN +: LEN_BITS] = LEN_BITS'(length);
+    record[REC_HX +: HALF_BITS] = HALF_BITS'(radius);
+    record[REC_HY +: HALF_BITS] = HALF_BITS'(sweep_range(0, int'(radius)));
+    record[REC_DARK] = 1'b1;
+    record[REC_XFIRST +: COL_BITS] = COL_BITS'(32 * tile + run * LANES);
+    record[REC_XLAST +: COL_BITS] = COL_BITS'(32 * tile + run * LANES + LANES - 1);
+  endtask
+
+  // A rectangle whose box edges fall on or next to pixel centers, with columns that need not match the box:
+  // the box may start or end inside the columns, or lie wholly right or left of the tile
+  task automatic sweep_box(input int tile, input int group, output logic [127:0] record);
+    int box_first;
+    int box_last;
+    int row_first;
+    int row_last;
+    int first_column;
+    int last_column;
+    case (sweep_range(0, 3))
+      0: box_first = 32 * tile + sweep_range(-40, 40);
+      1: box_first = 32 * tile + 128 + sweep_range(0, 32) + 256 * sweep_range(0, 1);
+      2: box_first = 32 * tile - 128 - sweep_range(0, 32);
+      default: box_first = 32 * tile + sweep_range(0, 31);
+    endcase
+    box_last = box_first + sweep_range(-1, 60);
+    row_first = 4 * group + sweep_range(-6, 3);
+    row_last = row_first + sweep_range(-1, 8);
+    first_column = 32 * tile + sweep_range(0, 12);
+    last_column = 32 * tile + 31 - sweep_range(0, 12);
+    record = '0;
+    record[15:0] = 16'(16 * box_first + 8 - sweep_range(0, 15));
+    record[31:16] = 16'(16 * row_first + 8 - sweep_range(0, 15));
+    record[47:32] = 16'(16 * box_last + 8 + sweep_range(0, 15));
+    record[63:48] = 16'(16 * row_last + 8 + sweep_range(0, 15));
+    if (sweep_range(0, 3) == 0) record[15:0] = record[15:0] + 16'd1;
+    if (sweep_range(0, 3) == 0) record[47:32] = record[47:32] - 16'd1;
+    record[REC_HX +: HALF_BITS] = HALF_BITS'(sweep_range(0, 4095));
+    record[REC_HY +: HALF_BITS] = HALF_BITS'(sweep_range(0, 4095));
+    record[REC_RECT] = 1'b1;
+    record[REC_DARK] = 1'b1;
+    record[REC_XFIRST +: COL_BITS] = COL_BITS'(first_column);
+    record[REC_XLAST +: COL_BITS] = COL_BITS'(last_column);
+  endtask
+
+  // Directed edge records: every lane, region and side of the edge in each pass, one record a group so that
+  // none paints over another, and one tile of rectangles a pass
+  task automatic generate_edges(input int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      int tile;
+      int group;
+      logic band;
+      group = 0;
+      tile = sweep_range(0, 26);
+      band = 1'(sweep_range(0, 1));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int region = 0; region < 3; region++) begin
+          for (int side = 0; side < 2; side++) begin
+            logic [127:0] record;
+            sweep_edge(tile, group, lane, region, side == 0, pass % 2 == 0 && region != 2, record);
+            sweep_add(record, tile, band, 3'(group), 3'(group));
+            group++;
+            if (group == 8) begin
+              sweep_drain(tile, band);
+              group = 0;
+              tile = sweep_range(0, 26);
+              band = 1'(sweep_range(0, 1));
+            end
           end
         end
       end
-      count++;
-      commands[count] = {3'b000, 1'b1, band, 3'b000, 3'b000, 5'(tile), 128'b0};
-      for (int r = 0; r < 32; r++) begin
-        row_total++;
-        rows[row_total] = {1'b0, band, 5'(tile), 5'(r), bitmap[r]};
+      if (group != 0) sweep_drain(tile, band);
+      for (group = 0; group < 8; group++) begin
+        logic [127:0] record;
+        sweep_box(tile, group, record);
+        sweep_add(record, tile, band, 3'(group), 3'(group));
       end
+      sweep_drain(tile, band);
     end
-    command_total = count;
-    commands[0] = 144'(count);
+    command_total = sweep_count;
+    commands[0] = 144'(sweep_count);
     rows[0] = 44'(row_total);
   endtask
 
@@ -751,7 +1033,10 @@ module rast_engine_tb;
     ready_random = 32'h85eb_ca6b ^ (seed << 4);
     sweep_random = 32'h27d4_eb2f ^ (seed << 9);
     case_name = test_name == "reset" ? "random" : test_name;
-    if (test_name == "sweep") generate_sweep(200);
+    if (test_name == "sweep") begin
+      generate_sweep(200);
+      generate_edges(8);
+    end
     else load_case(case_name);
 
     #1;
@@ -772,6 +1057,11 @@ module rast_engine_tb;
     if (test_name == "backtoback") begin
       $display("%0d records followed the record before them with no gap", gapless_records);
       if (gapless_records == 0) fail("no records back to back");
+    end
+    if (test_name == "sweep") begin
+      $display("%0d out-of-contract records, the records behind them waited %0d to %0d cycles", outside_records,
+               outside_walk_least, outside_walk_most);
+      if (outside_records == 0 || outside_walk_least < 0) fail("no out-of-contract record with a record waiting behind it");
     end
     if (test_name == "whole") begin
       if (tile_interval_count == 0) fail("no back-to-back whole-tile records");
