@@ -50,6 +50,11 @@ synth = "build/rast_engine/synth.v"
 def = "build/rast_engine/final.def"
 gds = "build/rast_engine/final.gds"
 
+# Power and drop from a busy engine: the random run feeds records with no gap between them, where
+# the bench's first run leaves the lanes idle most of the time.
+[power]
+workload = "test=random"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -41,6 +41,12 @@ names = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ah
          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "write data above bit 2 names no register bit, and htrans[0] only tells SEQ from NONSEQ, which the register file treats alike"
 
+# The register file answers every transfer OKAY, as the interface's Register port section says.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "no transfer of the register port ends in an error response"
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

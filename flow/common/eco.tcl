@@ -5,7 +5,8 @@ open_stage 9_route.odb
 extract_parasitics -for_timing
 report_stage_timing
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
 check_antennas -report_file $build/reports/eco_antennas.rpt
 detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
 check_wiring

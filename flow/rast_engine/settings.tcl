@@ -29,6 +29,9 @@ set scan_first_index 0
 set scan_no_chain_end {}
 
 # Timing repair
+# Sign-off reads the slow corner with 12% more wire capacitance than the extraction rules that the flow
+# times with, so slew and capacitance are repaired with 20% in hand.
+set design_margin 20
 set setup_margin 0.0
 set hold_margin 0.05
 

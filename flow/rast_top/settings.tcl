@@ -52,6 +52,9 @@ set scan_first_index 16
 set scan_no_chain_end {*first_stage*}
 
 # Timing repair
+# Sign-off reads the slow corner with 12% more wire capacitance than the extraction rules that the flow
+# times with, so slew and capacitance are repaired with 20% in hand.
+set design_margin 20
 # Hold into the SRAMs' address and data pins needs about 0.85 ns at the slow corner, so repair keeps 0.1 ns of margin.
 set setup_margin 0.0
 set hold_margin 0.1
