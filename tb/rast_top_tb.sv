@@ -36,6 +36,7 @@ module rast_top_tb;
   logic ahb_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ahb_rst_n = 1'b1;
+  logic scan_mode = 1'b0;
   logic prim_valid = 1'b0;
   logic prim_ready;
   logic prim_first = 1'b0;
@@ -86,7 +87,7 @@ module rast_top_tb;
     .fmt_addr(fmt_addr),
     .fmt_rvalid(fmt_rvalid),
     .fmt_rdata(fmt_rdata),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in('0),
     .scan_out(scan_out)
@@ -164,6 +165,7 @@ module rast_top_tb;
   int responses = 0;
   bit words_read [0:BAND_WORDS-1];
   int reset_release_cycle = -1;
+  int release_delay = 2;
 
   // Stream driver
   int stream_next = 1;
@@ -284,15 +286,18 @@ module rast_top_tb;
       rises_since_reset = 0;
       reset_release_cycle = -1;
     end else if (core_checks) begin
-      if (reset_release_cycle == -1) reset_release_cycle = cycle;
+      if (reset_release_cycle == -1) begin
+        reset_release_cycle = cycle;
+        release_delay = scan_mode ? 0 : 2;
+      end
       if ($isunknown({prim_ready, fmt_band_valid, fmt_rvalid})) fail("a core control output is unknown");
 
       // Stream: the synchronizer releases the core at the second edge after core_rst_n rises, and the
-      // stream is ready in the first cycle after that
+      // stream is ready in the first cycle after that. In scan_mode core_rst_n releases the core directly.
       if (reset_release_cycle >= 0) begin
-        if (cycle < reset_release_cycle + 2 && prim_ready !== 1'b0)
+        if (cycle < reset_release_cycle + release_delay && prim_ready !== 1'b0)
           fail($sformatf("prim_ready high %0d cycles after core_rst_n rose", cycle - reset_release_cycle));
-        if (cycle == reset_release_cycle + 2) begin
+        if (cycle == reset_release_cycle + release_delay) begin
           if (prim_ready !== 1'b1) fail("prim_ready not high in the first cycle after the core's release");
           reset_release_cycle = -2;
         end
@@ -679,6 +684,59 @@ module rast_top_tb;
     end
   endtask
 
+  // A band whose first beat lacks prim_first is taken as usual and has the framing error
+  task automatic unmark_first(input int band);
+    int closed;
+    closed = 0;
+    for (int i = 2; i < beat_total; i += 2) begin
+      if (beats[i][26]) begin
+        closed++;
+        if (closed == band) begin
+          beats[i + 1][64] = 1'b0;
+          band_errors[1 + band][2] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // The next band's prim_first closes the band in place of its last-in-band flag, so the band is the same
+  // and has the framing error. At full rate the close reaches setup in the cycle after the band's last pair.
+  task automatic close_by_first(input int band);
+    int closed;
+    closed = 0;
+    for (int i = 2; i < beat_total; i += 2) begin
+      if (beats[i][26]) begin
+        if (closed == band) begin
+          beats[i][26] = 1'b0;
+          band_errors[1 + band][2] = 1'b1;
+        end
+        closed++;
+      end
+    end
+  endtask
+
+  // A blank band from capsules whose boxes reach far past them. Each dark capsule runs from (x, 4,500) to
+  // (x + 28, 4,528) with radius 4,095, so in rows 25 to 31 it covers pixels only within 895 sixteenths of x,
+  // while its box takes pixels up to 4,095 away, many of them 4,096 or more along or across. A clear box of
+  // half-width 1,700 around x follows each capsule, so no pixel may stay set.
+  task automatic append_far_band();
+    int beat;
+    logic signed [15:0] x;
+    beat = beat_total;
+    for (int k = 0; k < 8; k++) begin
+      x = 16'(4050 + 2000 * k);
+      beats[beat + 1] = {3'b0, k == 0, 16'sd4528, x + 16'sd28, 16'sd4500, x};
+      beats[beat + 2] = {3'b0, 1'b0, 36'b0, 1'b0, 1'b0, 1'b1, 1'b0, 12'd0, 12'd4095};
+      beats[beat + 3] = {3'b0, 1'b0, 16'sd256, x, 16'sd256, x};
+      beats[beat + 4] = {3'b0, 1'b0, 36'b0, 1'b0, k == 7, 1'b0, 1'b1, 12'd300, 12'd1700};
+      beat += 4;
+    end
+    for (int a = 0; a < BAND_WORDS; a++) words[1 + BAND_WORDS * band_total + a] = '0;
+    band_errors[1 + band_total] = '0;
+    beat_total = beat;
+    band_total++;
+  endtask
+
   task automatic load_case(input string name);
     for (int i = 0; i <= MAX_BEATS; i++) beats[i] = '1;
     for (int i = 0; i <= MAX_BANDS * BAND_WORDS; i++) words[i] = '1;
@@ -695,6 +753,10 @@ module rast_top_tb;
       band_total = 0;
       return;
     end
+
+    if (test_name == "small") unmark_first(1);
+    if (test_name == "flash") close_by_first(0);
+    if (test_name == "clipped") append_far_band();
 
     case_errors = 3'b000;
     for (int k = 0; k < band_total; k++) case_errors |= band_errors[1 + k][2:0];
@@ -799,6 +861,13 @@ module rast_top_tb;
   // A core reset between the two beats of a primitive, with CONTROL held over it
   task automatic core_reset_test();
     int target;
+
+    // scan_mode bypasses the reset synchronizer, so core_rst_n releases the core directly
+    scan_mode = 1'b1;
+    core_reset_pulse(4);
+    wait_core(8);
+    scan_mode = 1'b0;
+
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
