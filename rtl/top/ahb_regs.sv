@@ -42,9 +42,11 @@ module ahb_regs (
   logic [15:0] band_count_gray;
   logic [15:0] band_count;
 
+  // The core's values are synchronized without the register reset, so a read in the first cycle after
+  // ahb_rst_n rises already returns them.
   sync_2ff #(.WIDTH(22)) u_sync_core (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .async_in({clear_acknowledge, core_errors, core_status, core_band_count_gray}),
     .sync_out({acknowledge, errors, status, band_count_gray})
   );
@@ -145,11 +147,9 @@ module ahb_regs (
     if (!rst_n) begin
       clear_pending <= '0;
       clear_request <= 1'b0;
-      clear_mask <= '0;
     end else begin
       if (clear_start) begin
         clear_pending <= write_error ? ahb_hwdata[2:0] : 3'b000;
-        clear_mask <= clear_pending;
         clear_request <= 1'b1;
       end else begin
         if (write_error) begin
@@ -159,6 +159,14 @@ module ahb_regs (
           clear_request <= 1'b0;
         end
       end
+    end
+  end
+
+  // The clear mask has no register reset, so it stays stable while a request that the reset cut short is
+  // still crossing to the core.
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      clear_mask <= clear_pending;
     end
   end
 
