@@ -5,6 +5,18 @@ open_stage 9_route.odb
 extract_parasitics -for_timing
 report_stage_timing
 
+# Slew and capacitance on the extracted wires
+# The estimates before routing can fall short of the extracted wire, so repair_design runs again here
+# with its margin, and the nets that it changes are routed again.
+global_route -start_incremental
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_design_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 0
+extract_parasitics -for_timing
+
+# Setup and hold
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
 check_antennas -report_file $build/reports/eco_antennas.rpt
