@@ -209,6 +209,7 @@ module rast_top_tb;
   bit format_poke = 1'b0;
   bit format_releases;
   bit format_shuffle;
+  int format_limit = MAX_ORDER;
 
   always @(negedge core_clk) begin
     format_random = xorshift(format_random);
@@ -222,7 +223,7 @@ module rast_top_tb;
       fmt_band_release = format_stray && format_random[7];
       format_state = FMT_WAIT;
     end else if (format_state == FMT_WAIT) begin
-      if (fmt_band_valid === 1'b1 && !release_pending) begin
+      if (fmt_band_valid === 1'b1 && !release_pending && format_slot < format_limit) begin
         format_address = format_shuffle ? int'(format_random[8:0]) : 0;
         format_stride = format_shuffle ? int'({format_random[27:20], 1'b1}) : 1;
         format_count = 0;
@@ -580,6 +581,27 @@ module rast_top_tb;
     ahb_busy = 1'b0;
   endtask
 
+  task automatic first_read_after_reset(input logic [11:0] address, input logic [31:0] expected, input string what);
+    ahb_reset_pulse(1'b0);
+    ahb_expect(address, expected, {what, " in the first cycle after a register reset"});
+  endtask
+
+  // A write to ERROR whose data phase ends gap + 1 cycles before ahb_rst_n falls
+  task automatic clear_then_reset(input logic [2:0] named, input int gap);
+    @(negedge ahb_clk);
+    ahb_busy = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ERROR;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(negedge ahb_clk);
+    ahb_idle();
+    ahb_hwdata = {29'b0, named};
+    repeat (gap) @(negedge ahb_clk);
+    ahb_reset_pulse(1'b0);
+  endtask
+
   // Core reset, asserted in the middle of a cycle
   task automatic core_reset_pulse(input int cycles);
     #(period_ns / 4.0);
@@ -754,7 +776,7 @@ module rast_top_tb;
       return;
     end
 
-    if (test_name == "small") unmark_first(1);
+    if (test_name == "small" || test_name == "ahb_reset") unmark_first(1);
     if (test_name == "flash") close_by_first(0);
     if (test_name == "clipped") append_far_band();
 
@@ -902,6 +924,8 @@ module rast_top_tb;
   // Register resets while the core paints and the formatter reads
   task automatic ahb_reset_test();
     int count_before;
+    logic [31:0] error_before;
+    logic [31:0] error_after;
     order_case(2);
     start_stream(1, beat_total + 1);
     wait_released(band_total, 40000);
@@ -910,26 +934,31 @@ module rast_top_tb;
     ahb_wait(8);
     ahb_expect(REG_ERROR, 32'h0, "ERROR after one clear");
 
-    // second run: its error stays pending over the resets
+    // second run: its errors stay pending over the resets, and its last band stays readable
+    format_limit = 2 * band_total - 1;
     start_stream(1, beat_total + 1);
     wait_rises(band_total + 1, 40000);
+
+    // band 1 starts without prim_first, so its framing bit is set once its first beat is taken
+    while (stream_next <= band_start[1]) @(negedge core_clk);
     ahb_write(REG_CONTROL, 32'h1);
     ahb_reset_pulse(1'b1);
 
     // the register side's synchronizers keep following the core through a register reset
     @(negedge ahb_clk);
     count_before = rises_since_reset;
-    transfer_address[0] = REG_CONTROL;
+    transfer_address[0] = REG_ERROR;
     transfer_write[0] = 1'b0;
-    transfer_address[1] = REG_ERROR;
+    transfer_address[1] = REG_CONTROL;
     transfer_write[1] = 1'b0;
     transfer_address[2] = REG_BAND_COUNT;
     transfer_write[2] = 1'b0;
     transfer_address[3] = REG_ID;
     transfer_write[3] = 1'b0;
     ahb_execute(4);
-    if (transfer_data[0] !== 32'h0) fail($sformatf("CONTROL reads %08h in the first cycle after a register reset", transfer_data[0]));
-    if (transfer_data[1] !== {29'b0, case_errors}) fail($sformatf("ERROR reads %08h right after a register reset", transfer_data[1]));
+    if (transfer_data[0] !== {29'b0, case_errors})
+      fail($sformatf("ERROR reads %08h in the first cycle after a register reset", transfer_data[0]));
+    if (transfer_data[1] !== 32'h0) fail($sformatf("CONTROL reads %08h right after a register reset", transfer_data[1]));
     if (transfer_data[2] !== 32'(count_before) && transfer_data[2] !== 32'(rises_since_reset))
       fail($sformatf("BAND_COUNT reads %08h right after a register reset", transfer_data[2]));
     if (transfer_data[3] !== ID_VALUE) fail($sformatf("ID reads %08h after a register reset", transfer_data[3]));
@@ -951,6 +980,32 @@ module rast_top_tb;
     ahb_execute(4);
     if (transfer_data[1] !== 32'h1) fail($sformatf("write and read-back in the first cycle after a register reset read %08h", transfer_data[1]));
     if (transfer_data[3] !== {29'b0, case_errors}) fail($sformatf("ERROR reads %08h after a second register reset", transfer_data[3]));
+
+    // first reads after a reset, with the last band readable and the core otherwise idle
+    wait_core(100);
+    ahb_expect(REG_STATUS, 32'h2, "STATUS with the last band readable");
+    ahb_expect(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT with the last band readable");
+    first_read_after_reset(REG_ERROR, {29'b0, case_errors}, "ERROR");
+    first_read_after_reset(REG_STATUS, 32'h2, "STATUS");
+    first_read_after_reset(REG_BAND_COUNT, 32'(rises_since_reset), "BAND_COUNT");
+
+    // A clear that a register reset ends may clear or keep each bit it names, and no other. Bit 1 is named
+    // but not set, and bit 2 is set but not named.
+    for (int gap = 0; gap < 6; gap++) begin
+      ahb_read(REG_ERROR, error_before);
+      clear_then_reset(3'b011, gap);
+      ahb_wait(24);
+      ahb_read(REG_ERROR, error_after);
+      if ((error_after & ~error_before) != 0 || (error_after & 32'h4) != (error_before & 32'h4))
+        fail($sformatf("ERROR reads %08h after a clear of bits 1:0 ended by a register reset %0d cycles later, %08h before",
+                       error_after, gap + 1, error_before));
+    end
+
+    // a later clear still works
+    ahb_write(REG_ERROR, {29'b0, case_errors});
+    ahb_wait(8);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after a clear that follows the register resets");
+    format_limit = MAX_ORDER;
   endtask
 
   initial begin
@@ -1002,7 +1057,7 @@ module rast_top_tb;
       wait_stream(60000);
     end
 
-    if (sequential) final_checks(3'b000);
+    if (sequential || test_name == "ahb_reset") final_checks(3'b000);
     else final_checks(case_errors);
 
     // Band cycles are the mean spacing of fmt_band_valid rises over the run, (last rise - first rise) / (bands - 1),
