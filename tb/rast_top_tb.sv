@@ -108,6 +108,7 @@ module rast_top_tb;
   bit core_checks = 1'b0;
   bit ahb_checks = 1'b0;
   bit core_reset_event = 1'b0;
+  bit drivers_on = 1'b0;
 
   // Random sources, one a process so that every simulator repeats a run
   logic [31:0] stream_random;
@@ -175,7 +176,9 @@ module rast_top_tb;
   bit stream_gaps;
 
   always @(negedge core_clk) begin
-    if (prim_valid && stream_presented == stream_next) begin
+    if (!drivers_on) begin
+      // inputs idle before the first reset
+    end else if (prim_valid && stream_presented == stream_next) begin
       // held until prim_ready
     end else begin
       stream_random = xorshift(stream_random);
@@ -212,6 +215,10 @@ module rast_top_tb;
   int format_limit = MAX_ORDER;
 
   always @(negedge core_clk) begin
+    if (drivers_on) format_driver();
+  end
+
+  task automatic format_driver();
     format_random = xorshift(format_random);
     fmt_req = 1'b0;
     fmt_band_release = 1'b0;
@@ -265,7 +272,7 @@ module rast_top_tb;
       if (!fmt_req && format_random[31]) fmt_req = 1'b1;
       format_state = FMT_AFTER;
     end
-  end
+  endtask
 
   // Core monitor: every check runs on the values of the cycle that ends at this edge
 
@@ -417,7 +424,7 @@ module rast_top_tb;
   endtask
 
   always @(negedge ahb_clk) begin
-    if (!ahb_busy) ahb_idle();
+    if (drivers_on && !ahb_busy) ahb_idle();
   end
 
   // Transfers 0 to count - 1 back to back, from a falling edge of ahb_clk
@@ -1029,11 +1036,15 @@ module rast_top_tb;
     load_case(case_name);
     order_case(1);
 
-    // both resets from the start
+    // Both resets start high for three ahb_clk edges, so the reset synchronizer's output is clocked to 1 before
+    // it falls. From a random start it could otherwise sit at 0 with no falling edge, and a simulated register
+    // behind a closed clock gate would then keep its random value through the reset.
+    repeat (3) @(posedge ahb_clk);
     #1;
     core_rst_n = 1'b0;
     ahb_rst_n = 1'b0;
     core_reset_event = 1'b1;
+    drivers_on = 1'b1;
     core_checks = 1'b1;
     ahb_checks = 1'b1;
     wait_core(5);
