@@ -68,3 +68,13 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Static IR drop of the top at each engine's supply pins plus the engine's own, against the whole rail budget
+FLAT_TOP ?= $(SIGNOFF_OUT)/rast_top
+FLAT_ENGINE ?= $(SIGNOFF_OUT)/rast_engine
+ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+
+.PHONY: check-ir-budget
+
+check-ir-budget:
+	python3 scripts/ir_budget.py --top $(FLAT_TOP) --engine $(FLAT_ENGINE) --instances $(ENGINE_INSTANCES)
