@@ -146,7 +146,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
 
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

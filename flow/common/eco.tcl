@@ -9,7 +9,7 @@ report_stage_timing
 # The estimates before routing can fall short of the extracted wire, so repair_design runs again here
 # with its margin, and the nets that it changes are routed again.
 global_route -start_incremental
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_design_drc.rpt -bottom_routing_layer $min_routing_layer \
@@ -18,7 +18,7 @@ extract_parasitics -for_timing
 
 # Setup and hold
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
+  -design_args [list -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length]
 check_antennas -report_file $build/reports/eco_antennas.rpt
 detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
 check_wiring

@@ -63,5 +63,8 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if empty:
     sys.exit(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
 
-layout.write(args.out)
+# No time stamps, so the same database always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds: {args.out}, {layout.cells()} cells")

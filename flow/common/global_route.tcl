@@ -15,7 +15,7 @@ report_stage_timing
 
 # Repair on the global routes, which are then brought up to date
 global_route -start_incremental
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -5,7 +5,7 @@ open_stage 5_scan_stitch.odb
 # Every port that switches gets a buffer of its own, which repair leaves in place.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin -max_wire_length $max_wire_length
 detailed_placement
 
 estimate_parasitics -placement

@@ -32,6 +32,9 @@ set scan_no_chain_end {}
 # Sign-off reads the slow corner with 12% more wire capacitance than the extraction rules that the flow
 # times with, so slew and capacitance are repaired with 20% in hand.
 set design_margin 20
+# The engine's longest wires, from the west to the east port, passed sign-off's limits with the ECO
+# stage's repair, so it sets no limit on wire length (0).
+set max_wire_length 0
 set setup_margin 0.0
 set hold_margin 0.05
 

@@ -55,6 +55,9 @@ set scan_no_chain_end {*first_stage*}
 # Sign-off reads the slow corner with 12% more wire capacitance than the extraction rules that the flow
 # times with, so slew and capacitance are repaired with 20% in hand.
 set design_margin 20
+# A routed wire can take detours that no estimate foresaw, so long wires get a buffer every 800 um
+# at most, which keeps their capacitance far from the 300 fF that most cells may drive.
+set max_wire_length 800
 # Hold into the SRAMs' address and data pins needs about 0.85 ns at the slow corner, so repair keeps 0.1 ns of margin.
 set setup_margin 0.0
 set hold_margin 0.1
