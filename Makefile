@@ -184,13 +184,13 @@ signoff:
 	status=0; \
 	signoff run signoff/rast_engine.toml --out $(SIGNOFF_OUT)/rast_engine -j 6 || status=1; \
 	signoff run signoff/rast_top.toml --out $(SIGNOFF_OUT)/rast_top -j 6 || status=1; \
-	$(MAKE) -k checks check-flat-timing FLAT_TOP=$(SIGNOFF_OUT)/rast_top FLAT_ENGINE=$(SIGNOFF_OUT)/rast_engine || status=1; \
+	$(MAKE) -k checks check-flat-timing check-ir-budget FLAT_TOP=$(SIGNOFF_OUT)/rast_top FLAT_ENGINE=$(SIGNOFF_OUT)/rast_engine || status=1; \
 	exit $$status
 
 .PHONY: ci
 ci:
-	signoff run signoff/rast_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rast_engine.function
-	signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rast_top.function
+	signoff run signoff/rast_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rast_engine.function
+	signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rast_top.function
 	python3 -m pytest -q tests/model
 	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early

@@ -77,3 +77,37 @@ reason = "hy and the zero bit 127 of the record are not needed inside the engine
 what = "unread_input"
 names = ["scan_mode"]
 reason = "no reset bypass or clock mux inside the engine for scan_mode to select"
+
+# The project's own checks, each shown to fail on a damaged input
+[[fault]]
+name = "merged_fanout"
+build = "openroad -no_init -no_splash -exit tests/faults/fanout_merge.tcl"
+command = "make check-fanout"
+says = "flop fanout: FAIL"
+needs = ["build/rast_engine/6_place.def"]
+
+[[fault]]
+name = "short_stage"
+build = "openroad -no_init -no_splash -exit tests/faults/short_stage.tcl"
+command = "make check-stage-balance"
+says = "stage e1 reaches only"
+needs = ["build/rast_engine/6_place.def"]
+
+[[fault]]
+name = "pin_side"
+build = "openroad -no_init -no_splash -exit tests/faults/pin_side.tcl"
+command = "make check-floorplan-rast_engine"
+says = "pin rec_valid is on the east edge"
+needs = ["build/rast_engine/5_scan_stitch.def", "build/rast_engine/synth.v"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "make check-scan-rast_engine"
+says = "does not come out unchanged"
+needs = ["build/rast_engine/6_place.v"]
+
+[[fault]]
+patch = "tests/faults/row_valid_unreset.patch"
+command = "make check-reset-rast_engine"
+says = "MISS row_valid is unknown after reset"

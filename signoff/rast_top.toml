@@ -115,3 +115,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+# The project's own checks, each shown to fail on a damaged input
+[[fault]]
+name = "engine_channel"
+build = "openroad -no_init -no_splash -exit tests/faults/engine_channel.tcl"
+command = "make check-floorplan-rast_top"
+says = "channel below u_engine1 is"
+needs = ["build/rast_top/5_scan_stitch.def", "build/rast_top/synth.v"]
+
+[[fault]]
+name = "top_scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/rast_top/6_place.v"
+command = "make check-scan-rast_top"
+says = "does not come out unchanged"
+needs = ["build/rast_top/6_place.v", "build/rast_engine/6_place.v"]
