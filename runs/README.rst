@@ -1,0 +1,42 @@
+Layout runs
+===========
+
+Each row of ``runs.csv`` is one run of the layout flow that decided
+something, from the first routed engine on. A run is named by its level and
+number, and its record (last column) tells what it tried and what followed.
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, which sign-off's ``record`` check compares every later run with.
+
+The columns are the stage that the run reached, the worst setup slack at the
+slow corner (``wns_ns``), the total negative slack (``tns_ns``), the worst
+hold slack over both corners (``hold_ns``), the total overflow of global
+routing in tracks, the router's violation count after detailed routing
+(``drc``), and the standard cell area with the utilization of the core. A
+sign-off row gives sign-off's own slacks and figures on extracted
+parasitics; the other rows give the flow's own, at the last stage reached.
+The top's area counts the SRAMs and the engines' outlines with its cells.
+An empty field was not measured in that run.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - record
+     - runs
+     - what it decided
+   * - ``engine_signoff.rst``
+     - engine-1, engine-2
+     - the engine's first routed layout, and what sign-off found on it
+   * - ``top_congestion.rst``
+     - top-1 to top-5
+     - the top's global-route overflow in the west column and store channels
+   * - ``top_grid.rst``
+     - top-6 to top-8
+     - the top's TopMetal1 pitch for its share of the static drop, and the
+       routing capacity it costs
+   * - ``top_sram_clock.rst``
+     - top-1
+     - how the SRAM clock pins join the top's register tree
+
+The figures come from the stage logs in ``build/LEVEL/`` (the lines
+``slow corner: worst setup slack``, ``report_tns`` and the global router's
+final congestion report) and from sign-off's ``report.json``.

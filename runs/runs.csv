@@ -1,0 +1,13 @@
+run,level,reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,record
+engine-1,rast_engine,sign-off,1.265,0.0,0.081,0,0,343150,62,engine_signoff.rst
+engine-2,rast_engine,sign-off,1.265,0.0,0.081,0,0,343154,62,engine_signoff.rst
+engine-3,rast_engine,sign-off,1.233,0.0,0.098,0,0,338860,61,engine_signoff.rst
+engine-4,rast_engine,sign-off,1.233,0.0,0.098,0,0,338872,61,engine_signoff.rst
+top-1,rast_top,fill,0.756,0.0,0.101,32089,0,3716941,53,top_congestion.rst
+top-2,rast_top,global route,0.185,0.0,0.100,11315,,,,top_congestion.rst
+top-3,rast_top,global route,0.576,0.0,0.099,887,,,,top_congestion.rst
+top-4,rast_top,fill,0.572,0.0,0.103,4678,0,,,top_congestion.rst
+top-5,rast_top,fill,0.860,0.0,0.122,2125,0,,53,top_congestion.rst
+top-6,rast_top,global route,0.431,0.0,0.100,6474,,,,top_grid.rst
+top-7,rast_top,global route,0.586,0.0,0.100,6639,,,,top_grid.rst
+top-8,rast_top,fill,0.529,0.0,0.114,1034,0,3743542,53,top_grid.rst

@@ -1,0 +1,84 @@
+Top: whole sign-off runs
+========================
+
+Runs top-9 to top-11, each a whole sign-off of the top with the engine's
+passing run beside it.
+
+top-9
+-----
+
+The first run (layout top-8) was stopped during its decks, because the
+layout was rebuilt under it; what it had found by then still held::
+
+   FAIL  structure    6 of 7 items passed, 11 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": ahb_hresp
+   FAIL  electrical   17 of 19 items passed, 105 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst _16998_/B1 2.858 ns (at most 2.507), _15696_/B2 2.588 ns (at most 2.507)
+   FAIL  gatesim      0 of 24 items passed, 166 s
+           fail synth/test=workload: fails from seed2: BENCH FAIL 63 errors, after: ERROR cycle 3129: band 0 word 0 is 9d0af0aa1b0eb520, model 0000000000000000
+
+``ahb_hresp`` is OKAY for every transfer, as the interface's Register port
+section says, and is now listed with that reason. Both slew misses were the
+far ends of single ``sg13g2_buf_4`` repeaters driving about 480 fF of wire
+from the north store's capture registers down to the dispatcher, about
+2.3 mm; the flow's repair had judged them on the nominal extraction, and
+sign-off's slow corner reads 12% more capacitance. Repair now keeps 20% in
+hand on slew and capacitance. The gate simulations failed from the second
+random start only, on the synthesized and the routed netlist alike. The RTL
+itself, built the same way from random starts, failed from 3 of 15 seeds
+with the same symptom (stale SRAM words in one half of a band word), so the
+cause lay in the RTL or the bench, not in the layout; the next run, on the
+then current bench, passed all 24.
+
+top-10
+------
+
+Layout with 20% repair margins and the ECO stage's repair on extracted
+wires. Every check but electrical passed, the decks, LVS and levels
+included::
+
+   FAIL  electrical   15 of 19 items passed, 78 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst load_slew29360/A 2.727 ns (at most 2.507), _17473_/B_N 2.539 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst load_slew29682/X 321 fF (at most 300), load_slew29686/X 303.1 fF (at most 300)
+
+The repeaters that the margin added still drove wires whose routes came out
+longer than their estimates. Long wires now get a buffer every 800 um at
+most. An ``--only electrical,slack`` run on that layout passed both, with
+0.158 ns of setup slack and 0.001 ns of removal slack in shift mode.
+
+.. list-table:: Sign-off figures of top-10
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow / typical / fast
+     - 0.465 / 2.728 / 2.826 ns
+   * - hold slack, func, slow / typical / fast
+     - 0.395 / 0.210 / 0.085 ns
+   * - hold slack, shift, slow / typical / fast
+     - 0.097 / 0.046 / 0.024 ns
+   * - mean clock arrival, slow (core_clk)
+     - 2.209 ns
+   * - port register skew, func, slow
+     - 0.108 ns (limit 0.5)
+   * - clock slew, typical
+     - 122 ps (limit 150)
+   * - power, workload run
+     - 39.6 mW, of which 31.8 mW in the four engines and the SRAMs
+   * - static drop, VDD / VSS
+     - 0.031% / 0.038% (limit 2%)
+   * - DRC, LVS, router violations, antennas
+     - 0, clean, 0, 0
+   * - cell area, utilization with macros
+     - 446,208 um2, 53.2%
+   * - band cycles times lanes
+     - 19,088 (goal at most 20,800)
+
+The kit's antenna deck, made stricter so that it counts no diode that only
+a higher metal joins, found no marker on the top's GDS with the engines
+merged in (11 minutes in KLayout).
+
+top-11
+------
+
+The layout with 800 um wires.
