@@ -24,7 +24,7 @@ An empty field was not measured in that run.
      - runs
      - what it decided
    * - ``engine_signoff.rst``
-     - engine-1, engine-2
+     - engine-1 to engine-4
      - the engine's first routed layout, and what sign-off found on it
    * - ``top_congestion.rst``
      - top-1 to top-5
@@ -33,6 +33,9 @@ An empty field was not measured in that run.
      - top-6 to top-8
      - the top's TopMetal1 pitch for its share of the static drop, and the
        routing capacity it costs
+   * - ``top_signoff.rst``
+     - top-9 to top-11
+     - the top's whole sign-off runs and the repair margins they called for
    * - ``top_sram_clock.rst``
      - top-1
      - how the SRAM clock pins join the top's register tree

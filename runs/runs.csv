@@ -11,3 +11,6 @@ top-5,rast_top,fill,0.860,0.0,0.122,2125,0,,53,top_congestion.rst
 top-6,rast_top,global route,0.431,0.0,0.100,6474,,,,top_grid.rst
 top-7,rast_top,global route,0.586,0.0,0.100,6639,,,,top_grid.rst
 top-8,rast_top,fill,0.529,0.0,0.114,1034,0,3743542,53,top_grid.rst
+top-9,rast_top,sign-off,1.232,0.0,0.035,1034,0,3743542,53,top_signoff.rst
+top-10,rast_top,sign-off,0.465,0.0,0.024,710,0,446208,53,top_signoff.rst
+top-11,rast_top,sign-off,0.417,0.0,0.100,4915,0,,53,top_signoff.rst

@@ -81,4 +81,11 @@ merged in (11 minutes in KLayout).
 top-11
 ------
 
-The layout with 800 um wires.
+The layout with 800 um wires (flow figures: 0.417 ns of setup slack at the
+slow corner, 0.100 ns of hold at the fast one, 4,915 tracks of global-route
+overflow and no router violation). Its whole sign-off, with ``--record``,
+was still running when this record was written; its verdict is in
+``build/signoff_runs/rast_top.log``. A try to give the shift mode's removal
+at the reset synchronizer more room, by holding the repair to it, broke the
+functional recovery bound of 3 ns (-0.20 ns), since the two leave a window
+of under 0.7 ns, and was taken back.
