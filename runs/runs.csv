@@ -13,4 +13,4 @@ top-7,rast_top,global route,0.586,0.0,0.100,6639,,,,top_grid.rst
 top-8,rast_top,fill,0.529,0.0,0.114,1034,0,3743542,53,top_grid.rst
 top-9,rast_top,sign-off,1.232,0.0,0.035,1034,0,3743542,53,top_signoff.rst
 top-10,rast_top,sign-off,0.465,0.0,0.024,710,0,446208,53,top_signoff.rst
-top-11,rast_top,sign-off,0.417,0.0,0.100,4915,0,,53,top_signoff.rst
+top-11,rast_top,sign-off,0.158,0.0,0.001,4915,0,435540,53,top_signoff.rst

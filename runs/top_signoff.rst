@@ -84,8 +84,14 @@ top-11
 The layout with 800 um wires (flow figures: 0.417 ns of setup slack at the
 slow corner, 0.100 ns of hold at the fast one, 4,915 tracks of global-route
 overflow and no router violation). Its whole sign-off, with ``--record``,
-was still running when this record was written; its verdict is in
-``build/signoff_runs/rast_top.log``. A try to give the shift mode's removal
+passed every check::
+
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, rebuilt, record
+
+with 0.158 ns of setup slack (north store to the dispatcher, slow corner),
+0.001 ns of removal slack in shift mode at the fast corner (``core_rst_n``
+into the reset synchronizer's first stage), 39.6 mW and 435,540 um2 of
+cells. A try to give the shift mode's removal
 at the reset synchronizer more room, by holding the repair to it, broke the
 functional recovery bound of 3 ns (-0.20 ns), since the two leave a window
 of under 0.7 ns, and was taken back.
