@@ -31,3 +31,8 @@ figure = "whole_tile_pixels"
 value = "bench_tile_cycles * bench_lanes"
 min = 1024
 max = 1024
+
+# Outline at RTL freeze: 1,349.46 x 449.82 um die from 58% starting utilization, 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 607100

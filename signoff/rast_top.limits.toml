@@ -65,3 +65,8 @@ max = 5
 figure = "band_cycles_times_lanes"
 value = "bench_band_cycles * bench_lanes"
 max = 20800
+
+# Outline at RTL freeze: 2,693.92 um square die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7258000
