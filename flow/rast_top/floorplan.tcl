@@ -89,12 +89,16 @@ set engine_gap 30.0
 set stack_height [expr {[llength $engines] * $engine_height + ([llength $engines] - 1) * $engine_gap}]
 
 # The west column holds the bins with the binner west of them and the dispatcher's record
-# path east of them, each in a band of 210 um. The bands are wide for the vertical wires, not
-# for the cells: at 110 um global routing overflowed by 6,000 tracks in the column, at 190 um by 730.
+# path east of them. The bands are wide for the vertical wires, not for the cells: at 110 um
+# global routing overflowed by 6,000 tracks in the column, at 190 um by 730. The dispatcher's band
+# is 20 um wider than the binner's, since the records on their way south to the lower store pass
+# it beside the bins along with the engines' command buses; at 210 um it overflowed by 96 tracks
+# level with the north end of the bins.
 set bins [block_instances RM_IHPSG13_1P_512x16*]
 lassign [master_size [lindex $bins 0]] bin_width bin_height
 set logic_band 210.0
-set west_column [expr {$bin_width + 2 * $logic_band}]
+set dispatch_band 230.0
+set west_column [expr {$logic_band + $bin_width + $dispatch_band}]
 set engine_left [snap [expr {$core_left + $west_column}] $core_left $site_width]
 set engine_right [expr {$engine_left + $engine_width}]
 

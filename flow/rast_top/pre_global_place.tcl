@@ -107,3 +107,13 @@ foreach inst [$block getInsts] {
   ::make_fence dispatch_[$inst getName] [expr {$right - 40.0}] $right [::fence_um [expr {($low + $high) / 2}]] \
     [::pin_registers $inst rec_*]
 }
+
+# Core reset synchronizer
+# Its two stages and the scan bypass sit by the core_rst_n pin, so the pin's wire stays short and the
+# release tree starts from the west edge. Placed by their loads, they drifted 800 um into the die.
+set reset_pin [$block findBTerm core_rst_n]
+set reset_box [$reset_pin getBBox]
+set reset_cells [lsort -unique [lmap iterm [[$reset_pin getNet] getITerms] { $iterm getInst }]]
+set core_left [::fence_um [[$block getCoreArea] xMin]]
+::make_fence reset_synchronizer $core_left [expr {$core_left + 20.0}] \
+  [::fence_um [expr {([$reset_box yMin] + [$reset_box yMax]) / 2}]] $reset_cells
