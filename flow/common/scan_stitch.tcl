@@ -268,7 +268,7 @@ foreach {net cleared} $reset_nets {
   set name [$net getName]
   strip_buffers $net
   set levels [build_tree $net reset_tree_$tree_index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 1]
-  puts "reset tree on $name: $cleared registers, [expr {[llength [$net getITerms]] - 1}] loads at the root, $levels levels"
+  puts "reset tree on $name: $cleared registers, $levels levels"
   incr tree_index
 }
 
