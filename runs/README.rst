@@ -44,6 +44,11 @@ An empty field was not measured in that run.
    * - ``top_sram_clock.rst``
      - top-1
      - how the SRAM clock pins join the top's register tree
+   * - ``equivalence.rst``
+     - engine-7 and top-19
+     - which registers sign-off's RTL comparison leaves to random runs, why
+       the flow is not the cause, and their proof by the project's own
+       equivalence check
 
 The figures come from the stage logs in ``build/LEVEL/`` (the lines
 ``slow corner: worst setup slack``, ``report_tns`` and the global router's
