@@ -146,16 +146,57 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Hand-off views of each level: GDS, abstract LEF, Liberty at three corners, netlist, parasitics
-# and the constraints of both modes
+# Hand-off views of each level: GDS, abstract LEF, Liberty, the final netlist with its scan chains,
+# parasitics of each corner and constraints of each mode at each corner, and the clock figures
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 
+# handoff_rules LEVEL
 define handoff_rules
+$(1)_handoff := $$(HANDOFF)/$(1)
+$(1)_handoff_work := $$($(1)_build)/handoff
+$(1)_handoff_spef := $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1)_$$(corner).spef)
+$(1)_handoff_sdc := $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1).$$(mode).$$(corner).sdc))
+$(1)_handoff_views := $$(addprefix $$($(1)_handoff)/$(1),.gds .lef .v $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib))
+
+$$($(1)_handoff)/$(1).gds: $$($(1)_build)/final.gds
+$$($(1)_handoff)/$(1).v: $$($(1)_build)/final.v
+$$($(1)_handoff)/$(1).lef $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1)_$$(corner).lib): $$($(1)_build)/views.done
+$$($(1)_handoff_views):
+	@mkdir -p $$(@D)
+	cp $$(if $$(filter %.gds %.v,$$@),$$<,$$($(1)_build)/$$(notdir $$@)) $$@
+
+# Parasitics: one extraction with the platform's rules, and the kit's spread for the slow and fast corners
+$$($(1)_handoff_spef) &: $$($(1)_build)/final.odb flow/common/parasitics.tcl flow/common/corner_spef.py
+	@mkdir -p $$($(1)_handoff_work)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=handoff FLOW_HANDOFF_WORK=$$($(1)_handoff_work) \
+	  $$(call layout,flow/common/parasitics.tcl,$$($(1)_handoff_work)/parasitics.log)
+	python3 flow/common/corner_spef.py --typical $$($(1)_handoff_work)/typical.spef --spread $$($(1)_handoff_work) \
+	  --out $$($(1)_handoff)/$(1) | tee $$($(1)_handoff_work)/corner_spef.log
+	rm -f $$(addprefix $$($(1)_handoff_work)/,typical.spef spread_max.spef spread_nom.spef spread_min.spef)
+
+# Constraints, one session for each mode and corner on that corner's parasitics
+$$($(1)_handoff_sdc): $$($(1)_handoff)/$(1).%.sdc: $$($(1)_build)/final.odb $$($(1)_handoff_spef) $$($(1)_layout_needs) \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/common/handoff_sdc.tcl flow/common/handoff_libs.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=handoff FLOW_HANDOFF_DIR=$$($(1)_handoff) \
+	  FLOW_HANDOFF_WORK=$$($(1)_handoff_work) FLOW_BLOCK_VIEWS=$$(BUILD) FLOW_MODE=$$(basename $$*) FLOW_CORNER=$$(subst .,,$$(suffix $$*)) \
+	  $$(call layout,flow/common/handoff_sdc.tcl,$$($(1)_handoff_work)/$(1).$$*.log)
+	@tail -1 $$($(1)_handoff_work)/$(1).$$*.log
+
+# Clock insertion delay and skew at each corner, for the integration notes
+$$($(1)_handoff)/$(1)_clocks.txt: $$($(1)_build)/final.odb $$($(1)_handoff_spef) $$($(1)_handoff_sdc) scripts/clock_figures.tcl
+	rm -f $$@.new
+	for corner in $$(HANDOFF_CORNERS); do \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_HANDOFF_DIR=$$($(1)_handoff) FLOW_BLOCK_VIEWS=$$(BUILD) \
+	    FLOW_CORNER=$$$$corner FLOW_CLOCK_FIGURES=$$@.new \
+	    $$(call layout,scripts/clock_figures.tcl,$$($(1)_handoff_work)/clocks_$$$$corner.log) || exit 1; \
+	done
+	mv $$@.new $$@
+	cat $$@
+
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_build)/views.done
-	@mkdir -p $$(HANDOFF)/$(1)
-	cp $$(addprefix $$($(1)_build)/,final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib) \
-	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(HANDOFF)/$(1)/
+handoff-$(1): $$($(1)_handoff_views) $$($(1)_handoff_spef) $$($(1)_handoff_sdc) $$($(1)_handoff)/$(1)_clocks.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 

@@ -78,3 +78,25 @@ ENGINE_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 
 check-ir-budget:
 	python3 scripts/ir_budget.py --top $(FLAT_TOP) --engine $(FLAT_ENGINE) --instances $(ENGINE_INSTANCES)
+
+# Read-back of the hand-off views in a plain timer session, each mode and corner against the sign-off run
+# of its level; the views come from make handoff
+READBACK_HANDOFF ?= $(HANDOFF)
+
+.PHONY: check-handoff
+
+check-handoff:
+	@mkdir -p $(CHECKS)/handoff
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	      READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_HANDOFF=$(READBACK_HANDOFF) \
+	      READBACK_SIGNOFF=$(SIGNOFF_OUT)/$$level \
+	        sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl \
+	        > $(CHECKS)/handoff/$$level.$$mode.$$corner.log 2>&1 || status=1; \
+	      grep -h "^handoff readback\|^Error" $(CHECKS)/handoff/$$level.$$mode.$$corner.log || status=1; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
