@@ -158,14 +158,24 @@ $(1)_handoff := $$(HANDOFF)/$(1)
 $(1)_handoff_work := $$($(1)_build)/handoff
 $(1)_handoff_spef := $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1)_$$(corner).spef)
 $(1)_handoff_sdc := $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1).$$(mode).$$(corner).sdc))
-$(1)_handoff_views := $$(addprefix $$($(1)_handoff)/$(1),.gds .lef .v $$(foreach corner,$$(HANDOFF_CORNERS),_$$(corner).lib))
+$(1)_handoff_copies := $$(addprefix $$($(1)_handoff)/$(1),.gds .lef .v)
+$(1)_handoff_liberty := $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1)_$$(corner).lib)
 
 $$($(1)_handoff)/$(1).gds: $$($(1)_build)/final.gds
 $$($(1)_handoff)/$(1).v: $$($(1)_build)/final.v
-$$($(1)_handoff)/$(1).lef $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_handoff)/$(1)_$$(corner).lib): $$($(1)_build)/views.done
-$$($(1)_handoff_views):
+$$($(1)_handoff)/$(1).lef: $$($(1)_build)/views.done
+$$($(1)_handoff_copies):
 	@mkdir -p $$(@D)
-	cp $$(if $$(filter %.gds %.v,$$@),$$<,$$($(1)_build)/$$(notdir $$@)) $$@
+	cp $$(if $$(filter %.lef,$$@),$$($(1)_build)/$$(notdir $$@),$$<) $$@
+
+# Timing models on each corner's parasitics and the Liberty that sign-off reads. The block views that
+# the level above lays out against come from the nominal extraction and the kit's newer cell Liberty.
+$$($(1)_handoff_liberty): $$($(1)_handoff)/$(1)_%.lib: $$($(1)_build)/final.odb $$($(1)_handoff_spef) \
+  $$(foreach block,$$(call level_setting,$(1),hard_blocks),$$(HANDOFF)/$$(block)/$$(block)_%.lib) \
+  constraints/$(1).func.sdc flow/common/handoff_liberty.tcl flow/common/handoff_libs.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=handoff FLOW_HANDOFF_DIR=$$($(1)_handoff) \
+	  FLOW_HANDOFF_WORK=$$($(1)_handoff_work) FLOW_BLOCK_VIEWS=$$(HANDOFF) FLOW_CORNER=$$* \
+	  $$(call layout,flow/common/handoff_liberty.tcl,$$($(1)_handoff_work)/liberty_$$*.log)
 
 # Parasitics: one extraction with the platform's rules, and the kit's spread for the slow and fast corners
 $$($(1)_handoff_spef) &: $$($(1)_build)/final.odb flow/common/parasitics.tcl flow/common/corner_spef.py
@@ -196,7 +206,7 @@ $$($(1)_handoff)/$(1)_clocks.txt: $$($(1)_build)/final.odb $$($(1)_handoff_spef)
 	cat $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_handoff_views) $$($(1)_handoff_spef) $$($(1)_handoff_sdc) $$($(1)_handoff)/$(1)_clocks.txt
+handoff-$(1): $$($(1)_handoff_copies) $$($(1)_handoff_liberty) $$($(1)_handoff_spef) $$($(1)_handoff_sdc) $$($(1)_handoff)/$(1)_clocks.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
