@@ -117,6 +117,15 @@ $$($(1)_build)/equivalence/pass: $$($(1)_build)/5_scan_stitch.odb
 
 .PHONY: $(1)-equivalence
 $(1)-equivalence: $$($(1)_build)/equivalence/pass
+
+# Equivalence of the final netlist with the RTL, which proves the product registers that sign-off's
+# RTL comparison leaves to random runs
+$$($(1)_build)/equivalence/final.pass: $$($(1)_build)/final.odb
+	$$(call equivalence,$(1),$$($(1)_build)/final.v,$$($(1)_files))
+	touch $$@
+
+.PHONY: $(1)-equivalence-final
+$(1)-equivalence-final: $$($(1)_build)/equivalence/final.pass
 endef
 
 # block_views LEVEL DATABASE FOLDER
@@ -235,7 +244,8 @@ signoff:
 	status=0; \
 	signoff run signoff/rast_engine.toml --out $(SIGNOFF_OUT)/rast_engine -j 6 || status=1; \
 	signoff run signoff/rast_top.toml --out $(SIGNOFF_OUT)/rast_top -j 6 || status=1; \
-	$(MAKE) -k checks check-flat-timing check-ir-budget FLAT_TOP=$(SIGNOFF_OUT)/rast_top FLAT_ENGINE=$(SIGNOFF_OUT)/rast_engine || status=1; \
+	$(MAKE) -k checks check-flat-timing check-ir-budget check-handoff FLAT_TOP=$(SIGNOFF_OUT)/rast_top FLAT_ENGINE=$(SIGNOFF_OUT)/rast_engine || status=1; \
+	$(MAKE) -k $(foreach level,$(LEVELS),$(level)-equivalence-final) || status=1; \
 	exit $$status
 
 .PHONY: ci
