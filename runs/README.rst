@@ -14,7 +14,12 @@ routing in tracks, the router's violation count after detailed routing
 (``drc``), and the standard cell area with the utilization of the core. A
 sign-off row gives sign-off's own slacks and figures on extracted
 parasitics; the other rows give the flow's own, at the last stage reached.
-The top's area counts the SRAMs and the engines' outlines with its cells.
+The area column (``cell_area_um2``) holds standard cells only, at both
+levels: the SRAMs and the engines' outlines are not in the top's figure.
+Runs top-1, top-8 and top-9 logged cells and macros together, and the
+macros' 3,300,895 um2 (the top floorplan's log line ``floorplan: cells
+..., macros ...``) were taken off their figures. The utilization column
+counts the macros, as the starting utilization does.
 An empty field was not measured in that run.
 
 .. list-table:: Records

@@ -1,17 +1,17 @@
-run,level,reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,record
+run,level,reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,record
 engine-1,rast_engine,sign-off,1.265,0.0,0.081,0,0,343150,62,engine_signoff.rst
 engine-2,rast_engine,sign-off,1.265,0.0,0.081,0,0,343154,62,engine_signoff.rst
 engine-3,rast_engine,sign-off,1.233,0.0,0.098,0,0,338860,61,engine_signoff.rst
 engine-4,rast_engine,sign-off,1.233,0.0,0.098,0,0,338872,61,engine_signoff.rst
-top-1,rast_top,fill,0.756,0.0,0.101,32089,0,3716941,53,top_congestion.rst
+top-1,rast_top,fill,0.756,0.0,0.101,32089,0,416046,53,top_congestion.rst
 top-2,rast_top,global route,0.185,0.0,0.100,11315,,,,top_congestion.rst
 top-3,rast_top,global route,0.576,0.0,0.099,887,,,,top_congestion.rst
 top-4,rast_top,fill,0.572,0.0,0.103,4678,0,,,top_congestion.rst
 top-5,rast_top,fill,0.860,0.0,0.122,2125,0,,53,top_congestion.rst
 top-6,rast_top,global route,0.431,0.0,0.100,6474,,,,top_grid.rst
 top-7,rast_top,global route,0.586,0.0,0.100,6639,,,,top_grid.rst
-top-8,rast_top,fill,0.529,0.0,0.114,1034,0,3743542,53,top_grid.rst
-top-9,rast_top,sign-off,1.232,0.0,0.035,1034,0,3743542,53,top_signoff.rst
+top-8,rast_top,fill,0.529,0.0,0.114,1034,0,442647,53,top_grid.rst
+top-9,rast_top,sign-off,1.232,0.0,0.035,1034,0,442647,53,top_signoff.rst
 top-10,rast_top,sign-off,0.465,0.0,0.024,710,0,446208,53,top_signoff.rst
 top-11,rast_top,sign-off,0.158,0.0,0.001,4915,0,435540,53,top_signoff.rst
 engine-5,rast_engine,sign-off,1.233,0.0,0.098,0,0,338872,61,top_flat_timing.rst
