@@ -23,10 +23,9 @@ check_placement -verbose
 global_route -end_incremental
 
 # The incremental router routes only what repair changed, around the wires already there, and left
-# 99 gcell edges in the top's west column over their capacity. Every net is routed again from the
-# start. Its rounds of rip-up go on past the point where two rounds gain little, since the last
-# few overflowing edges in the west column went only after that.
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+# 143 tracks of overflow in the top's west column where a full route left 96. Every net is routed
+# again from the start, so detailed routing gets the guides of a full route.
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
 
 # Antennas
 # The diodes go in now, while the routes can still make way for them.
