@@ -1060,6 +1060,59 @@ module rast_top_tb;
     ahb_wait(8);
     ahb_expect(REG_ERROR, 32'h0, "ERROR after a clear that follows the register resets");
     format_limit = MAX_ORDER;
+    merged_clears();
+  endtask
+
+  // A second clear written while the first one's handshake is still in flight, with bits 0 and 2 set and bit 1
+  // clear. The first clear shows within 8 cycles of its write and the merged one within 24 of its own, and a
+  // bit that neither names stays set. The last round merges two writes into one clear.
+  task automatic merged_clears();
+    logic [2:0] first_named [7] = '{3'b001, 3'b100, 3'b001, 3'b100, 3'b001, 3'b100, 3'b010};
+    logic [2:0] second_named [7] = '{3'b100, 3'b010, 3'b100, 3'b001, 3'b110, 3'b010, 3'b001};
+    logic [2:0] third_named [7] = '{3'b000, 3'b000, 3'b000, 3'b000, 3'b000, 3'b000, 3'b100};
+    int gaps [7] = '{0, 1, 2, 3, 4, 6, 1};
+    logic [31:0] data;
+    int second_end;
+    order_case(2 + 7);
+    for (int round = 0; round < 7; round++) begin
+      start_stream(1, beat_total + 1);
+      wait_stream(30000);
+      wait_released((2 + round + 1) * band_total, 40000);
+      ahb_expect(REG_ERROR, {29'b0, case_errors}, $sformatf("ERROR before merged clear %0d", round));
+
+      // the first write's data phase ends at cycle 0, and the second's at cycle 1 back to back or gap + 2
+      @(negedge ahb_clk);
+      transfer_address[0] = REG_ERROR;
+      transfer_write[0] = 1'b1;
+      transfer_data[0] = {29'b0, first_named[round]};
+      if (gaps[round] == 0) begin
+        transfer_address[1] = REG_ERROR;
+        transfer_write[1] = 1'b1;
+        transfer_data[1] = {29'b0, second_named[round]};
+        ahb_execute(2);
+      end else begin
+        ahb_execute(1);
+        ahb_wait(gaps[round] - 1);
+        ahb_write(REG_ERROR, {29'b0, second_named[round]});
+      end
+      if (third_named[round] != 3'b000) ahb_write(REG_ERROR, {29'b0, third_named[round]});
+
+      // a read started now samples at cycle second_end + 3
+      second_end = gaps[round] == 0 ? 1 : gaps[round] + 2;
+      ahb_wait(second_end + 3 < 8 ? 8 - second_end - 3 : 0);
+      ahb_read(REG_ERROR, data);
+      if (data[2:0] & first_named[round] & case_errors)
+        fail($sformatf("ERROR reads %08h 8 cycles after a clear of %03b, merged clear %0d", data, first_named[round], round));
+      if (data[2:0] & ~case_errors)
+        fail($sformatf("ERROR reads %08h during merged clear %0d, a bit that was never set", data, round));
+      ahb_wait(24);
+      ahb_expect(REG_ERROR, {29'b0, case_errors & ~(first_named[round] | second_named[round] | third_named[round])},
+                 $sformatf("ERROR 24 cycles after merged clear %0d of %03b then %03b and %03b", round,
+                           first_named[round], second_named[round], third_named[round]));
+    end
+    ahb_write(REG_ERROR, {29'b0, case_errors});
+    ahb_wait(8);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after the merged clears");
   endtask
 
   initial begin
