@@ -329,10 +329,32 @@ and bits written as zero are left alone. The register file raises a request
 level with those bits held stable beside it, the core clears them in one
 ``core_clk`` cycle and raises an acknowledge, and both levels return to
 zero. A write to ERROR while a clear is in progress is merged into the next
-clear, which starts when the one in progress has returned to zero. A clear
+clear, which starts when the one in progress has returned to zero. Every
+write that is merged adds its bits, so the next clear names the union of
+them. No write is lost, and no bit is cleared that no write named. A clear
 shows in ERROR within 8 ``ahb_clk`` cycles after the edge that ends its
 write's data phase, and a merged clear within 24 cycles after its own
 write, while the core is out of reset.
+
+A core reset alone does not end a clear. From its assertion the core holds
+its side of the handshake idle, and the register file goes on as it would
+with a slow core: a clear in progress waits, a write during the reset
+starts or merges as usual, and the core performs what is pending after its
+release. The reset has cleared every error bit by then, so these clears
+only meet errors raised after the release. We count from the first
+``core_clk`` cycle in which ``prim_ready`` is high after the reset.
+
+- A bit that none of these clears names is never cleared by them.
+- An error raised 24 ``ahb_clk`` cycles or more after that cycle stays set
+  until the next clear.
+- An error raised earlier, whose bit one of these clears names, may be
+  cleared or kept.
+
+The last case cannot be narrowed at the ports. Whether the clear that was in
+progress is performed once more after the release depends on whether its
+acknowledge had crossed to the register file before the reset fell, which
+is a matter of the phase between the two clocks and not of any port's
+timing.
 
 Engine ports
 ------------
@@ -446,7 +468,8 @@ the synchronizer is bypassed.
        cycles after ``core_rst_n`` falls. A read that samples within those
        three cycles may return any BAND_COUNT value, and the old value or
        zero for each STATUS and ERROR bit. A clear that is in progress, or
-       written during the reset, completes once the core is released.
+       written during the reset, completes once the core is released, with
+       the outcome given under Register port.
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while
        ``ahb_rst_n`` is low, and a transfer in progress is dropped. CONTROL
        returns to zero. A clear in progress ends. The reset clears no error
@@ -476,7 +499,12 @@ Where requests meet
        Register port, so for an overflow in that window either outcome is
        allowed.
    * - A write to ERROR while a clear is in progress
-     - Merged into the next clear, as given under Register port.
+     - Merged into the next clear, as given under Register port. The bits of
+       every merged write are cleared, and no other.
+   * - A core reset during a clear, or a clear written during a core reset
+     - The clear completes after the release. An error raised within 24
+       ``ahb_clk`` cycles after ``prim_ready`` rises is cleared or kept if
+       the clear names its bit, and kept otherwise. A later one is kept.
    * - A register reset during a clear
      - The clear ends. No bit is cleared by the reset, and each bit that the
        clear named is cleared or kept.

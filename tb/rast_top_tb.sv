@@ -621,7 +621,7 @@ module rast_top_tb;
   // A write to ERROR whose data phase ends about gap ahb_clk cycles before core_rst_n falls, or during that data
   // phase for gap 0. While the core is in reset ERROR, STATUS and BAND_COUNT read zero, and a second clear is
   // written.
-  task automatic clear_then_core_reset(input logic [2:0] named, input int gap);
+  task automatic clear_then_core_reset(input logic [2:0] named, input int gap, input logic [2:0] during);
     @(negedge ahb_clk);
     ahb_busy = 1'b1;
     ahb_hsel = 1'b1;
@@ -644,7 +644,7 @@ module rast_top_tb;
     ahb_expect(REG_ERROR, 32'h0, $sformatf("ERROR in a core reset %0d cycles after a clear", gap));
     ahb_expect(REG_STATUS, 32'h0, $sformatf("STATUS in a core reset %0d cycles after a clear", gap));
     ahb_expect(REG_BAND_COUNT, 32'h0, $sformatf("BAND_COUNT in a core reset %0d cycles after a clear", gap));
-    ahb_write(REG_ERROR, 32'h7);
+    ahb_write(REG_ERROR, {29'b0, during});
     @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
@@ -965,12 +965,37 @@ module rast_top_tb;
     ahb_expect(REG_ERROR, {29'b0, case_errors}, "ERROR before the core resets during clears");
     ahb_expect(REG_BAND_COUNT, 32'(band_total), "BAND_COUNT before the core resets during clears");
     for (int gap = 0; gap < 7; gap++) begin
-      clear_then_core_reset(~case_errors, gap);
+      clear_then_core_reset(~case_errors, gap, 3'b111);
       ahb_wait(40);
     end
     ahb_expect(REG_ERROR, 32'h0, "ERROR after the core resets during clears");
     ahb_expect(REG_BAND_COUNT, 32'h0, "BAND_COUNT after the core resets during clears");
-    order_case(3);
+
+    // Clears of bits 1:0 in flight and written during a reset, with a framing error right after the release. The
+    // stream repeats the case's first beat, whose second copy closes an empty band with the error and then starts
+    // band 0, so bit 2 is set within the window in which those clears still complete, and it must stay.
+    order_case(2);
+    band_order[band_order_total] = band_total;
+    for (int k = 0; k < band_total; k++) band_order[band_order_total + 1 + k] = k;
+    for (int k = 0; k < band_total; k++) band_order[band_order_total + 1 + band_total + k] = k;
+    band_order_total += 1 + 2 * band_total;
+    for (int a = 0; a < BAND_WORDS; a++) words[1 + BAND_WORDS * band_total + a] = '0;
+    beats[beat_total + 1] = beats[1];
+    for (int i = 1; i <= beat_total; i++) beats[beat_total + 1 + i] = beats[i];
+    clear_then_core_reset(3'b011, 0, 3'b011);
+    start_stream(beat_total + 1, 2 * beat_total + 2);
+    wait_stream(30000);
+    wait_released(3 * band_total + 1, 40000);
+    begin
+      logic [31:0] data;
+      ahb_read(REG_ERROR, data);
+      if (data[2] !== 1'b1 || data[1] !== 1'b0 || data[31:3] !== '0)
+        fail($sformatf("ERROR reads %08h after a framing error that no clear in flight over a core reset named", data));
+    end
+    ahb_write(REG_ERROR, 32'h7);
+    ahb_wait(8);
+    ahb_expect(REG_ERROR, 32'h0, "ERROR after the clear that follows the framing error");
+
     start_stream(1, beat_total + 1);
     wait_stream(30000);
   endtask
