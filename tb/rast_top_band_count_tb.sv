@@ -1,10 +1,11 @@
-// Top-level testbench for BAND_COUNT over 8,193 empty bands
+// Top-level testbench for BAND_COUNT over 8,193 empty bands, or as many as +bands= asks for
 module rast_top_band_count_tb;
   import rast_pkg::*;
 
-  // Gray bit 13 of the count first rises at 8,192 bands, so the run goes one band past it.
-  localparam int BANDS = 8193;
-  localparam int WATCHDOG_CYCLES = 6000000;
+  // Gray bit 13 of the count first rises at 8,192 bands, so the run goes one band past it. Bits 14 and 15 need
+  // +bands=65537, which takes about 33 million cycles.
+  localparam int DEFAULT_BANDS = 8193;
+  localparam int CYCLES_PER_BAND = 600;
   localparam int STALL_CYCLES = 20000;
   localparam real CORE_PERIOD_NS = 8.68;
   localparam real AHB_PERIOD_NS = 20.0;
@@ -76,6 +77,8 @@ module rast_top_band_count_tb;
 
   int errors = 0;
   int cycle = 0;
+  int bands = DEFAULT_BANDS;
+  int watchdog_cycles = CYCLES_PER_BAND * DEFAULT_BANDS;
 
   task automatic fail(input string message);
     errors++;
@@ -101,15 +104,20 @@ module rast_top_band_count_tb;
     forever #(AHB_PERIOD_NS / 2.0) ahb_clk = ~ahb_clk;
   end
 
-  // Counts read exactly: 0 to 4, both sides of each Gray bit's rises at 2^k and falls at 3 x 2^k, and the last.
-  // Bits 12 and 13 first fall at 12,288 and 24,576 bands, beyond this run.
+  // Counts read exactly: 0 to 4, both sides of each Gray bit's rises at 2^k and falls at 3 x 2^k, the wrap at
+  // 65,536, and the last. The default run ends before bits 12 and 13 first fall, at 12,288 and 24,576 bands.
   function automatic bit checkpoint(input int count);
-    if (count <= 4 || count == BANDS) return 1'b1;
-    for (int k = 1; k < 14; k++) begin
+    if (count <= 4 || count == bands || count == 65535 || count == 65536) return 1'b1;
+    for (int k = 1; k < 16; k++) begin
       if (count == (1 << k) - 1 || count == (1 << k) || count == 3 * (1 << k) - 1 || count == 3 * (1 << k))
         return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // BAND_COUNT is 16 bits wide and wraps
+  function automatic logic [31:0] register_count(input int count);
+    return {16'd0, 16'(count)};
   endfunction
 
   // Shared state
@@ -128,7 +136,7 @@ module rast_top_band_count_tb;
 
   // Stream and formatter drivers: null pairs back to back, prim_first on every beat 0
   always @(negedge core_clk) begin
-    if (stream_on && beats_taken < 2 * BANDS) begin
+    if (stream_on && beats_taken < 2 * bands) begin
       prim_valid = 1'b1;
       prim_first = beats_taken % 2 == 0;
       prim_data = beats_taken % 2 == 0 ? 64'd0 : NULL_LAST_BEAT;
@@ -170,7 +178,7 @@ module rast_top_band_count_tb;
     end
 
     // watchdog, on the run and on each band
-    if (cycle > WATCHDOG_CYCLES || (checks_on && cycle - last_rise_cycle > STALL_CYCLES)) begin
+    if (cycle > watchdog_cycles || (checks_on && cycle - last_rise_cycle > STALL_CYCLES)) begin
       $display("ERROR cycle %0d: watchdog, %0d bands readable, the last in cycle %0d", cycle, rises, last_rise_cycle);
       $display("BENCH FAIL");
       $finish;
@@ -206,7 +214,8 @@ module rast_top_band_count_tb;
   task automatic expect_count(input int count, input string when);
     logic [31:0] data;
     ahb_read(REG_BAND_COUNT, data);
-    if (data !== 32'(count)) fail($sformatf("BAND_COUNT reads %08h %s, expected %0d", data, when, count));
+    if (data !== register_count(count))
+      fail($sformatf("BAND_COUNT reads %08h %s, expected %0d", data, when, register_count(count)));
   endtask
 
   // A read during a change returns the old or the new count, never a mix
@@ -215,7 +224,8 @@ module rast_top_band_count_tb;
     int start_count;
     start_count = rises;
     ahb_read(REG_BAND_COUNT, data);
-    if ($isunknown(data) || data > 32'(rises) || data + 1 < 32'(start_count))
+    if ($isunknown(data) || (data !== register_count(start_count - 1) && data !== register_count(start_count)
+        && data !== register_count(rises)))
       fail($sformatf("BAND_COUNT reads %08h during a read over which the count went from %0d to %0d", data, start_count, rises));
   endtask
 
@@ -234,6 +244,9 @@ module rast_top_band_count_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("bands=%d", bands));
+    watchdog_cycles = CYCLES_PER_BAND * bands + 100000;
+
     // Both resets start high for three ahb_clk edges with the clocks running, as in the main bench
     repeat (3) @(posedge ahb_clk);
     #1;
@@ -250,20 +263,20 @@ module rast_top_band_count_tb;
     stream_on = 1'b1;
 
     // Stream and formatter run at full rate, and reads in between follow the count
-    while (released < BANDS) begin
+    while (released < bands) begin
       if (band_held && band_open) read_held_count();
       else free_read();
     end
 
     repeat (100) @(negedge ahb_clk);
-    expect_count(BANDS, "at the end");
+    expect_count(bands, "at the end");
     begin
       logic [31:0] status;
       ahb_read(REG_STATUS, status);
       if (status !== 32'h0) fail($sformatf("STATUS reads %08h when idle", status));
     end
-    if (rises != BANDS) fail($sformatf("%0d bands became readable, expected %0d", rises, BANDS));
-    if (beats_taken != 2 * BANDS) fail($sformatf("%0d beats taken, expected %0d", beats_taken, 2 * BANDS));
+    if (rises != bands) fail($sformatf("%0d bands became readable, expected %0d", rises, bands));
+    if (beats_taken != 2 * bands) fail($sformatf("%0d beats taken, expected %0d", beats_taken, 2 * bands));
 
     $display("%0d bands, %0d counts checked exactly, %0d reads, %0d cycles", rises, checked, reads, cycle);
     if (errors == 0) $display("BENCH PASS");
