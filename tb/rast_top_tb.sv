@@ -8,6 +8,7 @@ module rast_top_tb;
   localparam int BAND_WORDS = 512;
   localparam int READ_LATENCY = 4;
   localparam int WATCHDOG_CYCLES = 300000;
+  localparam real CORE_PERIOD_NS = 8.68;
   localparam real AHB_PERIOD_NS = 20.0;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -25,7 +26,6 @@ module rast_top_tb;
   localparam int FMT_AFTER = 4;
 
   // Plusargs
-  real period_ns = 8.68;
   string test_name = "small";
   int seed = 1;
   bit stalls;
@@ -128,10 +128,19 @@ module rast_top_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // Clocks
+  // Clocks. The core period is a constant because the simulator evaluates every register's update in a slower
+  // phase when a clock's delay is read at run time, which made each cycle about 1.5 times as long, so a run asked
+  // for another period fails.
   initial begin
+    real period_ns;
+    period_ns = CORE_PERIOD_NS;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    if (period_ns < CORE_PERIOD_NS - 0.001 || period_ns > CORE_PERIOD_NS + 0.001) begin
+      $display("ERROR core_clk runs at %0.3f ns, asked for %0.3f ns", CORE_PERIOD_NS, period_ns);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -611,7 +620,7 @@ module rast_top_tb;
 
   // Core reset, asserted in the middle of a cycle
   task automatic core_reset_pulse(input int cycles);
-    #(period_ns / 4.0);
+    #(CORE_PERIOD_NS / 4.0);
     core_reset_event = 1'b1;
     core_rst_n = 1'b0;
     repeat (cycles) @(negedge core_clk);
@@ -637,7 +646,7 @@ module rast_top_tb;
 
     // asserted a quarter cycle after a falling edge of core_clk, away from the edge that the monitor samples
     @(negedge core_clk);
-    #(period_ns / 4.0);
+    #(CORE_PERIOD_NS / 4.0);
     core_reset_event = 1'b1;
     core_rst_n = 1'b0;
     ahb_wait(3);
