@@ -142,9 +142,104 @@ steps of an error clear's handshake and checks what the interface fixes:
 ERROR, STATUS and BAND_COUNT read zero during the reset, and a later clear
 still removes a new error within 8 cycles. It catches error bits that lose
 their reset, which the bench already caught elsewhere, and none of the other
-faults tried with it. No run writes a second clear, naming another set bit,
-while one is in flight, so a register file that starts a merged clear early
-passes both benches.
+faults tried with it.
 
-The top bench takes about 11 us of Verilator time a core cycle, some 3.7
-times what a minimal bench of the same design takes. The cause was not found.
+Second bench round on the register file and the survivors
+---------------------------------------------------------
+
+The interface now settles two cases that the bench had left open. A write
+to ERROR while a clear is in flight adds its bits to the next clear, and
+that clear removes the union of the merged writes and nothing else. A core
+reset alone does not end a clear, so what is pending completes after the
+release. Counting from the first cycle with ``prim_ready`` high, a bit that
+no pending clear names is never cleared, an error raised 24 ``ahb_clk``
+cycles or more later stays set, and an earlier error on a named bit may be
+cleared or kept.
+
+The ahb_reset run now writes seven clears into a clear in flight, back to
+back and 2 to 8 cycles after it, with bits 0 and 2 set and bit 1 clear. The
+core_reset run clears bits 1:0 over a core reset and raises a framing error
+in the first cycles after the release, whose bit must stay. We tried each
+check on a damaged copy of the RTL, built and run outside sign-off:
+
+.. list-table:: Damaged register files against the new checks
+   :header-rows: 1
+
+   * - damage
+     - caught by
+   * - a write to ERROR in the cycle a clear starts is dropped
+     - ahb_reset, merged clear 0 (no other run)
+   * - a merged write replaces the pending bits instead of adding to them
+     - ahb_reset, merged clear 6 (no other run)
+   * - the core clears every bit on any clear
+     - core_reset, framing error after the release
+   * - a merged clear starts before the acknowledge has fallen
+     - not caught
+
+The last one works at the ports with these clocks, since the request's
+one-cycle low at 50 MHz always spans two ``core_clk`` edges.
+
+Sign-off's function checks on this bench (a589ace, ``--only
+design,bench,coverage,mutants``) passed::
+
+   PASS  bench        16 of 16 items passed, 34 s
+   PASS  coverage     3 of 3 items passed, 69 s
+   PASS  mutants      2 of 2 items passed, 349 s
+           all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 3 set aside)
+           control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Lines stay at 965 of 965 and branches go from 336 to 337 of 343. By the
+main bench alone, which is what counts at a release, the full draw is 96.7%
+and control 90%. The survivors are still 92 and 100. Sign-off refuses
+``--release`` together with ``--only``, so no release run was made, and
+gatesim was not run on the changed bench.
+
+- 100 is still not caught (all 12 runs pass on a copy of the RTL with the
+  mutant). The mutant's acknowledge is a plain register that takes the
+  reset request's value at every edge, so it stays high until the first
+  ``core_clk`` edge after ``core_rst_n`` falls instead of falling at once.
+  The register file notices the difference only when it samples the
+  acknowledge inside that part of a cycle and had not yet seen it. The
+  correct design shows the same at the ports when the reset falls a little
+  later, or the ``ahb_clk`` edge a little earlier, so every outcome of the
+  mutant is one that the interface must allow for some phase between the
+  two clocks. No check that holds for every phase can separate them.
+- 92 cannot be reached at the ports, and the bench cannot hold an assertion
+  on the stall. Sign-off's design check fails a bench that reaches inside
+  the design, it builds the RTL and the netlist benches with the same
+  defines, and the mutant runs simulate a flattened netlist without the
+  dispatcher's names. We bound a monitor to the dispatcher in a copy of the
+  main bench outside sign-off. Over the 12 runs, 2,659 records landed and
+  237 landed on an output register that its engine was emptying in that
+  cycle, which is where the mutant stalls. The correct stall condition held
+  in none of them. With the fetch lead raised from 6 to 9 cycles it holds
+  in the workload run, so the monitor does fail.
+- Gray bits 14 and 15 of BAND_COUNT are now read exactly by the band count
+  bench with ``+bands=65537``. The run takes 32.6 million cycles and 121 s
+  in Verilator, reads 61 counts exactly including the wrap to 0, and fails
+  at 16,384 bands on a register file whose synchronized bit 14 is stuck at
+  0. It stays out of sign-off's list, which runs the bench with its
+  default of 8,193 bands (14 s), because every coverage and mutant run
+  would repeat it and the benches together should stay under 40 s. The
+  count cannot be preset and counts only bands that become readable, and
+  an empty band takes about 497 cycles, so no shorter run reaches these
+  bits.
+
+Testbench speed
+---------------
+
+The top bench ran at about 79,000 cycles a second in Verilator on the
+workload run. A bare bench that streams the same case and reads the bands,
+but leaves ``fmt_rdata`` unread, ran about three times as fast, because
+Verilator then removes the bitmaps and the read path as unused logic. With
+every output read, the bare bench ran at 122,000 cycles a second. The rest
+came from the core clock. Its half period was read from ``+period_ns`` at
+run time, and with a delay that is not a constant Verilator evaluates the
+update of every register in an extra phase of each time step. The bench
+now uses a constant 8.68 ns and fails when asked for another period, as the
+band count bench already did. The workload run went to 117,000 cycles a
+second, within 5% of the bare bench. These rates are the best of five runs
+of each bench, built with sign-off's Verilator command line on one machine
+with other work on it, and vary by about a third from run to run. In the
+sign-off run above the bench check took 34 s and the mutant check 349 s,
+against 64 s and 1,071 s in the top's last whole sign-off run.
