@@ -191,8 +191,9 @@ design,bench,coverage,mutants``) passed::
 Lines stay at 965 of 965 and branches go from 336 to 337 of 343. By the
 main bench alone, which is what counts at a release, the full draw is 96.7%
 and control 90%. The survivors are still 92 and 100. Sign-off refuses
-``--release`` together with ``--only``, so no release run was made, and
-gatesim was not run on the changed bench.
+``--release`` together with ``--only``, so no release run was made. Gatesim
+on the changed bench, with the synthesized and routed netlists of a rebuild
+of the same RTL after top-19, passed 24 of 24 runs in 45 s (266 s before).
 
 - 100 is still not caught (all 12 runs pass on a copy of the RTL with the
   mutant). The mutant's acknowledge is a plain register that takes the
