@@ -19,3 +19,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3)
 
 # Session additions the layout scripts source, kept here because they use the router's own commands
 export FLOW_TOOL_SETUP := tools/layout_session.tcl
+
+# Bench builds for the project's bench monitor check, which take Verilator's options
+BENCH_COMPILER := poppy verilate
