@@ -20,7 +20,7 @@ layout_check = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(1)/$(2).def \
 
 .PHONY: checks check-fanout check-stage-balance check-floorplan check-scan check-reset check-flat-timing
 
-checks: check-fanout check-stage-balance check-floorplan check-scan check-reset
+checks: check-fanout check-stage-balance check-floorplan check-scan check-reset check-bench-monitors
 
 # Engine after placement and timing repair
 check-fanout:
@@ -100,3 +100,10 @@ check-handoff:
 	  done; \
 	done; \
 	exit $$status
+
+# The top bench with the dispatcher's stall monitor in every run, and BAND_COUNT through its wrap
+.PHONY: check-bench-monitors
+
+check-bench-monitors:
+	python3 scripts/bench_monitors.py --design designs/rast_top.json --compiler '$(BENCH_COMPILER)' \
+	  --out $(CHECKS)/bench_monitors
