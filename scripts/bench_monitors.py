@@ -1,5 +1,6 @@
 """Bench runs that sign-off's bench check does not make: the top bench with a monitor bound inside the
-dispatcher, and the band count bench long enough to set every Gray bit of BAND_COUNT."""
+dispatcher, the band count bench long enough to set every Gray bit of BAND_COUNT, and the workload run
+with 4-lane engines."""
 
 import argparse
 import glob
@@ -101,6 +102,26 @@ def main():
     passed, verdict, _ = run(band_bench, ["+test=band_count", f"+bands={arguments.bands}"],
                              os.path.join(arguments.out, "band_count.log"), 1800)
     print(f"{'PASS' if passed else 'FAIL'} band_count +bands={arguments.bands}: {verdict}")
+    failures += not passed
+
+    # Band time at 4 lanes: the engine's lane count is the package's, so a copy of the package sets it,
+    # and the bench holds band cycles times lanes to the same bound as at 8
+    package = os.path.join(arguments.out, "lanes_4", "rast_pkg.sv")
+    os.makedirs(os.path.dirname(package), exist_ok=True)
+    text = open("rtl/rast_pkg.sv").read()
+    if "localparam int LANES = 8;" not in text:
+        sys.exit("ERROR rtl/rast_pkg.sv does not set LANES = 8")
+    open(package, "w").write(text.replace("localparam int LANES = 8;", "localparam int LANES = 4;"))
+    lane_files = design_files(design, arguments.replace + [["rtl/rast_pkg.sv", package]])
+    lane_bench = build(arguments.compiler, bench["top"], lane_files + bench["files"],
+                       os.path.join(arguments.out, "lanes_4"), macros)
+    passed, verdict, output = run(lane_bench, ["+test=workload"], os.path.join(arguments.out, "lanes_4.log"), 600)
+    figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", output, re.MULTILINE))
+    if figures.get("lanes") != "4" or "band_cycles" not in figures:
+        passed, verdict = False, f"{verdict}, no 4-lane band figure"
+    else:
+        verdict += f", {figures['band_cycles']} cycles a band at 4 lanes"
+    print(f"{'PASS' if passed else 'FAIL'} lanes_4 +test=workload: {verdict}")
     failures += not passed
 
     print(f"bench monitors: {'PASS' if not failures else f'FAIL, {failures} runs failed'}")
