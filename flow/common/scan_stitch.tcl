@@ -196,7 +196,9 @@ proc strip_buffers {root} {
 
 # cells gives the buffer of each level from the leaves up; the last one serves every level above.
 # With root_at_driver, the single buffer at the top sits by the net's driver and not amid its loads.
-proc build_tree {net name cells root_at_driver} {
+# With fixed, the tree's buffers and nets are left alone by later repair, which otherwise moves loads
+# of one buffer under another and strings them into chains.
+proc build_tree {net name cells root_at_driver {fixed 0}} {
   global unit
   set level 0
   while {1} {
@@ -230,6 +232,14 @@ proc build_tree {net name cells root_at_driver} {
       }
     }
     incr level
+  }
+  if {$fixed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ${name}_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+      }
+    }
   }
   return $level
 }
@@ -267,7 +277,7 @@ set tree_index 0
 foreach {net cleared} $reset_nets {
   set name [$net getName]
   strip_buffers $net
-  set levels [build_tree $net reset_tree_$tree_index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 1]
+  set levels [build_tree $net reset_tree_$tree_index {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 1 1]
   puts "reset tree on $name: $cleared registers, $levels levels"
   incr tree_index
 }

@@ -18,7 +18,11 @@ proc ::add_diode {net x y} {
   set inst [odb::dbInst_create $block $diode_master engine_antenna_[llength $diodes]]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+  # A diode changes nothing that the reset trees' hold on their nets protects.
+  set fixed [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $fixed
   lappend diodes $inst
 }
 
