@@ -7,6 +7,55 @@ open_stage 7_cts.odb
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Lanes beside macros
+# A macro edge that leaves a lane of a track or two in its gcell (7.2 um here) gives the global router
+# capacity that it fills along the whole macro and then overflows where the wires turn at the corner,
+# as at the bins' east edges. Lanes under 1.5 um get a routing blockage on the layers that run along
+# that edge.
+set gcell 7.2
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set vertical_layers {}
+set horizontal_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} continue
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lappend vertical_layers $layer
+  } else {
+    lappend horizontal_layers $layer
+  }
+}
+proc lane_um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set lanes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set left [lane_um [$box xMin]]
+  set right [lane_um [$box xMax]]
+  set bottom [lane_um [$box yMin]]
+  set top [lane_um [$box yMax]]
+  set edges [list \
+    $vertical_layers [expr {floor($left / $gcell) * $gcell}] $bottom $left $top \
+    $vertical_layers $right $bottom [expr {ceil($right / $gcell) * $gcell}] $top \
+    $horizontal_layers $left [expr {floor($bottom / $gcell) * $gcell}] $right $bottom \
+    $horizontal_layers $left $top $right [expr {ceil($top / $gcell) * $gcell}]]
+  foreach {layers x1 y1 x2 y2} $edges {
+    set lane [expr {min($x2 - $x1, $y2 - $y1)}]
+    if {$lane <= 0.0 || $lane >= 1.5} continue
+    foreach layer $layers {
+      odb::dbObstruction_create $block $layer [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
+        [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+    }
+    incr lanes
+  }
+}
+puts "lanes beside macros blocked: $lanes"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose

@@ -58,6 +58,13 @@ set core_height [expr {sqrt($core_area / $::aspect_ratio)}]
 # port buffers and the straps' ends off the die edge.
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The outline has been frozen since RTL freeze, so later synthesis changes fill the same core.
+if {[info exists ::frozen_core]} {
+  puts [format "floorplan: %.2f x %.2f um from the utilization, frozen %.2f x %.2f um" \
+    $core_width $core_height {*}$::frozen_core]
+  lassign $::frozen_core core_width core_height
+}
 set die_side [expr {max($core_width, $core_height) + 40.0}]
 set core_left [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_bottom [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]

@@ -24,6 +24,8 @@ if {![info exists ::env(FLOW_STAGE)]} {
 }
 set core_utilization 0.52
 set aspect_ratio 1.0
+# Core of the outline frozen at RTL freeze (die 2,693.92 um square)
+set frozen_core {2653.92 2653.56}
 set macro_lefs [concat \
   [lmap cell $sram_cells { string cat $sram_folder/lef/$cell.lef }] \
   [list $engine_views/rast_engine.lef]]
