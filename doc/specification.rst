@@ -683,7 +683,11 @@ edge, records flow from the primitive store to the engines' west edges, and
 rows flow from the engines' east edges to the bitmap SRAMs and out at the
 east edge. The outlines below are estimates from the planned cell counts.
 The floorplan scripts compute both outlines again from the synthesized
-netlist by the same rules, and the first synthesis corrects them.
+netlist by the same rules, and the first synthesis corrected them. At RTL
+freeze the outlines joined the locked limits: the engine die is
+1,349.46 x 449.82 um and the top die 2,693.92 um square, with a core of
+2,653.92 x 2,653.56 um that the top's floorplan now keeps, since a later
+synthesis a few cells larger would round the core up by one row.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -739,12 +743,15 @@ channel is the widest, since the 128-bit record, its write data and the
 capture registers' outputs all leave it at its west end, and 60 um left the
 global router short of tracks at that mouth.
 
-The west column, about 660 um wide, holds the stream and register ports,
-setup, the binner, the four bin macros (236.8 um wide, between two 210 um
-bands of logic) and the dispatcher. The bands are sized by routing, not by
-cell area: the engines' command wires and the records run up and down the
-column, and with 110 um bands global routing overflowed there by about
-6,000 tracks. The dispatcher's four output registers
+The west column, about 680 um wide, holds the stream and register ports,
+setup, the binner, the four bin macros (236.8 um wide) and the dispatcher.
+The binner's band west of the bins is 210 um and the dispatcher's band east
+of them 230 um. The bands are sized by routing, not by cell area: the
+engines' command wires and the records run up and down the column, and with
+110 um bands global routing overflowed there by about 6,000 tracks. The
+dispatcher's band is the wider one because the setup pipeline sits north of
+the bins and every record it writes to the south store passes the bins on
+that side, next to the command buses. The dispatcher's four output registers
 sit by the west edge of their engine, since its 128-bit record bus runs up
 to 1.9 mm up the column. The east column holds the four bitmap macros
 (416.64 um wide) as two facing pairs, with the band writer by the engines'
@@ -788,7 +795,17 @@ lock-up latch. Each engine has 4 chains of about 750 flops, which take
 chains and one ``ahb_clk`` chain of its own and passes the engines' sixteen
 chains to its ports, 21 in all. No chain ends on a synchronizer's first
 stage. ``scan_mode`` bypasses the core's reset synchronizer so that the
-tester drives reset directly. The SRAMs' BIST ports are tied off, so the
+tester drives reset directly.
+
+The core reset synchronizer sits in a fence by the ``core_rst_n`` pin.
+Every reset net that clears more than eight registers gets a buffer tree
+of its own after global placement, built like the ``scan_en`` tree: groups
+of eight loads by location, a buffer at each group's centre, and so on up
+to one buffer beside the driver, so that every register is the same number
+of buffers from the root. The engine's ``core_rst_n`` tree has 4 levels for
+2,477 registers, the top's core reset tree 4 levels for 764 registers and
+the four engine pins, and ``ahb_rst_n`` 2 levels for 46 registers. Repair
+leaves the trees as built. The SRAMs' BIST ports are tied off, so the
 macros are not reached by scan.
 
 The supply is 1.2 V nominal, and static IR drop may be at most 3% on each
