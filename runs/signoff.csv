@@ -2,33 +2,33 @@ name,figure,value
 rast_engine,bench_lanes,8
 rast_engine,bench_record_latency,7
 rast_engine,bench_tile_cycles,128
-rast_engine,cell_area_um2,338872
+rast_engine,cell_area_um2,340855
 rast_engine,core_area_um2,553241
 rast_engine,die_area_um2,607014
 rast_engine,excepted_endpoints,0
 rast_engine,exceptions,4
-rast_engine,hold_slack_ns,0.098218
+rast_engine,hold_slack_ns,0.093163
 rast_engine,period_ns,8.68
-rast_engine,power_mw,7.7661
-rast_engine,setup_slack_ns,1.23294
+rast_engine,power_mw,7.8259
+rast_engine,setup_slack_ns,0.802626
 rast_engine,synth_cells,19765
 rast_engine,timed_endpoints,15030
 rast_engine,whole_tile_pixels,1024
-rast_engine,wire_length_um,865428
+rast_engine,wire_length_um,874953
 rast_top,band_cycles_times_lanes,19088
 rast_top,bench_band_cycles,2386
 rast_top,bench_lanes,8
 rast_top,bench_read_latency,4
-rast_top,cell_area_um2,458109
+rast_top,cell_area_um2,457423
 rast_top,core_area_um2,7.04234e+06
 rast_top,die_area_um2,7.2572e+06
 rast_top,excepted_endpoints,114
 rast_top,exceptions,14
-rast_top,hold_slack_ns,0.128973
+rast_top,hold_slack_ns,0.114485
 rast_top,max_delays_ns,11.68
 rast_top,period_ns,8.68
-rast_top,power_mw,39.584
-rast_top,setup_slack_ns,0.327222
+rast_top,power_mw,39.4726
+rast_top,setup_slack_ns,0.537575
 rast_top,synth_cells,16949
 rast_top,timed_endpoints,19181
-rast_top,wire_length_um,2.7586e+06
+rast_top,wire_length_um,2.8159e+06
