@@ -25,3 +25,17 @@ top-17,rast_top,sign-off,0.520,0.0,0.090,6263,0,457673,53,top_flat_timing.rst
 engine-7,rast_engine,sign-off,1.233,0.0,0.098,0,0,338872,61,top_congestion.rst
 top-18,rast_top,sign-off,0.327,0.0,0.129,2,0,458109,53,top_congestion.rst
 top-19,rast_top,sign-off,0.327,0.0,0.129,2,0,458109,53,top_congestion.rst
+engine-8,rast_engine,sign-off,1.114,0.0,0.066,0,0,339623,61,top_closure.rst
+top-20,rast_top,fill,0.474,0.0,0.106,99,,,,top_closure.rst
+top-21,rast_top,fill,0.868,0.0,0.104,96,,,,top_closure.rst
+top-22,rast_top,fill,0.676,0.0,0.100,21,,,,top_closure.rst
+top-23,rast_top,fill,0.854,0.0,0.101,8,,,,top_closure.rst
+top-24,rast_top,fill,0.521,0.0,0.105,56,,,,top_closure.rst
+top-25,rast_top,fill,0.834,0.0,0.107,9,,,,top_closure.rst
+top-26,rast_top,fill,0.722,0.0,0.110,2,,,,top_closure.rst
+top-27,rast_top,fill,0.554,0.0,0.112,27,,,,top_closure.rst
+top-28,rast_top,sign-off,0.722,0.0,0.114,2,,,,top_closure.rst
+engine-9,rast_engine,sign-off,0.803,0.0,0.093,0,0,340855,62,top_closure.rst
+top-29,rast_top,fill,0.328,0.0,0.106,0,,,,top_closure.rst
+top-30,rast_top,fill,0.640,0.0,,4,,,,top_closure.rst
+top-31,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst

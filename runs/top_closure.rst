@@ -1,7 +1,7 @@
 Reset distribution and the last global-route overflow
 =====================================================
 
-Runs engine-8, engine-9 and top-20 to top-29.
+Runs engine-8, engine-9 and top-20 to top-31.
 
 Core reset
 ----------
@@ -131,6 +131,14 @@ record to the south store pair past them.
      - top-26 with the reset trees held as built
      - 0 (71 incremental)
      - 0.328 ns
+   * - top-30
+     - top-29 with the core frozen (see below)
+     - 4, 3 of them beside the bins
+     - 0.640 ns
+   * - top-31
+     - lanes beside macros blocked
+     - 2
+     - 0.471 ns
 
 The incremental route after repair only reroutes what repair touched, and
 left more overflow than a full route of the same netlist (143 against 96
@@ -145,10 +153,35 @@ buffers to the ECO. The dispatcher's band, which carries the records south
 beside the bins together with the command buses, is now 20 um wider than
 the binner's, and the engines moved 20 um east (top-26).
 
-With the trees held (top-29), global routing ends with no overflow and no
+With the trees held (top-29), global routing ended with no overflow and no
 edge short of tracks before detailed routing. Its placement is not
 top-26's, and the worst setup path moved to the north store's record into
 the dispatcher's wait counters (0.328 ns in the flow, 0.722 ns in top-28).
+
+top-29's record run found the top die at 7,275,640 um2, over the locked
+7,258,000: with the engines' new trees the top synthesized 19 cells larger
+(16,984), and the floorplan, which sized the core from the cell area,
+rounded it up by one row to 2,657.34 um. The top's floorplan now keeps the
+core frozen at RTL freeze (2,653.92 x 2,653.56 um) and logs what the
+utilization alone would give (top-30). That placement ended with 4 tracks,
+3 of them on edges like top-18's, at the bins' east edges::
+
+   comment: capacity:2 usage:3 congestion:1
+   bbox = (460.8000, 878.4000) - (468.0000, 885.6000) on Layer -
+   comment: capacity:2 usage:3 congestion:1
+   bbox = (460.8000, 1792.8000) - (468.0000, 1800.0000) on Layer -
+
+The bins end 1.28 um short of a gcell boundary, which leaves a lane of two
+Metal2 tracks along the whole macro that the global router fills and then
+overflows where the wires turn at the macro's corners. Region adjustments
+of the global router's capacity over those lanes changed no figure of the
+run. Routing blockages on the layers along the edge, for every macro edge
+that leaves a lane under 1.5 um (11 edges at the top), removed all three
+(top-31). Two single tracks remain, one in the dispatcher's band at
+(540.0, 1,735.2) um and one in the lower bitmap pair's channel at
+(2,174.4, 1,108.8) um, where runs of this series have left between 0 and 4
+without any change in the area. The detailed router closes them with no
+violation.
 
 Sign-off
 --------
@@ -158,6 +191,36 @@ that ran before it was stopped for top-29: setup 0.722 ns, hold 0.114 ns,
 both the flow's own figures to the picosecond. mutants, drc and lvs did not
 run. engine-8 passed sign-off (30 checks) with setup 1.114 ns in the
 setup stage's multiply-accumulate and 1.327 ns on the release.
+
+engine-9 (trees held) passed every check but ``record``, whose setup slack
+had moved from 1.233 ns to 0.803 ns, more than the 0.174 ns it allows; the
+release is no longer among its worst paths. Its figures and top-31's were
+recorded by sign-off's placement, routing, power and slack checks::
+
+   engine-9  setup_slack_ns=0.80263 hold_slack_ns=0.093163 power_mw=7.8259
+   top-31    setup_slack_ns=0.53758 hold_slack_ns=0.11449 power_mw=39.473
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - top setup slack, slow corner
+     - 0.327 ns (top-18, reset pin into the synchronizer)
+     - 0.538 ns (top-31, store record into the dispatcher)
+   * - top release, serial repair buffers
+     - up to 28
+     - none: 4 tree levels
+   * - engine release, recovery slack
+     - 1.233 ns (engine-7, its worst path)
+     - 3.98 ns in the flow (engine-9)
+   * - engine setup slack, slow corner
+     - 1.233 ns (engine-7)
+     - 0.803 ns (engine-9, setup stage)
+   * - global-route overflow before detailed routing
+     - 2 tracks (top-18)
+     - 2 tracks (top-31)
 
 What was not checked
 --------------------
