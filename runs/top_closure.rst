@@ -193,8 +193,9 @@ run. engine-8 passed sign-off (30 checks) with setup 1.114 ns in the
 setup stage's multiply-accumulate and 1.327 ns on the release.
 
 engine-9 (trees held) passed every check but ``record``, whose setup slack
-had moved from 1.233 ns to 0.803 ns, more than the 0.174 ns it allows; the
-release is no longer among its worst paths. Its figures and top-31's were
+had moved from 1.233 ns to 0.803 ns, more than the 0.174 ns it allows. The
+worst path is now a lane's distance into the bitmap, and the release has
+3.920 ns of recovery slack. Its figures and top-31's were
 recorded by sign-off's placement, routing, power and slack checks::
 
    engine-9  setup_slack_ns=0.80263 hold_slack_ns=0.093163 power_mw=7.8259
@@ -214,10 +215,10 @@ recorded by sign-off's placement, routing, power and slack checks::
      - none: 4 tree levels
    * - engine release, recovery slack
      - 1.233 ns (engine-7, its worst path)
-     - 3.98 ns in the flow (engine-9)
+     - 3.920 ns (engine-9)
    * - engine setup slack, slow corner
      - 1.233 ns (engine-7)
-     - 0.803 ns (engine-9, setup stage)
+     - 0.803 ns (engine-9, lane 7 into the bitmap's paint stage)
    * - global-route overflow before detailed routing
      - 2 tracks (top-18)
      - 2 tracks (top-31)
