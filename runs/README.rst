@@ -54,6 +54,10 @@ An empty field was not measured in that run.
      - which registers sign-off's RTL comparison leaves to random runs, why
        the flow is not the cause, and their proof by the project's own
        equivalence check
+   * - ``top_closure.rst``
+     - engine-8 to engine-10, top-20 to top-32
+     - the reset trees, the last global-route overflow, the frozen top
+       core, and the release run of ``make signoff``
 
 The figures come from the stage logs in ``build/LEVEL/`` (the lines
 ``slow corner: worst setup slack``, ``report_tns`` and the global router's

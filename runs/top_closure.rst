@@ -1,7 +1,7 @@
 Reset distribution and the last global-route overflow
 =====================================================
 
-Runs engine-8, engine-9 and top-20 to top-31.
+Runs engine-8 to engine-10 and top-20 to top-32.
 
 Core reset
 ----------
@@ -222,6 +222,27 @@ recorded by sign-off's placement, routing, power and slack checks::
    * - global-route overflow before detailed routing
      - 2 tracks (top-18)
      - 2 tracks (top-31)
+
+Release run
+-----------
+
+``make signoff`` from a fresh clone at commit 1efba40, with ``build/``
+linked to an empty folder, took 48 minutes 47 seconds and rebuilt
+top-31's and engine-9's layouts exactly (engine-10, top-32)::
+
+   SIGNOFF PASS rast_engine: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS rast_top: 32 passed; not applicable: frozen, rebuilt
+   flop fanout: PASS
+   floorplan targets: PASS
+   scan shift: 21 of 21 chains pass
+   bench monitors: PASS
+   flat timing func slow: worst setup slack 0.538 ns
+   flat timing func fast: worst hold slack 0.110 ns
+   IR budget PASS
+
+The shortest engine stage was 82% of the period (e3), both final netlists
+proved equal to the RTL, and all 24 hand-off read-backs lay within
+0.061 ns of sign-off's slacks.
 
 What was not checked
 --------------------
