@@ -6,52 +6,195 @@ holds the four raster engines (``rast_engine``), the twelve SRAM macros, its
 own clock trees and its own power grid. The chip places it between the Gerber
 parser to its west and the modulator formatter to its east, and connects two
 clocks, two resets, one supply and one ground, and the test ports. The die is
-2,693.92 um square with a core of 2,653.92 x 2,653.56 um (top-19).
+2,693.92 um square with a core of 2,653.92 x 2,653.56 um, the outline frozen
+at RTL freeze. Each engine is 1,349.46 x 449.82 um.
 
-Both levels are signed off. The engine passed in ``make signoff`` at commit
-87bde6c (engine-7), and the top passed a whole sign-off run at commit 461e91d
-on the layout that this ``make signoff`` built (top-19). Every figure below
-names the run it comes from, and the records of those runs are in ``runs/``.
-What each port shows cycle by cycle is given in the KOWARI-RAST interface,
-and the design and its budgets in the KOWARI-RAST specification.
+The figures below come from one ``make signoff`` in a fresh clone at commit
+1efba40, which rebuilt both levels from an empty build folder, ran sign-off
+on the engine (engine-10) and on the top (top-32), and then the project's
+own checks and the hand-off read-back. Both levels gave SIGNOFF PASS, the
+engine with 30 checks and the top with 32. Every project check passed as
+well: flop fanout, stage balance, floorplan targets, scan shift, the
+four-state reset check, the bench monitors, flat timing, the IR budget of
+both levels together, the hand-off read-back, and the equivalence of each
+level's final netlist with the RTL. The whole run took 48 minutes 47
+seconds. What each port shows cycle by cycle is given in the KOWARI-RAST
+interface, and the design and its budgets in the KOWARI-RAST
+specification.
 
 Views
 -----
 
-``make handoff`` writes the views of each level, ``rast_engine`` and
-``rast_top``, into ``build/handoff/LEVEL/``. The chip needs those of the top.
-The engine's views are there for a chip team that times or checks the
-hierarchy flat.
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``, where LEVEL is ``rast_top`` or ``rast_engine``.
+The chip needs those of the top. The engine's views are there for a chip
+team that times or checks the hierarchy flat.
 
-.. list-table:: Hand-off views of each level
+.. list-table:: Hand-off files of each level
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed and filled layout, with the kit's cells, the SRAM layouts
-       and, at the top, the engine's GDS merged in
-   * - abstract LEF
-     - outline, signal pins, supply pins and obstructions
-   * - Liberty
-     - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C), with the block's internal clock latency
-   * - netlist
-     - the final Verilog netlist with the scan flops and chains, without
-       fill cells
-   * - SPEF
-     - parasitics of the routed layout, one file for each of the slow,
-       typical and fast corners
-   * - SDC
-     - the constraints of each mode (``func`` and ``shift``) with every value
-       resolved, so that they stand alone in any timer
-   * - SDC read-back
-     - each SDC read back in a plain timer with the level's netlist, as a
-       check that it stands alone
+   * - ``LEVEL.gds``
+     - the routed layout with its fill cells, the kit's cell layouts, the
+       SRAM layouts and, at the top, the engine's layout merged in
+   * - ``LEVEL.lef``
+     - abstract view: outline, signal pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed level at each corner, made on that
+       corner's parasitics with the cell Liberty that sign-off reads (at the
+       top also the engine's hand-off Liberty), from the functional
+       constraints without the driving cells
+   * - ``LEVEL.v``
+     - the final netlist, with the scan flops and chains and without fill
+       cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed layout at each corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner, six
+       files, which stand alone in any timer
+   * - ``LEVEL_clocks.txt``
+     - clock insertion delay and skew at each corner
 
-The kit has no SRAM model at -40 C, so the fast views of the top use the
-SRAMs' fast models at -55 C with the cells at -40 C, as sign-off does.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit has no SRAM model at -40 C, so the fast views use
+the SRAMs' fast models at -55 C with the cells at -40 C, as sign-off does.
+
+The typical SPEF is the project's own extraction with the platform's rules,
+the same rules that the layout stages use. The slow and fast files scale
+every capacitance of it by the kit's spread between its maximum, nominal and
+minimum wire rules, which is 1.1157 and 0.8807 for the engine and 1.1126 and
+0.8874 for the top. Sign-off extracts on its own and scales capacitance by
+1.12 and 0.88 for its slow and fast corners.
+
+The source constraints count every port budget from the mean clock arrival
+at the level's registers, which they measure on the routed tree. The
+hand-off SDC writes each of these delays as a plain number from the ideal
+clock edge. The number counts in the clock arrival at the register nearest
+the mean, as that corner's parasitics give it, so each corner has its own
+file. Clocks, uncertainty, the 5% OCV derates, the
+driving cell, the output load and every exception are kept as in the
+source. The files hold no procedure and source nothing, and the first line
+of each says that it is generated and by which script.
+
+``LEVEL_clocks.txt`` gives the clock arrival without derates, on the
+hand-off parasitics, at the registers, the SRAM clock pins and, at the top,
+the engines' clock pins (see Clocks).
+
+Read-back
+~~~~~~~~~
+
+``make check-handoff`` reads each level's hand-off files back in a plain
+OpenROAD timer session, one mode and corner at a time: the cell and SRAM
+Liberty that sign-off reads, at the top the engine's hand-off Liberty, then
+the netlist, the SPEF and the SDC. Any warning or error while loading fails
+the check, since it names an object that the files do not share. The worst
+slacks must then agree with sign-off's of the same mode and corner within
+2% of the period (0.174 ns). When the check was written, it was seen to fail
+on an SDC with one port name broken, on a SPEF with one net renamed and on a
+missing netlist.
+
+.. list-table:: Worst slack of the hand-off views read back against sign-off (ns, top-32 and engine-10)
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - setup, read back
+     - setup, sign-off
+     - hold, read back
+     - hold, sign-off
+   * - top
+     - ``func``
+     - slow
+     - 0.516
+     - 0.538
+     - 0.345
+     - 0.331
+   * - top
+     - ``func``
+     - typical
+     - 1.772
+     - 1.774
+     - 0.197
+     - 0.194
+   * - top
+     - ``func``
+     - fast
+     - 2.181
+     - 2.182
+     - 0.115
+     - 0.115
+   * - top
+     - ``shift``
+     - slow
+     - 7.627
+     - 7.639
+     - 0.345
+     - 0.331
+   * - top
+     - ``shift``
+     - typical
+     - 8.067
+     - 8.075
+     - 0.197
+     - 0.194
+   * - top
+     - ``shift``
+     - fast
+     - 8.295
+     - 8.299
+     - 0.115
+     - 0.115
+   * - engine
+     - ``func``
+     - slow
+     - 0.742
+     - 0.803
+     - 0.332
+     - 0.337
+   * - engine
+     - ``func``
+     - typical
+     - 3.293
+     - 3.266
+     - 0.180
+     - 0.178
+   * - engine
+     - ``func``
+     - fast
+     - 4.142
+     - 4.191
+     - 0.102
+     - 0.093
+   * - engine
+     - ``shift``
+     - slow
+     - 24.394
+     - 24.355
+     - 0.332
+     - 0.337
+   * - engine
+     - ``shift``
+     - typical
+     - 26.613
+     - 26.586
+     - 0.180
+     - 0.178
+   * - engine
+     - ``shift``
+     - fast
+     - 27.832
+     - 27.806
+     - 0.102
+     - 0.093
+
+All 24 comparisons passed in ``make signoff`` at 1efba40, and every
+session loaded with no warning. Netlist, cell Liberty and constraints are
+the same on both sides, so the differences come from the two extractions.
+The largest is the engine's setup in ``func`` at the slow corner, 0.061 ns
+below sign-off's. At the top the read-back is within 0.022 ns of sign-off.
 
 Pins and floorplan
 ------------------
@@ -61,7 +204,7 @@ All signal pins are on the west and east edges, on Metal3, each a
 Metal2 to Metal5 and its power grid on TopMetal1 and TopMetal2 across its
 whole area. Its LEF obstructs Metal1 to TopMetal2 over the whole die, so the
 chip routes nothing over it. Positions are the pins' centres, measured from
-the south edge in the top-19 LEF. The middle of the edge is at 1,346.96 um.
+the south edge in the top-32 LEF. The middle of the edge is at 1,346.96 um.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -78,7 +221,7 @@ the south edge in the top-19 LEF. The middle of the edge is at 1,346.96 um.
    * - west
      - ``prim_valid``, ``prim_ready``, ``prim_first``, ``prim_data[63:0]``
      - 67
-     - 1,350 to 1,407
+     - 1,351 to 1,407
    * - west
      - ``core_rst_n``, ``core_clk``
      - 2
@@ -90,10 +233,17 @@ the south edge in the top-19 LEF. The middle of the edge is at 1,346.96 um.
    * - east
      - ``fmt_*``
      - 77
-     - 1,267 to 1,426
+     - 1,267 to 1,427
 
-The stream and formatter budgets leave the chip about half a cycle, so the
-parser's and the formatter's port registers should sit close to these pins.
+Inside, the engines stand in one column at x = 696.96 um, from y = 400.68 um
+to 2,279.34 um, with plain channels of 26.46 um between them. The west
+column holds the stream receiver, setup, the binner with its four bin SRAMs
+and the dispatcher. There the binner's band west of the bin SRAMs is 210 um
+wide and the dispatcher's band east of them 230 um. The store SRAMs are
+pairs north and south of the engines, and the bitmap SRAMs stand in the east
+column by the read port. The stream and formatter budgets leave the chip
+about half a cycle, so the parser's and the formatter's port registers
+should sit close to these pins.
 
 Clocks
 ------
@@ -109,75 +259,235 @@ by the west pins.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at the top's own registers, from the
-clock pin driven by ``sg13g2_buf_2``, with 5% OCV and the mean of the early
-and late arrival at each register. Skew is the latest arrival less the
-earliest. The figures are sign-off's own, from the timing tables of top-19
-(clock gates are not counted as registers).
+The first table gives sign-off's clock arrival at each level's own
+registers, from its timing tables: from the clock pin driven by
+``sg13g2_buf_2``, on sign-off's parasitics with 5% OCV, as the mean of the
+early and late arrival at each register. Skew is the latest arrival less the
+earliest. Clock gates and SRAMs are not counted as registers. The port
+budgets count from these means.
 
-.. list-table:: Clock arrival at the top's registers (top-19)
+.. list-table:: Clock arrival at each level's registers, sign-off (top-32, engine-10)
    :header-rows: 1
 
-   * - clock
+   * - level
+     - clock
      - corner
      - registers
      - mean (ns)
      - earliest (ns)
      - latest (ns)
      - skew (ns)
-   * - ``core_clk``
+   * - top
+     - ``core_clk``
      - slow
      - 3,653
-     - 2.594
-     - 2.500
-     - 2.776
-     - 0.276
-   * - ``core_clk``
+     - 2.127
+     - 2.030
+     - 2.287
+     - 0.257
+   * - top
+     - ``core_clk``
      - typical
      - 3,653
-     - 1.677
-     - 1.601
-     - 1.788
-     - 0.187
-   * - ``core_clk``
+     - 1.385
+     - 1.296
+     - 1.474
+     - 0.178
+   * - top
+     - ``core_clk``
      - fast
      - 3,653
-     - 1.152
-     - 1.085
-     - 1.230
-     - 0.146
-   * - ``ahb_clk``
+     - 0.963
+     - 0.882
+     - 1.013
+     - 0.131
+   * - top
+     - ``ahb_clk``
      - slow
      - 93
-     - 0.440
-     - 0.439
-     - 0.443
-     - 0.005
-   * - ``ahb_clk``
+     - 0.362
+     - 0.356
+     - 0.365
+     - 0.009
+   * - top
+     - ``ahb_clk``
      - typical
      - 93
-     - 0.278
-     - 0.277
-     - 0.280
-     - 0.003
-   * - ``ahb_clk``
+     - 0.234
+     - 0.226
+     - 0.236
+     - 0.010
+   * - top
+     - ``ahb_clk``
      - fast
      - 93
-     - 0.188
-     - 0.187
-     - 0.189
-     - 0.002
+     - 0.160
+     - 0.152
+     - 0.163
+     - 0.011
+   * - engine
+     - ``core_clk``
+     - slow
+     - 2,477
+     - 1.261
+     - 1.198
+     - 1.308
+     - 0.110
+   * - engine
+     - ``core_clk``
+     - typical
+     - 2,477
+     - 0.801
+     - 0.747
+     - 0.829
+     - 0.083
+   * - engine
+     - ``core_clk``
+     - fast
+     - 2,477
+     - 0.537
+     - 0.491
+     - 0.557
+     - 0.067
 
-The port budgets below count from these means. The registers on ports lie
-within 0.094 ns (slow), 0.075 ns (typical) and 0.068 ns (fast) of the
-``core_clk`` mean and within 0.002 ns of the ``ahb_clk`` mean, against
-limits of 0.5 ns and 0.6 ns (top-19). The worst clock slew at a register is
-88 ps at the typical corner. The Liberty views give the earliest and
-latest internal clock path of each pin. The flow's views put the mean
-latency, without the driving cell, at 2.284 ns slow, 1.501 ns typical and
-1.054 ns fast for ``core_clk``, and at 0.345, 0.221 and 0.153 ns for
-``ahb_clk`` (views of the layout that top-19 signed off). The chip should
-balance the parser's and formatter's registers against the mean.
+At the top the registers on ports lie within 0.064 ns (slow), 0.045 ns
+(typical) and 0.036 ns (fast) of the ``core_clk`` mean and within 0.004 ns
+of the ``ahb_clk`` mean, against limits of 0.5 ns and 0.6 ns. In the
+engine they lie within 0.064, 0.055 and 0.047 ns of its mean, against
+0.3 ns. The worst clock slew at a register is 103 ps at the top and 83 ps in
+the engine, both at the typical corner, against 150 ps.
+
+The second table is ``LEVEL_clocks.txt`` of the hand-off. It reads the
+routed database on the hand-off parasitics and constraints with the derates
+set to 1, so each figure is a single arrival. The engine's registers come
+from the engine's own file, counted from its clock pin. The hand-off
+parasitics read the top's tree about 0.1 ns faster than sign-off's at every
+corner, and the engine's about 0.04 ns faster. We read the top's hand-off
+netlist and slow SDC once with each set of parasitics, and the mean at the
+top's ``core_clk`` registers was 2.023 ns with the hand-off SPEF and
+2.127 ns with sign-off's (top-32), so the difference is the extraction
+alone. The hand-off SDC counts the port budgets from the hand-off arrival,
+so it stays consistent with the hand-off SPEF.
+
+.. list-table:: Clock insertion delay and skew, hand-off clock figures (top-32, engine-10)
+   :header-rows: 1
+
+   * - corner
+     - pins
+     - count
+     - least (ns)
+     - mean (ns)
+     - most (ns)
+     - skew (ns)
+   * - slow
+     - top ``core_clk`` registers
+     - 3,653
+     - 1.950
+     - 2.024
+     - 2.177
+     - 0.227
+   * - slow
+     - SRAM clock pins
+     - 12
+     - 1.982
+     - 2.089
+     - 2.217
+     - 0.235
+   * - slow
+     - engine clock pins
+     - 4
+     - 0.974
+     - 0.989
+     - 1.007
+     - 0.033
+   * - slow
+     - engine registers, from the engine pin
+     - 2,477
+     - 1.168
+     - 1.228
+     - 1.273
+     - 0.105
+   * - slow
+     - top ``ahb_clk`` registers
+     - 93
+     - 0.352
+     - 0.355
+     - 0.360
+     - 0.008
+   * - typical
+     - top ``core_clk`` registers
+     - 3,653
+     - 1.207
+     - 1.275
+     - 1.359
+     - 0.152
+   * - typical
+     - SRAM clock pins
+     - 12
+     - 1.251
+     - 1.312
+     - 1.395
+     - 0.144
+   * - typical
+     - engine clock pins
+     - 4
+     - 0.607
+     - 0.625
+     - 0.649
+     - 0.042
+   * - typical
+     - engine registers, from the engine pin
+     - 2,477
+     - 0.720
+     - 0.763
+     - 0.789
+     - 0.069
+   * - typical
+     - top ``ahb_clk`` registers
+     - 93
+     - 0.223
+     - 0.225
+     - 0.226
+     - 0.004
+   * - fast
+     - top ``core_clk`` registers
+     - 3,653
+     - 0.785
+     - 0.852
+     - 0.892
+     - 0.107
+   * - fast
+     - SRAM clock pins
+     - 12
+     - 0.841
+     - 0.875
+     - 0.926
+     - 0.085
+   * - fast
+     - engine clock pins
+     - 4
+     - 0.404
+     - 0.423
+     - 0.447
+     - 0.044
+   * - fast
+     - engine registers, from the engine pin
+     - 2,477
+     - 0.461
+     - 0.495
+     - 0.514
+     - 0.052
+   * - fast
+     - top ``ahb_clk`` registers
+     - 93
+     - 0.147
+     - 0.149
+     - 0.150
+     - 0.003
+
+The hand-off Liberty gives the earliest and latest internal clock path of
+each pin. The chip should balance the parser's and formatter's registers
+against the mean of the first table.
 
 Engine clock pins
 ~~~~~~~~~~~~~~~~~
@@ -186,57 +496,59 @@ The tree builder balances each engine's clock pin against the latest
 internal path of the engine's Liberty view, which leaves the engine's
 registers early on average. After the tree, each engine pin is therefore
 delayed by ``sg13g2_buf_2`` buffers until the engine's registers, at the
-mean latency from the engine's views (1.270 ns slow, 0.812 ns typical and
-0.541 ns fast, engine-7), arrive within half a buffer of the top's mean at
-the slow corner. Only the slow corner's latency sets the buffers. One
-buffer on each engine did it, and the clock tree stage
-put the engines' registers at -0.026 to +0.015 ns from the top's mean on
-placement parasitics (top-18 layout). The engine's own tree adds a skew of
-0.140 ns slow, 0.091 ns typical and 0.069 ns fast among its 2,477 registers
-(engine-7).
+mean latency of the engine's layout views, arrive within half a buffer of
+the top's mean at the slow corner. Those views put the mean at 1.066 ns
+slow, 0.689 ns typical and 0.469 ns fast (engine-10), and only the slow
+corner's latency sets the buffers. One buffer on each engine did it, and
+the clock tree stage put the engines' registers 0.088 to 0.109 ns after the
+top's mean on placement parasitics (top-32 layout).
 
-On the routed layout the engines' 9,908 registers arrive on average within
-0.06 ns of the top's 3,653 at every corner. The table comes from a plain
-timer that read the sign-off netlists and extracted parasitics of top-19
-and engine-7 flat, with sign-off's driving cell and 5% OCV. Its figures for
-the top's registers are the same as sign-off's.
+On the routed layout the engines' 9,908 registers arrive on average
+0.03 to 0.12 ns after the top's 3,653, most at the slow corner. The table
+comes from a plain timer session that read sign-off's netlists and
+extracted parasitics of top-32 and engine-10 flat, with the functional
+constraints, sign-off's driving cell and 5% OCV, and takes the mean of the
+early and late arrival at each register. Its figures for the top's
+registers are the same as sign-off's.
 
-.. list-table:: Clock arrival of every register, flat (top-19 and engine-7 parasitics)
+.. list-table:: Clock arrival of every ``core_clk`` register, flat (top-32 and engine-10 parasitics)
    :header-rows: 1
 
    * - corner
      - top registers, mean (ns)
      - engine registers, mean (ns)
      - engines against the top (ns)
-     - all 13,561 ``core_clk`` registers, skew (ns)
+     - all registers, skew (ns)
    * - slow
-     - 2.594
-     - 2.621
-     - +0.027
-     - 0.276
+     - 2.127
+     - 2.248
+     - +0.121
+     - 0.298
    * - typical
-     - 1.677
-     - 1.649
-     - -0.028
-     - 0.197
+     - 1.385
+     - 1.449
+     - +0.065
+     - 0.214
    * - fast
-     - 1.152
-     - 1.094
-     - -0.058
-     - 0.188
+     - 0.963
+     - 0.995
+     - +0.032
+     - 0.164
 
 Timing by the block's Liberty view does not show this spread. The
 project's flat timing check across the hierarchy passed on this layout in
-both modes at the slow and fast corners, with at worst 0.327 ns of setup and
-0.113 ns of hold slack (top-18 and engine-7, ``make signoff`` at 87bde6c).
+both modes at the slow and fast corners, with at worst 0.538 ns of setup
+slack (``func``, slow) and 0.110 ns of hold slack (fast). Sign-off of the
+top with the engine's Liberty view gave 0.538 ns and 0.114 ns (top-32 and
+engine-10, ``make signoff`` at 1efba40).
 
 Between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` and ``ahb_clk`` are asynchronous. They meet only in the block's
 own crossings, which carry control and status and no data path. Sign-off
-found 29 crossings, and every one is listed with its scheme and reason in
-the top's sign-off configuration (top-19).
+found 29 crossings (top-32), and every one is listed with its scheme and
+reason in the top's sign-off configuration.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -286,7 +598,7 @@ bounds as maximum delays, since a declaration of asynchronous clock groups
 would remove them. The interface's bounds in clock cycles (a clear shows in
 ERROR within 8 ``ahb_clk`` cycles, a CONTROL write reaches the core within
 three ``core_clk`` cycles) were tested only with the two clocks at 8.68 ns
-and 20 ns, the periods that the testbench applies (top-19).
+and 20 ns, the periods that the testbench applies.
 
 Resets
 ------
@@ -325,11 +637,52 @@ outcome of a core reset that meets an error clear, is specified in the
 KOWARI-RAST interface, section Resets at the ports, and the cases where a
 reset meets a request in its section Where requests meet.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The two stages of the core reset synchronizer and its scan bypass
+multiplexer are placed in a fence of their own at the west edge of the
+core, x 20.16 to 40.16 um and y 1,398.60 to 1,413.72 um, beside the
+``core_rst_n`` pin at y = 1,407.42 um. The multiplexer's output and
+``ahb_rst_n`` each drive a balanced buffer tree, built after global
+placement from groups of eight loads by location, and each engine's
+``core_rst_n`` port drives a tree of the same kind inside the engine. Every
+register of a tree is the same number of buffers from its root. The tree
+buffers and their nets are marked don't-touch once built, so timing repair
+leaves them exactly as built.
+
+.. list-table:: Reset trees (top-32, engine-10 layouts)
+   :header-rows: 1
+
+   * - net
+     - loads
+     - levels
+     - buffers, leaves up
+   * - top core reset, after the synchronizer
+     - 764 registers and the 4 engine ``core_rst_n`` pins
+     - 4
+     - 96 ``buf_4``, 12 ``buf_8``, 2 and 1 ``buf_16``
+   * - engine ``core_rst_n``, in each engine
+     - 2,477 registers
+     - 4
+     - 310 ``buf_4``, 39 ``buf_8``, 5 and 1 ``buf_16``
+   * - top ``ahb_rst_n``
+     - 46 registers
+     - 2
+     - 6 ``buf_4``, 1 ``buf_8``
+
+At the slow corner the path from the ``core_rst_n`` pin into the
+synchronizer and its bypass takes at most 1.97 ns of its 3 ns bound, most
+of it in delay cells that hold repair added for the shift mode's removal
+check. The release then reaches the last of the top's registers with
+5.00 ns of recovery slack (top-32), and the engine's own release from its
+``core_rst_n`` port leaves 3.92 ns (engine-10).
+
 In test mode (``scan_mode`` high) the core reset bypasses its synchronizer
 and reaches every ``core_clk`` flop directly, so the tester controls it
 cycle by cycle. It is then timed as a recovery check against ``core_clk``
-with 10 ns of the 40 ns period (20.7 ns of slack at the slow corner,
-top-19). In functional operation ``scan_mode`` must be tied low, because the
+with 10 ns of the 40 ns period (24.8 ns of slack at the slow corner,
+top-32). In functional operation ``scan_mode`` must be tied low, because the
 release of the core reset would otherwise be asynchronous to ``core_clk``.
 
 Port timing
@@ -396,10 +749,10 @@ earlier than the mean clock arrival.
 
 ``scan_mode`` and ``scan_en`` are held constant in both modes (see Scan).
 The formatter's read answers exactly 4 cycles after the request, and the
-register port's reads take one wait state and its writes none. At top-19
-the worst output left 2.61 ns of setup slack at the slow corner
-(``fmt_band_valid``) and 0.161 ns of hold slack at the fast corner
-(``ahb_hrdata[22]``).
+register port's reads take one wait state and its writes none. At top-32
+the worst output left 2.452 ns of setup slack at the slow corner
+(``fmt_band_valid``) and 0.165 ns of hold slack at the fast corner
+(``ahb_hrdata[18]``).
 
 Power
 -----
@@ -409,7 +762,7 @@ cells, the SRAMs' ``VDD!`` and ``VDDARRAY!`` pins and the engines all hang on
 ``VDD`` inside the block. The supply is 1.2 V nominal, and the slow corner
 is signed off at 1.08 V.
 
-.. list-table:: Supply pins (top-19 LEF)
+.. list-table:: Supply pins (top-32 LEF)
    :header-rows: 1
    :widths: 10 90
 
@@ -446,39 +799,39 @@ top, since the drops of the two levels add.
      - run
    * - inside an engine, from its Metal5 pins
      - 1%
-     - 0.246 mV, 0.021%
-     - 0.273 mV, 0.023%
-     - engine-7
+     - 0.385 mV, 0.032%
+     - 0.373 mV, 0.031%
+     - engine-10
    * - top, from the TopMetal2 pins, worst cell
      - 2%
-     - 0.586 mV, 0.049%
-     - 0.401 mV, 0.033%
-     - top-19
+     - 0.440 mV, 0.037%
+     - 0.432 mV, 0.036%
+     - top-32
    * - top and engine together, worst engine
      - 3%
-     - 0.556 mV, 0.046%
-     - 0.583 mV, 0.049%
-     - top-18 and engine-7, IR budget check of ``make signoff`` at 87bde6c
+     - 0.689 mV, 0.057%
+     - 0.677 mV, 0.056%
+     - top-32 and engine-10, IR budget check of ``make signoff`` at 1efba40
 
 By its budget the block takes the whole 3% of each rail, measured from its
-pins. By measurement it takes at most 0.586 mV (0.049%) on either rail, so a
-chip that holds 3% from its supply to every cell can give its own grid up to
-the block's pins about 35.4 mV (2.95%) on each rail at this workload. The
-figure assumes every strap at ideal supply along its whole length. A chip
-that feeds the straps only at their west and east ends must count the drop
-along them, up to 1.35 mm from an end, in its own share. No drop was
+pins. By measurement it takes at most 0.689 mV (0.057%) on either rail, so
+a chip that holds 3% from its supply to every cell can give its own grid up
+to the block's pins about 35.3 mV (2.94%) on each rail at this workload.
+The figure assumes every strap at ideal supply along its whole length. A
+chip that feeds the straps only at their west and east ends must count the
+drop along them, up to 1.35 mm from an end, in its own share. No drop was
 computed at the slow corner or for peak current.
 
 Workload power
 ~~~~~~~~~~~~~~
 
-The sustained workload (``test=workload``, 111.4 us of four bands at full
-rate) takes 39.6 mW at the typical corner, about 33 mA from ``VDD``
-(top-19). Of that, 31.8 mW is in the macros, that is the four engines at
-7.77 mW each and the twelve SRAMs, and 2.69 mW in the top's clock tree. Each
-engine is counted with the power of its own random testbench run
-(engine-7), not with the activity of the top's workload. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+The sustained workload (``test=workload``, 111.4 us at full rate) takes
+39.47 mW at the typical corner, about 33 mA from ``VDD`` (top-32). Of that,
+32.08 mW is in the macros, that is the four engines at 7.83 mW each and the
+twelve SRAMs, and 2.40 mW in the top's clock tree. Each engine is counted
+with the power of its own random testbench run (engine-10), not with the
+activity of the top's workload. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 Fill and density
 ----------------
@@ -491,12 +844,13 @@ The GDS is written from the final DEF, which holds no fill shapes, with the
 layouts of the kit's cells, the SRAMs and the engines merged in.
 
 Sign-off ran 862 DRC rules at both levels with no violation, but density was
-not checked (engine-7, top-19). Density on every layer is therefore the
-chip's to close, over the whole block, the engines and the SRAMs included.
-Fill that the chip adds also adds wire capacitance that the signed-off
-parasitics do not hold. The top's slack of 0.327 ns for setup at the slow
-corner and 0.129 ns for hold at the fast corner (top-19) is the margin for
-it.
+not checked (engine-10, top-32). At the top, DRC takes the engines and the
+SRAMs as black boxes, and the engine passed on its own. Density on every
+layer is therefore the chip's to close, over the whole block, the engines
+and the SRAMs included. Fill that the chip adds also adds wire capacitance
+that the signed-off parasitics do not hold. The top's slack of 0.538 ns for
+setup at the slow corner and 0.114 ns for hold at the fast corner (top-32)
+is the margin for it.
 
 Scan
 ----
@@ -505,9 +859,10 @@ The block has full scan with 21 chains, each in one clock domain and each
 running from ``scan_in[i]`` to ``scan_out[i]``. The flops are stitched by
 location after global placement, so a chain needs no lock-up latch and no
 chain ends on a synchronizer's first stage. The lengths below come from the
-scan stitch logs of both levels in the build that top-19 signed off, and the
-project's scan shift check passed a pattern unchanged through all 21 chains
-(``make signoff`` at 87bde6c).
+scan stitch logs of both levels in the build of engine-10 and top-32. The
+project's scan shift check, on the netlists stitched after placement,
+passed a pattern unchanged through all 21 chains of the top and the 4 of the
+engine (``make signoff`` at 1efba40).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -558,10 +913,11 @@ cycle the tester lowers ``scan_en`` with ``scan_mode`` still high, and the
 functional paths, closed at 8.68 ns, run at the tester's 40 ns.
 
 The tester's budgets are those of the ``shift`` rows under Port timing,
-10 ns in and out of each 40 ns period. In ``shift`` top-19 left 7.34 ns of
-setup slack at the slow corner and 0.129 ns of hold slack at the fast
-corner. In functional operation the scan ports keep a budget of 2 ns, and
-``scan_mode`` and ``scan_en`` must be tied low.
+10 ns in and out of each 40 ns period. In ``shift`` top-32 left 7.639 ns of
+setup slack at the slow corner and 0.115 ns of hold slack at the fast
+corner, and engine-10 left 24.355 ns and 0.093 ns. In functional operation
+the scan ports keep a budget of 2 ns, and ``scan_mode`` and ``scan_en``
+must be tied low.
 
 The SRAMs' BIST ports are tied off inside the block, so the chip has no
 memory test access to them, and scan does not reach them.
@@ -572,25 +928,41 @@ Known limits
 - Metal density was not checked by DRC and no fill is drawn, so density and
   the timing effect of fill are the chip's (see Fill and density).
 - The static drop assumes ideal supplies along every TopMetal2 strap and the
-  typical corner's power (see Static drop).
+  typical corner's workload power (see Static drop).
 - The top's sign-off times the engines by their Liberty views. Flat timing
   across the hierarchy is the project's own check, and it passed (see
   Engine clock pins).
+- The hand-off SPEF is the project's own extraction, not sign-off's. It
+  reads the top's clock tree about 0.1 ns faster, and its slacks agree with
+  sign-off's within 0.061 ns (see Views).
 - ``scan_mode`` and ``scan_en`` are constants in both signed-off modes, so
   their own paths, and capture with ``scan_mode`` high and ``scan_en`` low,
-  were not timed at sign-off. The layout's timing repair gave ``scan_en``
-  a buffer tree of four levels, timed with 2 ns of input delay at the
-  functional period (top-18 layout).
-- The release of the core reset is the top's worst setup path, 0.327 ns at
-  the slow corner (top-18 and top-19), after a chain of up to 28 repair
-  buffers.
-- No testbench writes a second error clear while one is in flight, and no
-  testbench sets the band count's Gray bits 14 and 15, so BAND_COUNT above
-  16,383 bands is untested.
+  were not timed at sign-off.
+- The top's global routing ends with 2 tracks of overflow on 2 gcell edges
+  before detailed routing (top-32), which the detailed router closes with
+  no violation. Over the runs that brought in the reset trees and the wider
+  dispatcher band, the overflow ranged from 0 to 99 tracks with changes
+  that add no wire to the congested area, and each setting was run once
+  with one placement seed.
+- Two control mutants of the top survive: a stall of the dispatcher that
+  never holds in the built design, and an acknowledge of the error clear
+  without reset, whose outcomes the interface allows for some phase between
+  the two clocks. One engine mutant survives, which is equivalent.
+- A register file whose merged error clear starts before the acknowledge
+  of the clear in progress has fallen passes every testbench. With the two
+  clocks at 115.2 MHz and 50 MHz it still works at the ports.
+- BAND_COUNT's Gray bits 14 and 15 and its wrap are read only by the band
+  count bench at 65,537 bands, which ``make signoff`` runs in its bench
+  monitor check and sign-off's own bench list leaves out.
 - The interface's cycle bounds across the two clocks were tested only at
   115.2 MHz and 50 MHz (see Between the two clocks).
-- The equivalence of the routed netlists with the RTL is proved except for
-  166 compare points at the top and 1,279 in the engine, which rest on
-  20,000 cycles of random simulation (top-19, engine-7).
+- Sign-off's RTL comparison leaves 1,277 compare points in the engine and
+  166 at the top to 20,000 cycles of random simulation (engine-10, top-32).
+  The project's own equivalence check proved both final netlists equal to
+  the RTL in the same ``make signoff``.
+- The sign-off runs were made without sign-off's release option. By the
+  top's own bench alone, which binds at a release, line coverage is 100%,
+  branch coverage 98.3%, and 96.7% of all mutants and 90% of control
+  mutants are caught (top-32).
 - The workload power leaves out glitch power, and counts each engine with
   its own testbench's activity (see Workload power).
