@@ -55,7 +55,7 @@ An empty field was not measured in that run.
        the flow is not the cause, and their proof by the project's own
        equivalence check
    * - ``top_closure.rst``
-     - engine-8 to engine-10, top-20 to top-32
+     - engine-8 to engine-11, top-20 to top-33
      - the reset trees, the last global-route overflow, the frozen top
        core, and the release run of ``make signoff``
 

@@ -41,3 +41,5 @@ top-30,rast_top,fill,0.640,0.0,,4,,,,top_closure.rst
 top-31,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst
 engine-10,rast_engine,sign-off,0.803,0.0,0.093,0,0,340855,62,top_closure.rst
 top-32,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst
+engine-11,rast_engine,sign-off,0.803,0.0,0.093,0,0,340855,62,top_closure.rst
+top-33,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst

@@ -1,7 +1,7 @@
 Reset distribution and the last global-route overflow
 =====================================================
 
-Runs engine-8 to engine-10 and top-20 to top-32.
+Runs engine-8 to engine-11 and top-20 to top-33.
 
 Core reset
 ----------
@@ -242,7 +242,15 @@ top-31's and engine-9's layouts exactly (engine-10, top-32)::
 
 The shortest engine stage was 82% of the period (e3), both final netlists
 proved equal to the RTL, and all 24 hand-off read-backs lay within
-0.061 ns of sign-off's slacks.
+0.061 ns of sign-off's slacks. ``signoff run --release`` on that build, each
+level with its own output folder, gave the same figures (engine-11,
+top-33)::
+
+   SIGNOFF PASS rast_engine: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS rast_top: 32 passed; not applicable: frozen, rebuilt
+   note: survivor 22 (all): rtl/lib/sync_2ff.sv:13: u_ahb_regs.u_sync_core.first_stage[13] stuck at 0
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
 
 What was not checked
 --------------------
