@@ -74,7 +74,21 @@ global_route -end_incremental
 # The incremental router routes only what repair changed, around the wires already there, and left
 # 143 tracks of overflow in the top's west column where a full route left 96. Every net is routed
 # again from the start, so detailed routing gets the guides of a full route.
-global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+# The router writes the congestion report only when a gcell overflows, so the first route's report
+# goes first, and the count that detailed routing checks is written either way.
+set congestion_report $build/reports/global_route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+set overflows 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflows [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+set count [open $build/reports/global_route_overflow.txt w]
+puts $count $overflows
+close $count
+puts "global route overflow: $overflows gcell edges"
 
 # Antennas
 # The diodes go in now, while the routes can still make way for them.
