@@ -222,14 +222,29 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
-# Layout pictures for the documents, drawn from each level's GDS
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# Layout pictures for the documents, drawn from each level's final layout: the placement coloured
+# by unit with the SRAMs and engines outlined (LEVEL_placement.png, and LEVEL.png at the README's
+# size), and the routing with a colour and a panel for each metal (LEVEL_routing.png). The committed
+# pictures were drawn from `make all` at b1b6e94, whose design and flow are those of release 1.0.
+rast_engine_routing_width := 1400
+rast_top_routing_width := 2000
 
-doc/images/%.png: $(BUILD)/%/final.gds flow/common/picture.py
-	$(PYTHON_EXE) flow/common/picture.py --gds $< --layers $(KIT_LAYERS) --out $@
+# picture KIND LEVEL WIDTH
+picture = $(PYTHON_EXE) flow/common/picture.py --picture $(1) --level $(2) --width $(3) \
+  --def $(BUILD)/$(2)/final.def --gds $(BUILD)/$(2)/final.gds --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(addprefix --lef ,$(call level_setting,$(2),macro_lefs)) --out $@
+
+$(foreach level,$(LEVELS),doc/images/$(level).png): doc/images/%.png: $(BUILD)/%/final.def flow/common/picture.py
+	$(call picture,placement,$*,800)
+
+$(foreach level,$(LEVELS),doc/images/$(level)_placement.png): doc/images/%_placement.png: $(BUILD)/%/final.def flow/common/picture.py
+	$(call picture,placement,$*,1400)
+
+$(foreach level,$(LEVELS),doc/images/$(level)_routing.png): doc/images/%_routing.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def flow/common/picture.py
+	$(call picture,routing,$*,$($*_routing_width))
 
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_placement.png doc/images/$(level)_routing.png)
 
 # Checks
 SIGNOFF_OUT := $(BUILD)/signoff_runs

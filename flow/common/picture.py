@@ -1,33 +1,404 @@
-# Layout picture of a level's GDS, for the documents
+# Layout pictures of a level's final layout: placement coloured by unit, and routing by layer
 import argparse
+import re
+import sys
+from collections import Counter, defaultdict
 
+import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--gds", required=True)
-parser.add_argument("--layers", required=True, help="the kit's layer properties")
+parser.add_argument("--picture", required=True, choices=["placement", "routing"])
+parser.add_argument("--level", required=True, choices=["rast_engine", "rast_top"])
+parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
+parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the cells' sizes")
+parser.add_argument("--gds", help="the level's final GDS, for the routing picture")
+parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--out", required=True)
-parser.add_argument("--width", type=int, default=800)
 args = parser.parse_args()
 
-view = lay.LayoutView()
-view.load_layout(args.gds, True)
-view.load_layer_props(args.layers)
-view.max_hier()
+# Units of each level, by instance name in the RTL
+UNITS = {
+    "rast_engine": [
+        ("setup", "u_setup.", 0x1f77b4),
+        ("sequencer", "u_sequencer.", 0xff7f0e),
+        ("lanes", "g_lane[", 0x2ca02c),
+        ("bitmap", "u_bitmap.", 0xd62728),
+        ("drain", "u_drain.", 0x9467bd),
+    ],
+    "rast_top": [
+        ("stream receiver", "u_prim_rx.", 0x1f77b4),
+        ("setup", "u_setup.", 0xff7f0e),
+        ("store", "u_prim_store.", 0x2ca02c),
+        ("binner", "u_binner.", 0xd62728),
+        ("dispatcher", "u_dispatcher.", 0x9467bd),
+        ("band writer", "u_band_writer.", 0x8c564b),
+        ("read port", "u_read_port.", 0xe377c2),
+        ("register file", "u_ahb_regs.", 0x17becf),
+        ("band control", "u_band_ctrl.", 0xbcbd22),
+    ],
+}
+OTHER = ("other", 0x9a9a9a)
+MACRO_COLOUR = 0x505050
+ENGINE_COLOUR = 0x202060
+TEXT_COLOUR = 0x000000
 
-# Metal2 and Metal3 only: they show the cells' pins and the signal routes, where the supply straps
-# above, the rails and the fill cells' outlines would cover the placement.
-# The kit's properties draw both in near the same red, so each gets its own colour here.
-colours = {"Metal2.drawing": 0x3a7bd5, "Metal3.drawing": 0xe8a33d}
-for layer in view.each_layer():
-    layer.visible = layer.name in colours
-    if layer.visible:
-        layer.fill_color = colours[layer.name]
-        layer.frame_color = colours[layer.name]
-        layer.dither_pattern = 0
-view.set_config("background-color", "#ffffff")
-view.zoom_fit()
-size = view.active_cellview().layout().top_cell().dbbox()
-height = int(args.width * size.height() / size.width())
-view.save_image(args.out, args.width, height)
-print(f"picture: {args.out}, {args.width} x {height}")
+# Routing layers with their GDS drawing layer
+METALS = [
+    ("Metal1", 8, 0x9fb7d0),
+    ("Metal2", 10, 0x1f5fd6),
+    ("Metal3", 30, 0x2ca02c),
+    ("Metal4", 50, 0xf08c00),
+    ("Metal5", 67, 0xd62728),
+    ("TopMetal1", 126, 0x8e44ad),
+    ("TopMetal2", 134, 0x5d3a1a),
+]
+
+# The view's dither patterns
+SOLID = 0
+HOLLOW = 1
+HATCHED = 5
+
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap|tap)")
+SEQUENTIAL_CELL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
+SRAM = re.compile(r"^RM_IHPSG13_")
+ENGINE = "rast_engine"
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro is not None:
+                sizes[macro] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes
+
+
+def def_statements(path, section):
+    """Statements of one DEF section, each as its list of words."""
+    inside = False
+    words = []
+    for line in open(path):
+        if not inside:
+            inside = line.startswith(section + " ")
+            continue
+        if line.startswith("END " + section):
+            return
+        for word in line.split():
+            if word == ";":
+                if words:
+                    yield words
+                words = []
+            else:
+                words.append(word)
+    sys.exit(f"picture: {path} has no complete {section} section")
+
+
+def read_def(path):
+    units = None
+    die = None
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        if line.startswith("DIEAREA"):
+            numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+            die = db.Box(numbers[0], numbers[1], numbers[2], numbers[3])
+            break
+    if units != 1000 or die is None:
+        sys.exit(f"picture: {path} has no DIEAREA, or units other than 1000 a micron")
+
+    components = {}
+    for words in def_statements(path, "COMPONENTS"):
+        name = words[1].replace("\\", "")
+        status = [word for word in words if word in ("PLACED", "FIXED")]
+        if not status:
+            sys.exit(f"picture: component {name} is not placed")
+        place = words.index(status[0])
+        components[name] = (words[2], int(words[place + 2]), int(words[place + 3]), words[place + 5])
+
+    # Only the connections, which come before a net's first property
+    nets = []
+    for words in def_statements(path, "NETS"):
+        pins = []
+        position = 2
+        while position + 3 < len(words) and words[position] == "(":
+            if words[position + 1] != "PIN":
+                pins.append(words[position + 1].replace("\\", ""))
+            position += 4
+        nets.append(pins)
+    return die, components, nets
+
+
+def cell_box(sizes, master, x, y, orient):
+    if master not in sizes:
+        sys.exit(f"picture: no LEF size for {master}")
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.Box(x, y, x + width, y + height)
+
+
+def assign_units(level, components, nets):
+    """Unit of every placed logic cell and SRAM.
+
+    Registers, clock gates, SRAMs and the tie cells of a register's reset value keep their
+    hierarchical names in the flat netlist, so they take the unit of their name, and a register of
+    no unit's name is "other" (the level's own registers and synchronizers). Every other cell (logic,
+    buffers and inverters of the repair and of the clock, reset and scan trees, antenna diodes) takes
+    the unit with the most votes among the cells that share a net with it, counted in rounds outward
+    from the named cells: each neighbour given a unit in an earlier round votes 1 / (pins on the net
+    - 1) for it. Nets of more than 64 pins are left out, since a net that wide spans units and says
+    nothing of any one. A cell that no round reaches is "other".
+    """
+    unit_of = {}
+    open_cells = set()
+    for name, (master, _, _, _) in components.items():
+        if FILL_CELL.match(master) or master == ENGINE:
+            continue
+        named = [unit for unit, prefix, _ in UNITS[level] if name.startswith(prefix)]
+        if named:
+            unit_of[name] = named[0]
+        elif SEQUENTIAL_CELL.match(master) or SRAM.match(master):
+            unit_of[name] = OTHER[0]
+        else:
+            open_cells.add(name)
+
+    neighbours = defaultdict(list)
+    for pins in nets:
+        if 2 <= len(pins) <= 64:
+            weight = 1.0 / (len(pins) - 1)
+            for pin in pins:
+                neighbours[pin].extend((other, weight) for other in pins if other != pin)
+
+    rounds = 0
+    while open_cells:
+        found = {}
+        for name in open_cells:
+            votes = Counter()
+            for other, weight in neighbours[name]:
+                if other in unit_of:
+                    votes[unit_of[other]] += weight
+            if votes:
+                found[name] = max(sorted(votes), key=lambda unit: votes[unit])
+        if not found:
+            break
+        unit_of.update(found)
+        open_cells -= found.keys()
+        rounds += 1
+    for name in open_cells:
+        unit_of[name] = OTHER[0]
+    return unit_of, rounds, sorted(open_cells)
+
+
+# Texts are drawn in the view's stroke font, whose letters advance about 0.77 of their size.
+ADVANCE = 0.8
+
+
+def add_text(cell, layer, text, x, y, size, centred):
+    label = db.Text(text, db.Trans(int(x), int(y)))
+    label.size = int(size)
+    label.halign = db.Text.HAlignCenter if centred else db.Text.HAlignLeft
+    label.valign = db.Text.VAlignCenter
+    cell.shapes(layer).insert(label)
+
+
+def label_box(cell, layer, text, box, largest):
+    """Writes text into box, split at the hierarchy's dots into as few lines as fit."""
+    parts = text.split(".")
+    size = largest
+    while True:
+        per_line = max(1, int(box.width() * 0.9 / (ADVANCE * size)))
+        lines = []
+        for part in parts:
+            if lines and len(lines[-1]) + 1 + len(part) <= per_line:
+                lines[-1] += "." + part
+            else:
+                lines.append(part)
+        fits = max(len(line) for line in lines) <= per_line and len(lines) * size * 1.4 <= box.height() * 0.9
+        if fits or size < box.height() / 50:
+            break
+        size = int(size * 0.9)
+    for number, line in enumerate(lines):
+        y = box.center().y + (len(lines) / 2 - number - 0.5) * size * 1.4
+        add_text(cell, layer, line, box.center().x, y, size, True)
+
+
+def add_legend(cell, left, top, size, entries, text_layer):
+    """Colour squares with their names below (left, top), entries as (layer, name); gives the right edge."""
+    for number, (layer, name) in enumerate(entries):
+        y = top - size - number * int(size * 1.9)
+        cell.shapes(layer).insert(db.Box(left, y, left + int(size * 1.6), y + size))
+        add_text(cell, text_layer, name, left + size * 2.2, y + size / 2, size, False)
+    return int(left + size * 2.2 + max(len(name) for _, name in entries) * ADVANCE * size)
+
+
+def add_outlines(cell, components, sizes, macro_layer, engine_layer, text_layer):
+    """SRAMs and engines, each labelled with its instance name."""
+    for name, (master, x, y, orient) in components.items():
+        if master == ENGINE or SRAM.match(master):
+            box = cell_box(sizes, master, x, y, orient)
+            cell.shapes(engine_layer if master == ENGINE else macro_layer).insert(box)
+            label_box(cell, text_layer, name, box, int(box.height() * (0.12 if master == ENGINE else 0.25)))
+
+
+def style(view, layout, layer, fill, frame, dither, width=1, places=None):
+    properties = lay.LayerProperties()
+    properties.source = f"{layout.get_info(layer).layer}/{layout.get_info(layer).datatype}@1"
+    if places:
+        properties.trans = places
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = dither
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+
+
+# Texts take no width, since the view marks the origin of a wider one with a dot.
+def save(view, extent, out, width):
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("text-font", "2")
+    view.set_config("apply-text-trans", "true")
+    margin = int(extent.width() * 0.01)
+    target = extent.enlarged(margin, margin).to_dtype(0.001)
+    height = int(width * target.height() / target.width())
+    view.save_image_with_options(out, width, height, 0, 1, 0, target, False)
+    print(f"picture: {out}, {width} x {height}")
+
+
+die, components, nets = read_def(args.def_file)
+sizes = read_sizes(args.lef)
+masters = {master for master, _, _, _ in components.values()}
+view = lay.LayoutView()
+
+# Placement by unit
+if args.picture == "placement":
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(args.level)
+    unit_of, rounds, unreached = assign_units(args.level, components, nets)
+    colours = [(unit, colour) for unit, _, colour in UNITS[args.level]] + [OTHER]
+    unit_layers = {unit: layout.layer(100 + number, 0) for number, (unit, _) in enumerate(colours)}
+    die_layer = layout.layer(200, 0)
+    macro_layer = layout.layer(201, 0)
+    engine_layer = layout.layer(202, 0)
+    text_layer = layout.layer(203, 0)
+
+    top.shapes(die_layer).insert(die)
+    counts = Counter()
+    for name, (master, x, y, orient) in components.items():
+        if name in unit_of and not SRAM.match(master):
+            top.shapes(unit_layers[unit_of[name]]).insert(cell_box(sizes, master, x, y, orient))
+            counts[unit_of[name]] += 1
+    add_outlines(top, components, sizes, macro_layer, engine_layer, text_layer)
+    print(f"picture: {sum(counts.values())} cells, units given in {rounds} rounds")
+    print(f"picture: {len(unreached)} cells reached no named cell: {' '.join(unreached[:8])}")
+    for unit, _ in colours:
+        print(f"picture: {unit}: {counts[unit]} cells")
+
+    entries = [(unit_layers[unit], f"{unit} ({counts[unit]:,})") for unit, _ in colours]
+    if any(SRAM.match(master) for master in masters):
+        entries.append((macro_layer, "SRAM"))
+    if ENGINE in masters:
+        entries.append((engine_layer, "engine"))
+    size = int(max(die.width(), die.height()) * 0.012)
+    right = add_legend(top, die.right + int(die.width() * 0.03), die.top, size, entries, text_layer)
+    extent = db.Box(die.left, die.bottom, right + size, die.top)
+
+    # Listed last is drawn on top
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    style(view, layout, die_layer, 0xffffff, 0x000000, HOLLOW)
+    for unit, colour in colours:
+        style(view, layout, unit_layers[unit], colour, colour, SOLID)
+    style(view, layout, macro_layer, 0xc8c8c8, MACRO_COLOUR, SOLID, 2)
+    style(view, layout, engine_layer, 0xdcdcec, ENGINE_COLOUR, SOLID, 2)
+    style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
+
+# Routing by layer
+else:
+    if not args.gds:
+        sys.exit("picture: the routing picture needs --gds")
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+
+    # The cells' and SRAMs' own shapes would cover the wires, so they are emptied. What is left is
+    # the level's routing and power grid, with the same of its hardened blocks.
+    hidden = set()
+    for master in masters - {ENGINE}:
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"picture: {args.gds} has no cell {master}")
+        hidden.add(cell.cell_index())
+        hidden.update(cell.called_cells())
+    for index in hidden:
+        layout.cell(index).clear_shapes()
+
+    metal_layers = [(name, layout.layer(number, 0), colour) for name, number, colour in METALS]
+    die_layer = layout.layer(1000, 0)
+    macro_layer = layout.layer(1001, 0)
+    engine_layer = layout.layer(1002, 0)
+    text_layer = layout.layer(1003, 0)
+    top.shapes(die_layer).insert(die)
+    add_outlines(top, components, sizes, macro_layer, engine_layer, text_layer)
+
+    # Beside the full picture, a panel of each layer alone at under a third of the scale, in a grid
+    # of three by three whose last place holds the legend. The grid goes below a wide level and right of a square
+    # one. The view draws a panel by a transformation of the layer's entry.
+    width = die.width()
+    height = die.height()
+    gap = int(max(width, height) * 0.04)
+    below = width > 2 * height
+    title = int(height * (0.03 if below else 0.02))
+    scale = 1 / 3 - 2 * title / height
+    corners = []
+    for place in range(9):
+        column = place % 3
+        row = place // 3
+        if below:
+            corners.append((die.left + column * width / 3, die.bottom - gap - (row + 1) * height / 3))
+        else:
+            corners.append((die.right + gap + column * width / 3, die.top - (row + 1) * height / 3))
+    places = [db.DCplxTrans(scale, 0, False, (x - scale * die.left) / 1000, (y - scale * die.bottom) / 1000) for x, y in corners]
+    for (name, layer, _), (x, y) in zip(metal_layers, corners):
+        empty = top.begin_shapes_rec(layer).at_end()
+        add_text(top, text_layer, name + (" (not used)" if empty else ""), x, y + scale * height + title, title, False)
+    legend_layers = [layout.layer(1100 + number, 0) for number in range(len(metal_layers))]
+    legend_x, legend_y = corners[len(metal_layers)]
+    entries = [(legend_layer, name) for legend_layer, (name, _, _) in zip(legend_layers, metal_layers)]
+    size = min(title, int(height / 3 / (len(entries) * 1.9 + 1)))
+    add_legend(top, int(legend_x), int(legend_y + height / 3), size, entries, text_layer)
+    if below:
+        extent = db.Box(die.left, int(die.bottom - gap - height), die.right, die.top)
+    else:
+        extent = db.Box(die.left, die.bottom, int(die.right + gap + width), die.top)
+
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    outlines = [db.DCplxTrans()] + places[: len(metal_layers)]
+    style(view, layout, die_layer, 0xffffff, 0x000000, HOLLOW, 1, outlines)
+    # The thick top metals carry only the supply, in wide straps, so they are hatched to leave the
+    # signal layers below them in sight.
+    for (name, layer, colour), legend_layer in zip(metal_layers, legend_layers):
+        dither = HATCHED if name.startswith("TopMetal") else SOLID
+        style(view, layout, layer, colour, colour, dither, 0 if dither == HATCHED else 1)
+        style(view, layout, legend_layer, colour, colour, dither)
+    for (name, layer, colour), place in zip(metal_layers, places):
+        style(view, layout, layer, colour, colour, SOLID, 1, [place])
+    style(view, layout, macro_layer, 0xffffff, MACRO_COLOUR, HOLLOW, 2, outlines)
+    style(view, layout, engine_layer, 0xffffff, ENGINE_COLOUR, HOLLOW, 2, outlines)
+    style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
+
+save(view, extent, args.out, args.width)
