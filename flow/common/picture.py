@@ -261,7 +261,6 @@ def style(view, layout, layer, fill, frame, dither, width=1, places=None):
     view.insert_layer(view.end_layers(), properties)
 
 
-# Texts take no width, since the view marks the origin of a wider one with a dot.
 def save(view, extent, out, width):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -301,7 +300,8 @@ if args.picture == "placement":
             counts[unit_of[name]] += 1
     add_outlines(top, components, sizes, macro_layer, engine_layer, text_layer)
     print(f"picture: {sum(counts.values())} cells, units given in {rounds} rounds")
-    print(f"picture: {len(unreached)} cells reached no named cell: {' '.join(unreached[:8])}")
+    if unreached:
+        print(f"picture: {len(unreached)} cells reached no named cell, such as {' '.join(unreached[:4])}")
     for unit, _ in colours:
         print(f"picture: {unit}: {counts[unit]} cells")
 
@@ -323,6 +323,7 @@ if args.picture == "placement":
         style(view, layout, unit_layers[unit], colour, colour, SOLID)
     style(view, layout, macro_layer, 0xc8c8c8, MACRO_COLOUR, SOLID, 2)
     style(view, layout, engine_layer, 0xdcdcec, ENGINE_COLOUR, SOLID, 2)
+    # Texts take no line width, since the view marks the origin of a wider text with a dot.
     style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
 
 # Routing by layer
