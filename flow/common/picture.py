@@ -210,8 +210,8 @@ def add_text(cell, layer, text, x, y, size, centred):
     cell.shapes(layer).insert(label)
 
 
-def label_box(cell, layer, text, box, largest):
-    """Writes text into box, split at the hierarchy's dots into as few lines as fit."""
+def label_box(cell, layer, text, box, largest, backing=None):
+    """Writes text into box, split at the hierarchy's dots into as few lines as fit, on a backing box if given."""
     parts = text.split(".")
     size = largest
     while True:
@@ -226,6 +226,10 @@ def label_box(cell, layer, text, box, largest):
         if fits or size < box.height() / 50:
             break
         size = int(size * 0.9)
+    if backing is not None:
+        half_width = int((max(len(line) for line in lines) * ADVANCE + 0.6) * size / 2)
+        half_height = int((len(lines) * 1.4 + 0.3) * size / 2)
+        cell.shapes(backing).insert(db.Box(box.center().x - half_width, box.center().y - half_height, box.center().x + half_width, box.center().y + half_height))
     for number, line in enumerate(lines):
         y = box.center().y + (len(lines) / 2 - number - 0.5) * size * 1.4
         add_text(cell, layer, line, box.center().x, y, size, True)
@@ -240,13 +244,13 @@ def add_legend(cell, left, top, size, entries, text_layer):
     return int(left + size * 2.2 + max(len(name) for _, name in entries) * ADVANCE * size)
 
 
-def add_outlines(cell, components, sizes, macro_layer, engine_layer, text_layer):
+def add_outlines(cell, components, sizes, macro_layer, engine_layer, text_layer, backing=None):
     """SRAMs and engines, each labelled with its instance name."""
     for name, (master, x, y, orient) in components.items():
         if master == ENGINE or SRAM.match(master):
             box = cell_box(sizes, master, x, y, orient)
             cell.shapes(engine_layer if master == ENGINE else macro_layer).insert(box)
-            label_box(cell, text_layer, name, box, int(box.height() * (0.12 if master == ENGINE else 0.25)))
+            label_box(cell, text_layer, name, box, int(box.height() * (0.12 if master == ENGINE else 0.25)), backing)
 
 
 def style(view, layout, layer, fill, frame, dither, width=1, places=None):
@@ -351,8 +355,9 @@ else:
     macro_layer = layout.layer(1001, 0)
     engine_layer = layout.layer(1002, 0)
     text_layer = layout.layer(1003, 0)
+    backing_layer = layout.layer(1004, 0)
     top.shapes(die_layer).insert(die)
-    add_outlines(top, components, sizes, macro_layer, engine_layer, text_layer)
+    add_outlines(top, components, sizes, macro_layer, engine_layer, text_layer, backing_layer)
 
     # Beside the full picture, a panel of each layer alone at under a third of the scale, in a grid
     # of three by three whose last place holds the legend. The grid goes below a wide level and right of a square
@@ -400,6 +405,7 @@ else:
         style(view, layout, layer, colour, colour, SOLID, 1, [place])
     style(view, layout, macro_layer, 0xffffff, MACRO_COLOUR, HOLLOW, 2, outlines)
     style(view, layout, engine_layer, 0xffffff, ENGINE_COLOUR, HOLLOW, 2, outlines)
+    style(view, layout, backing_layer, 0xffffff, 0xffffff, SOLID)
     style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
 
 save(view, extent, args.out, args.width)
