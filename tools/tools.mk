@@ -22,3 +22,6 @@ export FLOW_TOOL_SETUP := tools/layout_session.tcl
 
 # Bench builds for the project's bench monitor check, which take Verilator's options
 BENCH_COMPILER := poppy verilate
+
+# unit_synthesize LEVEL OUT FILES: synthesis with the module hierarchy kept, for the unit accounting
+unit_synthesize = gatesyn tools/unit_synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
