@@ -235,6 +235,9 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 include scripts/checks.mk
 
+# Cells, area, registers and workload power by unit
+include scripts/accounting.mk
+
 # Sign-off of every level from a clean build, engine first since the top's run reads the engine's,
 # then the project's own checks. Every step runs; the target fails if any of them failed.
 .PHONY: signoff

@@ -1,0 +1,311 @@
+"""Cells, area, registers and workload power of each unit of a level, from its hierarchical netlist."""
+
+import argparse
+import csv
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Modules that the RTL keeps behind wrappers, counted at the top as one unit of their own
+WRAPPERS = ["clock_gate", "sync_2ff", "reset_sync", "sram_*"]
+
+FIELDS = ["level", "kind", "unit", "instances", "cells", "area_um2", "registers", "power_mw"]
+
+
+class AccountingError(Exception):
+    pass
+
+
+def read_liberty(paths):
+    """Area and kind of every cell: register, clock gate or other."""
+    cells = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+            if match:
+                name = match.group(1)
+                cells[name] = {"area": None, "kind": "logic"}
+                continue
+            if name is None:
+                continue
+            match = re.match(r"\s*area\s*:\s*([\d.eE+-]+)", line)
+            if match and cells[name]["area"] is None:
+                cells[name]["area"] = float(match.group(1))
+            elif re.match(r"\s*clock_gating_integrated_cell\s*:", line):
+                cells[name]["kind"] = "clock_gate"
+            elif re.match(r"\s*(ff|latch|ff_bank|latch_bank)\s*\(", line) and cells[name]["kind"] == "logic":
+                cells[name]["kind"] = "register"
+    for name, cell in cells.items():
+        if cell["area"] is None:
+            raise AccountingError(f"cell {name} has no area in the Liberty")
+    return cells
+
+
+def read_netlist(path):
+    """Instances of each module as (module or cell, instance name)."""
+    modules = {}
+    current = None
+    statement = ""
+    keywords = {"input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri", "endmodule"}
+    for line in Path(path).read_text().splitlines():
+        if current is None:
+            match = re.match(r"\s*module\s+(\S+?)\s*[(;]", line)
+            if match:
+                current = match.group(1)
+                modules[current] = []
+                statement = "" if ";" in line else line
+            continue
+        if statement:
+            statement += " " + line
+            if ";" in line:
+                statement = ""
+            continue
+        if re.match(r"\s*endmodule\b", line):
+            current = None
+            continue
+        match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", line)
+        if match and match.group(1) not in keywords:
+            modules[current].append((match.group(1), match.group(2).lstrip("\\")))
+        if ";" not in line and not re.match(r"\s*$", line):
+            statement = line
+    return modules
+
+
+def base_module(name):
+    """The module of the RTL that a variant of it was built from (m$1, m__hash)."""
+    return re.sub(r"(\$\d+|__[0-9a-f]{6,})+$", "", name)
+
+
+def is_wrapper(module):
+    return any(fnmatch.fnmatch(base_module(module), pattern) for pattern in WRAPPERS)
+
+
+def walk(modules, module, path, wrapper, leaves):
+    for child, name in modules[module]:
+        child_path = path + [(name, child)]
+        if child in modules:
+            walk(modules, child, child_path, wrapper or is_wrapper(child), leaves)
+        else:
+            leaves.append((child_path, wrapper))
+
+
+def unit_of(path, wrapper, macros, blocks, top, keep_wrappers):
+    """Unit of a leaf cell at this path, with the label and the name of the instance it belongs to."""
+    cell = path[-1][1]
+    if cell in blocks:
+        return "block", cell, None, path[-1][0]
+    if cell in macros:
+        return "macro", cell, None, "/".join(name for name, _ in path)
+    if keep_wrappers and wrapper:
+        depth = next(index for index, (_, module) in enumerate(path) if is_wrapper(module))
+        member = "/".join(name for name, _ in path[:depth + 1])
+        return "unit", "wrappers", base_module(path[depth][1]), member
+    if len(path) == 1 or is_wrapper(path[0][1]):
+        return "unit", f"glue ({top})", None, None
+    return "unit", base_module(path[0][1]), path[0][0], path[0][0]
+
+
+def account(args):
+    library = read_liberty(args.liberty)
+    modules = read_netlist(args.netlist)
+    if args.top not in modules:
+        raise AccountingError(f"no module {args.top} in {args.netlist}")
+    leaves = []
+    walk(modules, args.top, [], False, leaves)
+    if not leaves:
+        raise AccountingError(f"no cells under {args.top} in {args.netlist}")
+
+    power = read_power(args.power) if args.power else None
+    blocks = set(args.block or [])
+    macros = {name for name in library if any(fnmatch.fnmatch(name, pattern) for pattern in args.macro)}
+
+    rows = defaultdict(lambda: {"instances": set(), "cells": 0, "area": 0.0, "registers": 0, "power": 0.0})
+    matched = 0
+    for path, wrapper in leaves:
+        cell = path[-1][1]
+        if cell not in library and cell not in blocks:
+            raise AccountingError(f"cell {cell} of {'/'.join(name for name, _ in path)} is in no Liberty")
+        kind, unit, label, member = unit_of(path, wrapper, macros, blocks, args.top, args.wrappers)
+        keys = [(kind, unit)]
+        if label is not None:
+            keys.append(("instance", f"{unit} {label}"))
+        leaf_name = "/".join(name for name, _ in path)
+        for key in keys:
+            row = rows[key]
+            if member is not None:
+                row["instances"].add(member)
+            if cell in blocks:
+                continue
+            row["cells"] += 1
+            row["area"] += library[cell]["area"]
+            row["registers"] += library[cell]["kind"] == "register"
+            if power is not None and leaf_name in power:
+                row["power"] += power[leaf_name]
+        if power is not None and leaf_name in power:
+            matched += 1
+        elif power is not None and cell not in blocks:
+            raise AccountingError(f"no power for {leaf_name} in {args.power}")
+
+    for spec in args.block_figures or []:
+        name, path = spec.split("=", 1)
+        fill_block(rows, name, path)
+
+    return rows, power, matched
+
+
+def read_power(path):
+    """Total power of each leaf instance, in mW, from the timer's instance report."""
+    power = {}
+    scale = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*unit\s+(\S+)", line)
+        if match:
+            scale = {"W": 1e3, "mW": 1.0, "uW": 1e-3, "nW": 1e-6}.get(match.group(1))
+            if scale is None:
+                raise AccountingError(f"unknown power unit {match.group(1)} in {path}")
+            continue
+        match = re.match(r"\s*leaf\s+(\S+)\s+(\S+)\s*$", line)
+        if match:
+            if scale is None:
+                raise AccountingError(f"power before its unit in {path}")
+            power[match.group(1)] = float(match.group(2)) * scale
+    if not power:
+        raise AccountingError(f"no instance power in {path}")
+    return power
+
+
+def fill_block(rows, name, path):
+    """A hardened block counts with the totals of its own level's accounting, once per instance."""
+    total = None
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["kind"] == "total":
+                total = row
+    if total is None:
+        raise AccountingError(f"no total row in {path}")
+    row = rows[("block", name)]
+    count = len(row["instances"])
+    if count == 0:
+        raise AccountingError(f"no instance of {name} in the netlist")
+    row["cells"] = count * int(total["cells"])
+    row["area"] = count * float(total["area_um2"])
+    row["registers"] = count * int(total["registers"])
+    row["power"] = count * float(total["power_mw"]) if total["power_mw"] else 0.0
+
+
+def flat_count(path):
+    """Cells of the flat synthesis without macros and hardened blocks, as its counts file lists them."""
+    cells = 0
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s+(\d+)\s+[\d.]+\s+(\S+)$", line)
+        if match and match.group(2).startswith("sg13g2_"):
+            cells += int(match.group(1))
+    if cells == 0:
+        raise AccountingError(f"no cell counts in {path}")
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="pattern of macro cells")
+    parser.add_argument("--block", action="append", help="hardened block cell")
+    parser.add_argument("--block-figures", action="append", help="BLOCK=CSV of the block's own accounting")
+    parser.add_argument("--wrappers", action="store_true", help="count wrappers as a unit of their own")
+    parser.add_argument("--power", help="leaf power report of the timer")
+    parser.add_argument("--flat-counts", required=True, help="cell counts of the level's flat synthesis")
+    parser.add_argument("--csv", required=True)
+    parser.add_argument("--table", required=True)
+    args = parser.parse_args()
+
+    try:
+        rows, power, matched = account(args)
+        flat = flat_count(args.flat_counts)
+    except (AccountingError, OSError) as error:
+        print(f"unit accounting: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    write_outputs(args, rows, power, matched, flat)
+    return 0
+
+
+def write_outputs(args, rows, power, matched, flat):
+    units = [(key, row) for key, row in rows.items() if key[0] in ("unit", "block", "macro")]
+    own = [row for key, row in units if key[0] == "unit"]
+    total = {
+        "cells": sum(row["cells"] for row in own),
+        "area": sum(row["area"] for row in own),
+        "registers": sum(row["registers"] for row in own),
+        "power": sum(row["power"] for key, row in units),
+    }
+    with_power = power is not None
+    repeated = {unit for (kind, unit), row in rows.items() if kind == "unit" and len(row["instances"]) > 1}
+
+    def record(kind, unit, row, instances):
+        return {
+            "level": args.level, "kind": kind, "unit": unit, "instances": instances,
+            "cells": row["cells"], "area_um2": f"{row['area']:.1f}", "registers": row["registers"],
+            "power_mw": f"{row['power']:.4f}" if with_power else "",
+        }
+
+    records = []
+    for (kind, unit), row in sorted(rows.items(), key=lambda item: (item[0][0] != "unit", item[0][1])):
+        if kind == "instance" and unit.split()[0] not in repeated:
+            continue
+        records.append(record(kind, unit, row, len(row["instances"]) or 1))
+    records.append(record("total", f"{args.level} standard cells", total, 1))
+
+    Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
+    with open(args.csv, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(records)
+
+    lines = [f"Unit accounting of {args.level}", ""]
+    header = f"{'unit':<34} {'inst':>5} {'cells':>7} {'area um2':>11} {'share':>6} {'regs':>6} {'power mW':>9} {'share':>6}"
+    listed = [(key, row) for key, row in units]
+    all_area = sum(row["area"] for key, row in listed)
+    all_power = sum(row["power"] for key, row in listed)
+
+    def line(name, row):
+        area_share = 100 * row["area"] / all_area if all_area else 0
+        power_text = f"{row['power']:9.3f} {100 * row['power'] / all_power:5.1f}%" if with_power and all_power else f"{'':>9} {'':>6}"
+        return (f"{name:<34} {len(row['instances']) or 1:>5} {row['cells']:>7} {row['area']:>11.1f} "
+                f"{area_share:5.1f}% {row['registers']:>6} {power_text}")
+
+    for title, measure in [("by area", "area"), ("by power", "power")]:
+        if measure == "power" and not with_power:
+            lines += ["Ranked by power: not run (no activity given)", ""]
+            continue
+        lines += [f"Ranked {title}", header]
+        for key, row in sorted(listed, key=lambda item: -item[1][measure]):
+            lines.append(line(key[1], row))
+        lines.append("")
+
+    lanes = sorted(((key, row) for key, row in rows.items() if key[0] == "instance" and key[1].split()[0] in repeated),
+                   key=lambda item: item[0][1])
+    if lanes:
+        lines += ["Instances of repeated units", header]
+        for key, row in lanes:
+            lines.append(line(key[1], row))
+        lines.append("")
+
+    lines.append(f"standard cells of the level: {total['cells']} cells, {total['area']:.1f} um2, "
+                 f"{total['registers']} registers")
+    lines.append(f"flat synthesis of the level: {flat} cells, so the kept hierarchy has "
+                 f"{total['cells'] - flat:+d} ({100 * (total['cells'] - flat) / flat:+.2f}%)")
+    if with_power:
+        lines.append(f"workload power of the level with its macros and blocks: {all_power:.3f} mW "
+                     f"({matched} cells with a figure)")
+    Path(args.table).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
