@@ -25,3 +25,6 @@ BENCH_COMPILER := poppy verilate
 
 # unit_synthesize LEVEL OUT FILES: synthesis with the module hierarchy kept, for the unit accounting
 unit_synthesize = gatesyn tools/unit_synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
+
+# Zero-delay simulation of a netlist and its bench with a VCD of every pin, for the workload power by unit
+WORKLOAD_SIMULATOR := poppy sim -f {files} --top {top} -nospecify -vcd {vcd}
