@@ -1,5 +1,6 @@
 # Unit accounting of each level: cells, area and registers from a synthesis that keeps the module
-# hierarchy, and workload power by unit
+# hierarchy, and power by unit at the typical corner from a simulation of that netlist in the workload
+# run that sign-off's power check takes
 
 ACCOUNTING := $(BUILD)/accounting
 KIT_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,6 +17,16 @@ rast_top_accounting_options := --wrappers --block rast_engine --block-figures ra
 rast_engine_accounting_needs :=
 rast_top_accounting_needs := $(ACCOUNTING)/rast_engine.csv
 
+# The top's workload runs its engines as RTL, and times them by the views that its synthesis reads.
+rast_engine_activity_options :=
+rast_top_activity_options := --block designs/rast_engine.json
+rast_engine_power_liberty :=
+rast_top_power_liberty := $(BUILD)/rast_engine/synthesis_views/rast_engine_typical.lib
+POWER_CELLS := $(KIT_LIBRARY)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+bench_top = $(shell python3 -c 'import json; print(json.load(open("designs/$(1).json"))["bench"]["top"])')
+bench_files = $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("designs/$(1).json"))["bench"]["files"] for f in sorted(glob.glob(p))))')
+
 .PHONY: accounting $(foreach level,$(LEVELS),accounting-$(level))
 accounting: $(foreach level,$(LEVELS),accounting-$(level))
 
@@ -25,11 +36,24 @@ $$(ACCOUNTING)/$(1)/units.v: $$($(1)_build)/synth.v $$($(1)_files) tools/unit_sy
 	@mkdir -p $$(@D)
 	$$(call unit_synthesize,$(1),$$(@D),$$($(1)_files))
 
-$$(ACCOUNTING)/$(1).csv: $$(ACCOUNTING)/$(1)/units.v $$($(1)_accounting_needs) scripts/unit_accounting.py
+$$(ACCOUNTING)/$(1)/activity/workload.vcd: $$(ACCOUNTING)/$(1)/units.v $$(call bench_files,$(1)) designs/$(1).json \
+  signoff/$(1).toml scripts/workload_activity.py
+	python3 scripts/workload_activity.py --design designs/$(1).json --configuration signoff/$(1).toml \
+	  --simulator '$$(WORKLOAD_SIMULATOR)' --netlist $$< $$($(1)_activity_options) --out $$(@D)
+
+$$(ACCOUNTING)/$(1)/power.txt: $$(ACCOUNTING)/$(1)/units.v $$(ACCOUNTING)/$(1)/activity/workload.vcd scripts/unit_power.tcl
+	POWER_NETLIST=$$< POWER_TOP=$(1) POWER_REPORT=$$@ POWER_SDC=constraints/$(1).func.sdc \
+	  POWER_LIBERTY="$$(POWER_CELLS) $$(call sram_liberty,$(1),typ_1p20V_25C) $$($(1)_power_liberty)" \
+	  POWER_SCOPE=$$(call bench_top,$(1))/dut POWER_VCD=$$(ACCOUNTING)/$(1)/activity/workload.vcd \
+	  sta -no_init -no_splash -threads $$(THREADS) -exit scripts/unit_power.tcl > $$(ACCOUNTING)/$(1)/power.log 2>&1 \
+	  || { tail -20 $$(ACCOUNTING)/$(1)/power.log; rm -f $$@; false; }
+	@grep "^unit power" $$(ACCOUNTING)/$(1)/power.log
+
+$$(ACCOUNTING)/$(1).csv: $$(ACCOUNTING)/$(1)/units.v $$(ACCOUNTING)/$(1)/power.txt $$($(1)_accounting_needs) scripts/unit_accounting.py
 	python3 scripts/unit_accounting.py --level $(1) --top $(1) --netlist $$< \
 	  --liberty $$(ACCOUNTING_CELLS) $$(addprefix --liberty ,$$(call sram_liberty,$(1),slow_1p08V_125C)) --macro 'RM_*' \
 	  $$($(1)_accounting_options) --flat-counts $$($(1)_build)/synth_counts.txt \
-	  --csv $$@ --table $$(ACCOUNTING)/$(1).txt
+	  --power $$(ACCOUNTING)/$(1)/power.txt --csv $$@ --table $$(ACCOUNTING)/$(1).txt
 
 accounting-$(1): $$(ACCOUNTING)/$(1).csv
 endef

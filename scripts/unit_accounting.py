@@ -182,10 +182,10 @@ def fill_block(rows, name, path):
     total = None
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            if row["kind"] == "total":
+            if row["kind"] == "level":
                 total = row
     if total is None:
-        raise AccountingError(f"no total row in {path}")
+        raise AccountingError(f"no level row in {path}")
     row = rows[("block", name)]
     count = len(row["instances"])
     if count == 0:
@@ -238,12 +238,17 @@ def main():
 def write_outputs(args, rows, power, matched, flat):
     units = [(key, row) for key, row in rows.items() if key[0] in ("unit", "block", "macro")]
     own = [row for key, row in units if key[0] == "unit"]
-    total = {
-        "cells": sum(row["cells"] for row in own),
-        "area": sum(row["area"] for row in own),
-        "registers": sum(row["registers"] for row in own),
-        "power": sum(row["power"] for key, row in units),
-    }
+    def sum_of(members):
+        return {
+            "instances": set(),
+            "cells": sum(row["cells"] for row in members),
+            "area": sum(row["area"] for row in members),
+            "registers": sum(row["registers"] for row in members),
+            "power": sum(row["power"] for row in members),
+        }
+
+    total = sum_of(own)
+    level = sum_of([row for key, row in units])
     with_power = power is not None
     repeated = {unit for (kind, unit), row in rows.items() if kind == "unit" and len(row["instances"]) > 1}
 
@@ -259,7 +264,8 @@ def write_outputs(args, rows, power, matched, flat):
         if kind == "instance" and unit.split()[0] not in repeated:
             continue
         records.append(record(kind, unit, row, len(row["instances"]) or 1))
-    records.append(record("total", f"{args.level} standard cells", total, 1))
+    records.append(record("total", "standard cells", total, 1))
+    records.append(record("level", "with macros and blocks", level, 1))
 
     Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
     with open(args.csv, "w", newline="") as handle:
@@ -301,8 +307,8 @@ def write_outputs(args, rows, power, matched, flat):
     lines.append(f"flat synthesis of the level: {flat} cells, so the kept hierarchy has "
                  f"{total['cells'] - flat:+d} ({100 * (total['cells'] - flat) / flat:+.2f}%)")
     if with_power:
-        lines.append(f"workload power of the level with its macros and blocks: {all_power:.3f} mW "
-                     f"({matched} cells with a figure)")
+        lines.append(f"workload power of the standard cells: {total['power']:.3f} mW, and with the macros and "
+                     f"blocks: {level['power']:.3f} mW ({matched} cells with a figure)")
     Path(args.table).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
