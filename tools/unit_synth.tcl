@@ -26,9 +26,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Every module stays, with logic optimised across the borders as in the flat run and each cell then
-# placed in the module that its logic came from
-set_keep_hierarchy -all -across
+# Every module stays with the ports of its text and is built once on its own, so that each cell
+# belongs to the module whose RTL made it. With -across, logic moved over the borders: the lanes'
+# squares and compares landed in the bitmap module, about 6,000 cells away from their unit.
+set_keep_hierarchy -all -ports
 
 set boxes {}
 foreach block $hard_blocks {
