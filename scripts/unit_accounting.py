@@ -196,16 +196,20 @@ def fill_block(rows, name, path):
     row["power"] = count * float(total["power_mw"]) if total["power_mw"] else 0.0
 
 
-def flat_count(path):
-    """Cells of the flat synthesis without macros and hardened blocks, as its counts file lists them."""
+def flat_count(path, library):
+    """Cells and registers of the flat synthesis without macros and hardened blocks, as its counts file lists them."""
     cells = 0
+    registers = 0
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^\s+(\d+)\s+[\d.]+\s+(\S+)$", line)
         if match and match.group(2).startswith("sg13g2_"):
+            if match.group(2) not in library:
+                raise AccountingError(f"cell {match.group(2)} of {path} is in no Liberty")
             cells += int(match.group(1))
+            registers += int(match.group(1)) * (library[match.group(2)]["kind"] == "register")
     if cells == 0:
         raise AccountingError(f"no cell counts in {path}")
-    return cells
+    return cells, registers
 
 
 def main():
@@ -226,7 +230,7 @@ def main():
 
     try:
         rows, power, matched = account(args)
-        flat = flat_count(args.flat_counts)
+        flat = flat_count(args.flat_counts, read_liberty(args.liberty))
     except (AccountingError, OSError) as error:
         print(f"unit accounting: FAIL: {error}", file=sys.stderr)
         return 1
@@ -304,8 +308,10 @@ def write_outputs(args, rows, power, matched, flat):
 
     lines.append(f"standard cells of the level: {total['cells']} cells, {total['area']:.1f} um2, "
                  f"{total['registers']} registers")
-    lines.append(f"flat synthesis of the level: {flat} cells, so the kept hierarchy has "
-                 f"{total['cells'] - flat:+d} ({100 * (total['cells'] - flat) / flat:+.2f}%)")
+    cells, registers = flat
+    lines.append(f"flat synthesis of the level: {cells} cells and {registers} registers, so the kept hierarchy has "
+                 f"{total['cells'] - cells:+d} cells ({100 * (total['cells'] - cells) / cells:+.2f}%) and "
+                 f"{total['registers'] - registers:+d} registers")
     if with_power:
         lines.append(f"workload power of the standard cells: {total['power']:.3f} mW, and with the macros and "
                      f"blocks: {level['power']:.3f} mW ({matched} cells with a figure)")
