@@ -47,8 +47,9 @@ unit figures need the strict borders, and they cost a little more area.
      - +67 cells (+0.39%), +8 registers
 
 The engine's difference is logic that can no longer be shared or simplified
-across a module border, most of it in the lanes, whose steps and run sums
-now arrive as plain ports. The top's eight extra registers capture bits 15:14
+across a module border, since no constant passes one. Lane 0's step, for
+example, is the constant bias, and its lane is still built like the others.
+The top's eight extra registers capture bits 15:14
 of the bin entries, which are always zero and which the dispatcher never
 reads. The flat synthesis removes them.
 
@@ -363,10 +364,10 @@ gave it 6.91 mW without parasitics and 8.13 mW with the flow's extracted
 parasitics. The routed netlist's clock tree, scan flops and buffers add
 0.24 mW to the synthesized one, and its wires add 1.22 mW. Sign-off's own
 extraction gives 7.83 mW. At the top the clock tree alone is 2.40 mW of the
-difference. The SRAMs agree to the 0.01 mW that the notes give, since
-their power is in their pins. The unit shares are therefore shares of cell power, and a unit
-with long wires, such as the dispatcher's record buses, is worth more than
-its share here.
+difference. The SRAMs agree to the 0.01 mW that the notes give, since their
+power comes from their pin activity alone. The unit shares are therefore
+shares of cell power, and a unit with long wires, such as the dispatcher's
+record buses, is worth more than its share here.
 
 What was not run
 ----------------
