@@ -10,6 +10,17 @@ sdc = ["constraints/rast_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/rast_engine.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rast_engine.capture.sdc"]
+
+# Capture runs at the tester's rate, as shift does in the locked limits; this mode has no entry there.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
 # Port budgets, derived from the top floorplan in the functional constraints
 [[timing.port]]
 name = ["rec_*"]
@@ -36,7 +47,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 

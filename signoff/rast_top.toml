@@ -22,6 +22,24 @@ sdc = ["constraints/rast_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rast_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rast_top.capture.sdc"]
+
+# Capture runs at the tester's rate with the tester's port budgets, as shift does in the locked limits;
+# this mode has no entry there.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Scan ports keep the engines' 2 ns budget in the functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -113,7 +131,7 @@ reason = "asserted at once from outside, released through the core's reset synch
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizer, so the tester drives every core flop's reset directly"
 
 # Scan
