@@ -159,7 +159,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # parasitics of each corner and constraints of each mode at each corner, and the clock figures
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 
 # handoff_rules LEVEL
 define handoff_rules
@@ -197,7 +197,7 @@ $$($(1)_handoff_spef) &: $$($(1)_build)/final.odb flow/common/parasitics.tcl flo
 
 # Constraints, one session for each mode and corner on that corner's parasitics
 $$($(1)_handoff_sdc): $$($(1)_handoff)/$(1).%.sdc: $$($(1)_build)/final.odb $$($(1)_handoff_spef) $$($(1)_layout_needs) \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/common/handoff_sdc.tcl flow/common/handoff_libs.tcl
+  $$(foreach mode,$$(HANDOFF_MODES),constraints/$(1).$$(mode).sdc) flow/common/handoff_sdc.tcl flow/common/handoff_libs.tcl
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_STAGE=handoff FLOW_HANDOFF_DIR=$$($(1)_handoff) \
 	  FLOW_HANDOFF_WORK=$$($(1)_handoff_work) FLOW_BLOCK_VIEWS=$$(BUILD) FLOW_MODE=$$(basename $$*) FLOW_CORNER=$$(subst .,,$$(suffix $$*)) \
 	  $$(call layout,flow/common/handoff_sdc.tcl,$$($(1)_handoff_work)/$(1).$$*.log)

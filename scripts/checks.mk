@@ -89,7 +89,7 @@ check-handoff:
 	@mkdir -p $(CHECKS)/handoff
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
-	  for mode in func shift; do \
+	  for mode in $(HANDOFF_MODES); do \
 	    for corner in slow typical fast; do \
 	      READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_HANDOFF=$(READBACK_HANDOFF) \
 	      READBACK_SIGNOFF=$(SIGNOFF_OUT)/$$level \
