@@ -56,10 +56,10 @@ $(foreach level,$(CHECK_LEVELS),check-reset-$(level)): check-reset-%:
 	python3 scripts/reset_check.py --design designs/$*.json --simulator '$(FOUR_STATE_SIMULATOR)' \
 	  --out $(CHECKS)/reset/$*
 
-# Flat timing of the routed top with its engines, both modes at the slow and fast corners
+# Flat timing of the routed top with its engines, every mode at the slow and fast corners
 check-flat-timing:
 	status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
 	    FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_ENGINE_PARASITICS=$(FLAT_ENGINE_PARASITICS) \
