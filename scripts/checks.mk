@@ -56,10 +56,10 @@ $(foreach level,$(CHECK_LEVELS),check-reset-$(level)): check-reset-%:
 	python3 scripts/reset_check.py --design designs/$*.json --simulator '$(FOUR_STATE_SIMULATOR)' \
 	  --out $(CHECKS)/reset/$*
 
-# Flat timing of the routed top with its engines, both modes at the slow and fast corners
+# Flat timing of the routed top with its engines, every mode at the slow and fast corners
 check-flat-timing:
 	status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
 	    FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_ENGINE_PARASITICS=$(FLAT_ENGINE_PARASITICS) \
@@ -89,7 +89,7 @@ check-handoff:
 	@mkdir -p $(CHECKS)/handoff
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
-	  for mode in func shift; do \
+	  for mode in $(HANDOFF_MODES); do \
 	    for corner in slow typical fast; do \
 	      READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_HANDOFF=$(READBACK_HANDOFF) \
 	      READBACK_SIGNOFF=$(SIGNOFF_OUT)/$$level \
