@@ -1,7 +1,8 @@
 // Run sequencer and shared run sums (E2) of the raster engine.
 // The sequencer walks the rows of a record's group span upward and the runs of each row left to right, one run
 // a cycle, and takes the next record in the cycle after its last run. For each run it forms the along, along
-// less length and across sums of the run's first pixel, which every lane then offsets by its own step.
+// less length and across sums of the run's first pixel by steps from the record's first run, and every lane
+// then offsets them by its own step.
 module engine_sequencer
   import rast_pkg::*;
 #(
@@ -22,7 +23,8 @@ module engine_sequencer
   input  logic signed [15:0]       e1_along_direction_y,
   input  logic signed [15:0]       e1_across_direction_x,
   input  logic signed [15:0]       e1_across_direction_y,
-  input  logic [4:0]               e1_tile,
+  input  logic [5:0]               e1_direction_sign_x,
+  input  logic [5:0]               e1_direction_sign_y,
   input  logic [31:0]              e1_column_mask,
   input  logic [5:0]               e1_box_row_low,
   input  logic [5:0]               e1_box_row_high,
@@ -48,15 +50,12 @@ module engine_sequencer
   localparam int LANE_BITS = $clog2(LANES);
 
   // Walk
-  logic                           e1_walk_clk;
-  logic [RUN_BITS-1:0]            e1_run;
-  logic [RUNS_PER_ROW-1:0]        e1_run_select;
-  logic [4:0]                     e1_row;
-  (* keep *) logic [RUN_BITS-1:0] e1_run_along;
-  (* keep *) logic [RUN_BITS-1:0] e1_run_across;
-  (* keep *) logic [4:0]          e1_row_along;
-  (* keep *) logic [4:0]          e1_row_across;
-  logic                           row_done;
+  logic                    e1_walk_clk;
+  logic [RUN_BITS-1:0]     e1_run;
+  logic [RUNS_PER_ROW-1:0] e1_run_select;
+  logic [4:0]              e1_row;
+  logic                    e1_row_first;
+  logic                    row_done;
 
   clock_gate u_e1_gate (
     .clk(core_clk),
@@ -71,64 +70,146 @@ module engine_sequencer
     if (!core_rst_n) begin
       e1_valid <= 1'b0;
       e1_first <= 1'b0;
+      e1_row_first <= 1'b0;
       e1_run <= '0;
       e1_run_select <= '0;
       e1_row <= '0;
-      e1_run_along <= '0;
-      e1_run_across <= '0;
-      e1_row_along <= '0;
-      e1_row_across <= '0;
     end else if (record_valid) begin
       e1_valid <= 1'b1;
       e1_first <= 1'b1;
+      e1_row_first <= 1'b0;
       e1_run <= start_run;
       e1_run_select <= RUNS_PER_ROW'(1) << start_run;
       e1_row <= start_row;
-      e1_run_along <= start_run;
-      e1_run_across <= start_run;
-      e1_row_along <= start_row;
-      e1_row_across <= start_row;
     end else begin
       e1_first <= 1'b0;
+      e1_row_first <= row_done;
       if (row_done) begin
         e1_run <= e1_run_first;
         e1_run_select <= RUNS_PER_ROW'(1) << e1_run_first;
         e1_row <= e1_row + 5'd1;
-        e1_run_along <= e1_run_first;
-        e1_run_across <= e1_run_first;
-        e1_row_along <= e1_row_along + 5'd1;
-        e1_row_across <= e1_row_across + 5'd1;
         if (e1_row == e1_row_last)
           e1_valid <= 1'b0;
       end else begin
         e1_run <= e1_run + 1'b1;
         e1_run_select <= e1_run_select << 1;
-        e1_run_along <= e1_run_along + 1'b1;
-        e1_run_across <= e1_run_across + 1'b1;
       end
     end
   end
 
-  // Run sums, each product with its own copy of the run and row
-  logic signed [10:0] column_along;
-  logic signed [10:0] column_across;
-  logic signed [5:0]  row_along;
-  logic signed [5:0]  row_across;
-  logic signed [26:0] step_along;
-  logic signed [26:0] step_across;
+  // Run sums by steps
+  // The record's sums are those of its first run, so a run adds the column step to the run before it, and
+  // the first run of a row adds the row step to the first run of the row before. The steps take their sign
+  // extension from copies of the direction signs, two for each adder, so that no sign bit drives a whole adder.
+  logic signed [28:0] e2_row_along;
+  logic signed [29:0] e2_row_along_end;
+  logic signed [28:0] e2_row_across;
+  logic signed [28:0] column_step_along;
+  logic signed [29:0] column_step_along_end;
+  logic signed [28:0] column_step_across;
+  logic signed [28:0] row_step_along;
+  logic signed [29:0] row_step_along_end;
+  logic signed [28:0] row_step_across;
+  logic signed [28:0] next_row_along;
+  logic signed [29:0] next_row_along_end;
+  logic signed [28:0] next_row_across;
+  logic signed [28:0] next_run_along;
+  logic signed [29:0] next_run_along_end;
+  logic signed [28:0] next_run_across;
   logic signed [28:0] run_along;
   logic signed [29:0] run_along_end;
   logic signed [28:0] run_across;
 
-  assign column_along = signed'({1'b0, e1_tile, e1_run_along, LANE_BITS'(0)});
-  assign column_across = signed'({1'b0, e1_tile, e1_run_across, LANE_BITS'(0)});
-  assign row_along = signed'({1'b0, e1_row_along});
-  assign row_across = signed'({1'b0, e1_row_across});
-  assign step_along = 27'(column_along) * 27'(e1_along_direction_x) + 27'(row_along) * 27'(e1_along_direction_y);
-  assign step_across = 27'(column_across) * 27'(e1_across_direction_y) - 27'(row_across) * 27'(e1_across_direction_x);
-  assign run_along = e1_along + 29'(step_along);
-  assign run_along_end = e1_along_end + 30'(step_along);
-  assign run_across = e1_across + 29'(step_across);
+  always_comb begin
+    column_step_along = 29'(e1_along_direction_x) << LANE_BITS;
+    column_step_along_end = 30'(e1_along_direction_x) << LANE_BITS;
+    column_step_across = 29'(e1_across_direction_y) << LANE_BITS;
+    row_step_along = 29'(e1_along_direction_y);
+    row_step_along_end = 30'(e1_along_direction_y);
+    row_step_across = 29'(e1_across_direction_x);
+    for (int i = 15 + LANE_BITS; i < 29; i++) begin
+      column_step_along[i] = e1_direction_sign_x[i < 23 + LANE_BITS / 2 ? 0 : 1];
+      column_step_across[i] = e1_direction_sign_y[i < 23 + LANE_BITS / 2 ? 4 : 5];
+    end
+    for (int i = 15 + LANE_BITS; i < 30; i++)
+      column_step_along_end[i] = e1_direction_sign_x[i < 23 + LANE_BITS / 2 ? 2 : 3];
+    for (int i = 15; i < 29; i++) begin
+      row_step_along[i] = e1_direction_sign_y[i < 22 ? 0 : 1];
+      row_step_across[i] = e1_direction_sign_x[i < 22 ? 4 : 5];
+    end
+    for (int i = 15; i < 30; i++)
+      row_step_along_end[i] = e1_direction_sign_y[i < 22 ? 2 : 3];
+  end
+
+  assign next_row_along = e2_row_along + row_step_along;
+  assign next_row_along_end = e2_row_along_end + row_step_along_end;
+  assign next_row_across = e2_row_across - row_step_across;
+  assign next_run_along = e2_along[0] + column_step_along;
+  assign next_run_along_end = e2_along_end[0] + column_step_along_end;
+  assign next_run_across = e2_across[0] + column_step_across;
+
+  // Each select register steers at most fifteen bits
+  (* keep *) logic [5:0] e1_first_select;
+  (* keep *) logic [5:0] e1_row_select;
+
+  always_ff @(posedge e1_walk_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e1_first_select <= '0;
+      e1_row_select <= '0;
+    end else if (record_valid) begin
+      e1_first_select <= '1;
+      e1_row_select <= '0;
+    end else begin
+      e1_first_select <= '0;
+      e1_row_select <= {6{row_done}};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 29; i++) begin
+      if (e1_first_select[i / 15])
+        run_along[i] = e1_along[i];
+      else if (e1_row_select[i / 15])
+        run_along[i] = next_row_along[i];
+      else
+        run_along[i] = next_run_along[i];
+      if (e1_first_select[4 + i / 15])
+        run_across[i] = e1_across[i];
+      else if (e1_row_select[4 + i / 15])
+        run_across[i] = next_row_across[i];
+      else
+        run_across[i] = next_run_across[i];
+    end
+    for (int i = 0; i < 30; i++) begin
+      if (e1_first_select[2 + i / 15])
+        run_along_end[i] = e1_along_end[i];
+      else if (e1_row_select[2 + i / 15])
+        run_along_end[i] = next_row_along_end[i];
+      else
+        run_along_end[i] = next_run_along_end[i];
+    end
+  end
+
+  logic e2_row_clk;
+
+  clock_gate u_e2_row_gate (
+    .clk(core_clk),
+    .enable(e1_valid && (e1_first || e1_row_first)),
+    .test_enable(scan_en),
+    .gated_clk(e2_row_clk)
+  );
+
+  always_ff @(posedge e2_row_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e2_row_along <= '0;
+      e2_row_along_end <= '0;
+      e2_row_across <= '0;
+    end else begin
+      e2_row_along <= run_along;
+      e2_row_along_end <= run_along_end;
+      e2_row_across <= run_across;
+    end
+  end
 
   // Run stage registers
   logic e2_clk;

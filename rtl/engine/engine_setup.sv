@@ -1,5 +1,5 @@
-// Per-record setup (E1): the record's along and across sums at the center of band pixel (0, 0), in sixteenths
-// of the exact sums, the tile's column mask, the rectangle's row bounds and the run range for the sequencer.
+// Per-record setup (E1): the record's along and across sums at the center of the first pixel of its first run,
+// in sixteenths of the exact sums, the tile's column mask, the rectangle's row bounds and the run range for the sequencer.
 // Every record has at least four runs, so the port register holds it for four cycles and one multiplier forms
 // the four products in turn. The coefficients load in the fourth cycle, together with the sequencer.
 module engine_setup
@@ -13,8 +13,8 @@ module engine_setup
   input  logic                     scan_en,
 
   input  logic                     record_valid,
-  input  logic signed [15:0]       start_x,
-  input  logic signed [15:0]       start_y,
+  input  logic signed [16:0]       start_x,
+  input  logic signed [16:0]       start_y,
   input  logic signed [15:0]       direction_x,
   input  logic signed [15:0]       direction_y,
   input  logic [LEN_BITS-1:0]      length,
@@ -39,12 +39,13 @@ module engine_setup
   (* keep *) output logic signed [15:0] e1_along_direction_y,
   (* keep *) output logic signed [15:0] e1_across_direction_x,
   (* keep *) output logic signed [15:0] e1_across_direction_y,
+  (* keep *) output logic [5:0]     e1_direction_sign_x,
+  (* keep *) output logic [5:0]     e1_direction_sign_y,
   output logic signed [15:0]       e1_lane_direction_x [PAIRS],
   output logic signed [15:0]       e1_lane_direction_y [PAIRS],
   output logic [HALF_BITS-1:0]     e1_radius,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
-  output logic [4:0]               e1_tile,
   output logic [31:0]              e1_column_mask,
   output logic [5:0]               e1_box_row_low,
   output logic [5:0]               e1_box_row_high,
@@ -171,8 +172,8 @@ module engine_setup
   logic signed [28:0] e1_along_hold;
   logic signed [16:0] e1_start_y_negated;
 
-  assign start_x_wide = 17'(start_x);
-  assign start_y_wide = 17'(start_y);
+  assign start_x_wide = start_x;
+  assign start_y_wide = start_y;
 
   always_comb begin
     for (int i = 0; i < 17; i++) begin
@@ -239,7 +240,7 @@ module engine_setup
     if (!core_rst_n)
       e1_start_y_negated <= '0;
     else
-      e1_start_y_negated <= -17'(start_y);
+      e1_start_y_negated <= -start_y;
   end
 
   // E1 coefficients
@@ -261,10 +262,11 @@ module engine_setup
       e1_along_direction_y <= '0;
       e1_across_direction_x <= '0;
       e1_across_direction_y <= '0;
+      e1_direction_sign_x <= '0;
+      e1_direction_sign_y <= '0;
       e1_radius <= '0;
       e1_rectangle <= 1'b0;
       e1_dark <= 1'b0;
-      e1_tile <= '0;
       e1_column_mask <= '0;
       e1_box_row_low <= '0;
       e1_box_row_high <= '0;
@@ -279,10 +281,11 @@ module engine_setup
       e1_along_direction_y <= direction_y;
       e1_across_direction_x <= direction_x;
       e1_across_direction_y <= direction_y;
+      e1_direction_sign_x <= {6{direction_x[15]}};
+      e1_direction_sign_y <= {6{direction_y[15]}};
       e1_radius <= radius;
       e1_rectangle <= rectangle;
       e1_dark <= dark;
-      e1_tile <= tile;
       e1_column_mask <= column_mask;
       e1_box_row_low <= rectangle ? row_bound(box_row_first) : 6'd0;
       e1_box_row_high <= rectangle ? row_bound(box_row_last + 13'sd1) : 6'd32;

@@ -36,6 +36,7 @@ module rast_engine
   localparam int GROUPS = (LANES + 3) / 4;
   localparam int PAIRS = LANES / 2;
   localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1);
+  localparam int LANE_BITS = $clog2(LANES);
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -52,8 +53,8 @@ module rast_engine
   // Port register
   logic                  e0_clk;
   logic                  e0_valid;
-  logic signed [15:0]    e0_start_x;
-  logic signed [15:0]    e0_start_y;
+  logic signed [16:0]    e0_start_x;
+  logic signed [16:0]    e0_start_y;
   logic signed [15:0]    e0_direction_x;
   logic signed [15:0]    e0_direction_y;
   logic [LEN_BITS-1:0]   e0_length;
@@ -65,6 +66,22 @@ module rast_engine
   logic [4:0]            e0_tile;
   logic [2:0]            e0_group_first;
   logic [2:0]            e0_group_last;
+
+  // Start point relative to the first pixel of the record's first run in this tile
+  // The sequencer then steps its sums from run to run by additions alone. A rectangle keeps its box corner,
+  // since its runs need no sums.
+  logic [COL_BITS-1:LANE_BITS] port_column_first;
+  logic [RUN_BITS-1:0]         port_run_first;
+  logic signed [16:0]          port_start_x;
+  logic signed [16:0]          port_start_y;
+
+  assign port_column_first = rec_data[REC_XFIRST + LANE_BITS +: COL_BITS - LANE_BITS];
+  assign port_run_first = port_column_first[9:5] < rec_tile ? '0
+                        : port_column_first[9:5] == rec_tile ? port_column_first[4:LANE_BITS] : '1;
+  assign port_start_x = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SX +: 16]))
+                      : 17'(signed'(rec_data[REC_SX +: 16])) - 17'({rec_tile, port_run_first, LANE_BITS'(0), 4'd0});
+  assign port_start_y = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SY +: 16]))
+                      : 17'(signed'(rec_data[REC_SY +: 16])) - 17'({rec_group_first, 2'd0, 4'd0});
 
   clock_gate u_e0_gate (
     .clk(core_clk),
@@ -89,8 +106,8 @@ module rast_engine
       e0_group_first <= '0;
       e0_group_last <= '0;
     end else begin
-      e0_start_x <= rec_data[REC_SX +: 16];
-      e0_start_y <= rec_data[REC_SY +: 16];
+      e0_start_x <= port_start_x;
+      e0_start_y <= port_start_y;
       e0_direction_x <= rec_data[REC_UX +: 16];
       e0_direction_y <= rec_data[REC_UY +: 16];
       e0_length <= rec_data[REC_LEN +: LEN_BITS];
@@ -117,12 +134,13 @@ module rast_engine
   logic signed [15:0]        e1_along_direction_y;
   logic signed [15:0]        e1_across_direction_x;
   logic signed [15:0]        e1_across_direction_y;
+  logic [5:0]                e1_direction_sign_x;
+  logic [5:0]                e1_direction_sign_y;
   logic signed [15:0]        e1_lane_direction_x [PAIRS];
   logic signed [15:0]        e1_lane_direction_y [PAIRS];
   logic [HALF_BITS-1:0]      e1_radius;
   logic                      e1_rectangle;
   logic                      e1_dark;
-  logic [4:0]                e1_tile;
   logic [31:0]               e1_column_mask;
   logic [5:0]                e1_box_row_low;
   logic [5:0]                e1_box_row_high;
@@ -159,12 +177,13 @@ module rast_engine
     .e1_along_direction_y(e1_along_direction_y),
     .e1_across_direction_x(e1_across_direction_x),
     .e1_across_direction_y(e1_across_direction_y),
+    .e1_direction_sign_x(e1_direction_sign_x),
+    .e1_direction_sign_y(e1_direction_sign_y),
     .e1_lane_direction_x(e1_lane_direction_x),
     .e1_lane_direction_y(e1_lane_direction_y),
     .e1_radius(e1_radius),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
-    .e1_tile(e1_tile),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
     .e1_box_row_high(e1_box_row_high),
@@ -201,7 +220,8 @@ module rast_engine
     .e1_along_direction_y(e1_along_direction_y),
     .e1_across_direction_x(e1_across_direction_x),
     .e1_across_direction_y(e1_across_direction_y),
-    .e1_tile(e1_tile),
+    .e1_direction_sign_x(e1_direction_sign_x),
+    .e1_direction_sign_y(e1_direction_sign_y),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
     .e1_box_row_high(e1_box_row_high),
