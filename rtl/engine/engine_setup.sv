@@ -5,8 +5,7 @@
 module engine_setup
   import rast_pkg::*;
 #(
-  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1),
-  localparam int PAIRS = LANES / 2
+  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1)
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
@@ -41,8 +40,6 @@ module engine_setup
   (* keep *) output logic signed [15:0] e1_across_direction_y,
   (* keep *) output logic [5:0]     e1_direction_sign_x,
   (* keep *) output logic [5:0]     e1_direction_sign_y,
-  output logic signed [15:0]       e1_lane_direction_x [PAIRS],
-  output logic signed [15:0]       e1_lane_direction_y [PAIRS],
   output logic [HALF_BITS-1:0]     e1_radius,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
@@ -293,25 +290,6 @@ module engine_setup
       e1_run_last <= run_last;
       e1_row_last <= {group_end, 2'b11};
     end
-  end
-
-  // One copy of the direction for the steps of every two lanes
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_copy
-    (* keep *) logic signed [15:0] e1_lane_direction_x_copy;
-    (* keep *) logic signed [15:0] e1_lane_direction_y_copy;
-
-    always_ff @(posedge e1_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        e1_lane_direction_x_copy <= '0;
-        e1_lane_direction_y_copy <= '0;
-      end else begin
-        e1_lane_direction_x_copy <= direction_x;
-        e1_lane_direction_y_copy <= direction_y;
-      end
-    end
-
-    assign e1_lane_direction_x[pair] = e1_lane_direction_x_copy;
-    assign e1_lane_direction_y[pair] = e1_lane_direction_y_copy;
   end
 
 endmodule

@@ -34,7 +34,6 @@ module rast_engine
 );
 
   localparam int GROUPS = (LANES + 3) / 4;
-  localparam int PAIRS = LANES / 2;
   localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1);
   localparam int LANE_BITS = $clog2(LANES);
 
@@ -136,8 +135,6 @@ module rast_engine
   logic signed [15:0]        e1_across_direction_y;
   logic [5:0]                e1_direction_sign_x;
   logic [5:0]                e1_direction_sign_y;
-  logic signed [15:0]        e1_lane_direction_x [PAIRS];
-  logic signed [15:0]        e1_lane_direction_y [PAIRS];
   logic [HALF_BITS-1:0]      e1_radius;
   logic                      e1_rectangle;
   logic                      e1_dark;
@@ -179,8 +176,6 @@ module rast_engine
     .e1_across_direction_y(e1_across_direction_y),
     .e1_direction_sign_x(e1_direction_sign_x),
     .e1_direction_sign_y(e1_direction_sign_y),
-    .e1_lane_direction_x(e1_lane_direction_x),
-    .e1_lane_direction_y(e1_lane_direction_y),
     .e1_radius(e1_radius),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
@@ -287,25 +282,39 @@ module rast_engine
   end
 
   // Lane steps, 16 x lane x direction in sixteenths of the exact sums, biased by 2^18
+  // Odd lanes hold their own steps, from the sequencer's direction copies (lanes 1 and 5 from the copies
+  // of the along sums, lanes 3 and 7 from those of the across sums, to share out their fanout). An even
+  // lane's step is twice that of half its lane, so it is the half lane's step shifted, with the bias bit
+  // restored.
   assign lane_offset_along[0] = 19'h40000;
   assign lane_offset_across[0] = 19'h40000;
 
-  for (genvar lane = 1; lane < LANES; lane++) begin : g_offset
+  for (genvar lane = 1; lane < LANES; lane += 2) begin : g_offset
     (* keep *) logic [18:0] e2_offset_along;
     (* keep *) logic [18:0] e2_offset_across;
+    logic signed [15:0]     direction_x;
+    logic signed [15:0]     direction_y;
+
+    assign direction_x = lane % 4 == 1 ? e1_along_direction_x : e1_across_direction_x;
+    assign direction_y = lane % 4 == 1 ? e1_along_direction_y : e1_across_direction_y;
 
     always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         e2_offset_along <= '0;
         e2_offset_across <= '0;
       end else begin
-        e2_offset_along <= 19'(e1_lane_direction_x[lane / 2]) * 19'(lane) + 19'h40000;
-        e2_offset_across <= 19'(e1_lane_direction_y[lane / 2]) * 19'(lane) + 19'h40000;
+        e2_offset_along <= 19'(direction_x) * 19'(lane) + 19'h40000;
+        e2_offset_across <= 19'(direction_y) * 19'(lane) + 19'h40000;
       end
     end
 
     assign lane_offset_along[lane] = e2_offset_along;
     assign lane_offset_across[lane] = e2_offset_across;
+  end
+
+  for (genvar lane = 2; lane < LANES; lane += 2) begin : g_double
+    assign lane_offset_along[lane] = {~lane_offset_along[lane / 2][17], lane_offset_along[lane / 2][16:0], 1'b0};
+    assign lane_offset_across[lane] = {~lane_offset_across[lane / 2][17], lane_offset_across[lane / 2][16:0], 1'b0};
   end
 
   // E3 coefficients
