@@ -9,7 +9,7 @@ module engine_lane
   input  logic                  core_rst_n,
 
   input  logic signed [28:0]    run_along,
-  input  logic signed [29:0]    run_along_end,
+  input  logic signed [29:10]   run_along_end,
   input  logic signed [28:0]    run_across,
   input  logic [18:0]           offset_along,
   input  logic [18:0]           offset_across,
@@ -21,18 +21,17 @@ module engine_lane
 );
 
   // Lane sums, in sixteenths of the exact sums, then in pixels
-  logic signed [28:0] along_sum;
-  logic signed [29:0] along_end_sum;
+  logic               along_carry;
   logic signed [28:0] across_sum;
   logic signed [18:0] along;
   logic signed [19:0] along_end;
   logic signed [18:0] across;
 
-  assign along_sum = run_along + 29'(signed'({1'b0, offset_along}));
-  assign along_end_sum = run_along_end + 30'(signed'({1'b0, offset_along}));
+  // Along and along less length share the carry out of their low ten bits, which are equal.
+  assign along_carry = 1'((11'(run_along[9:0]) + 11'(offset_along[9:0])) >> 10);
+  assign along = 19'(run_along[28:10]) + 19'(offset_along[18:10]) + 19'(along_carry);
+  assign along_end = run_along_end + 20'(offset_along[18:10]) + 20'(along_carry);
   assign across_sum = run_across + 29'(signed'({1'b0, offset_across}));
-  assign along = 19'(along_sum >>> 10);
-  assign along_end = 20'(along_end_sum >>> 10);
   assign across = 19'(across_sum >>> 10);
 
   // Clamp against the segment

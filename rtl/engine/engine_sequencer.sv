@@ -17,7 +17,7 @@ module engine_sequencer
   input  logic [4:0]               start_row,
 
   input  logic signed [28:0]       e1_along,
-  input  logic signed [29:0]       e1_along_end,
+  input  logic signed [29:10]      e1_along_end,
   input  logic signed [28:0]       e1_across,
   input  logic signed [15:0]       e1_along_direction_x,
   input  logic signed [15:0]       e1_along_direction_y,
@@ -38,7 +38,7 @@ module engine_sequencer
   output logic                     e2_valid,
   output logic                     e2_first,
   output logic signed [28:0]       e2_along [GROUPS],
-  output logic signed [29:0]       e2_along_end [GROUPS],
+  output logic signed [29:10]      e2_along_end [GROUPS],
   output logic signed [28:0]       e2_across [GROUPS],
   output logic [LANES-1:0]         e2_lane_mask,
   output logic                     e2_box_row,
@@ -102,30 +102,30 @@ module engine_sequencer
   // the first run of a row adds the row step to the first run of the row before. The steps take their sign
   // extension from copies of the direction signs, two for each adder, so that no sign bit drives a whole adder.
   logic signed [28:0] e2_row_along;
-  logic signed [29:0] e2_row_along_end;
+  logic signed [29:10] e2_row_along_end;
   logic signed [28:0] e2_row_across;
   logic signed [28:0] column_step_along;
-  logic signed [29:0] column_step_along_end;
+  logic signed [29:10] column_step_along_end;
   logic signed [28:0] column_step_across;
   logic signed [28:0] row_step_along;
-  logic signed [29:0] row_step_along_end;
+  logic signed [29:10] row_step_along_end;
   logic signed [28:0] row_step_across;
   logic signed [28:0] next_row_along;
-  logic signed [29:0] next_row_along_end;
+  logic signed [29:10] next_row_along_end;
   logic signed [28:0] next_row_across;
   logic signed [28:0] next_run_along;
-  logic signed [29:0] next_run_along_end;
+  logic signed [29:10] next_run_along_end;
   logic signed [28:0] next_run_across;
   logic signed [28:0] run_along;
-  logic signed [29:0] run_along_end;
+  logic signed [29:10] run_along_end;
   logic signed [28:0] run_across;
 
   always_comb begin
     column_step_along = 29'(e1_along_direction_x) << LANE_BITS;
-    column_step_along_end = 30'(e1_along_direction_x) << LANE_BITS;
+    column_step_along_end = 20'(e1_along_direction_x >>> (10 - LANE_BITS));
     column_step_across = 29'(e1_across_direction_y) << LANE_BITS;
     row_step_along = 29'(e1_along_direction_y);
-    row_step_along_end = 30'(e1_along_direction_y);
+    row_step_along_end = 20'(e1_along_direction_y >>> 10);
     row_step_across = 29'(e1_across_direction_x);
     for (int i = 15 + LANE_BITS; i < 29; i++) begin
       column_step_along[i] = e1_direction_sign_x[i < 23 + LANE_BITS / 2 ? 0 : 1];
@@ -141,11 +141,18 @@ module engine_sequencer
       row_step_along_end[i] = e1_direction_sign_y[i < 22 ? 2 : 3];
   end
 
-  assign next_row_along = e2_row_along + row_step_along;
-  assign next_row_along_end = e2_row_along_end + row_step_along_end;
+  // The along and along less length sums differ by a multiple of 2^10, so they share their low ten bits,
+  // which only the along sums hold.
+  logic [10:0] row_low;
+  logic [10:0] run_low;
+
+  assign row_low = {1'b0, e2_row_along[9:0]} + {1'b0, row_step_along[9:0]};
+  assign run_low = {1'b0, e2_along[0][9:0]} + {1'b0, column_step_along[9:0]};
+  assign next_row_along = {19'(e2_row_along[28:10]) + 19'(row_step_along[28:10]) + 19'(row_low[10]), row_low[9:0]};
+  assign next_row_along_end = e2_row_along_end + row_step_along_end + 20'(row_low[10]);
   assign next_row_across = e2_row_across - row_step_across;
-  assign next_run_along = e2_along[0] + column_step_along;
-  assign next_run_along_end = e2_along_end[0] + column_step_along_end;
+  assign next_run_along = {19'(e2_along[0][28:10]) + 19'(column_step_along[28:10]) + 19'(run_low[10]), run_low[9:0]};
+  assign next_run_along_end = e2_along_end[0] + column_step_along_end + 20'(run_low[10]);
   assign next_run_across = e2_across[0] + column_step_across;
 
   // Each select register steers at most fifteen bits
@@ -180,10 +187,10 @@ module engine_sequencer
       else
         run_across[i] = next_run_across[i];
     end
-    for (int i = 0; i < 30; i++) begin
-      if (e1_first_select[2 + i / 15])
+    for (int i = 10; i < 30; i++) begin
+      if (e1_first_select[2 + (i - 10) / 10])
         run_along_end[i] = e1_along_end[i];
-      else if (e1_row_select[2 + i / 15])
+      else if (e1_row_select[2 + (i - 10) / 10])
         run_along_end[i] = next_row_along_end[i];
       else
         run_along_end[i] = next_run_along_end[i];
@@ -259,7 +266,7 @@ module engine_sequencer
   // One copy of the run sums for every four lanes
   for (genvar group = 0; group < GROUPS; group++) begin : g_copy
     (* keep *) logic signed [28:0] e2_along_copy;
-    (* keep *) logic signed [29:0] e2_along_end_copy;
+    (* keep *) logic signed [29:10] e2_along_end_copy;
     (* keep *) logic signed [28:0] e2_across_copy;
 
     always_ff @(posedge e2_clk or negedge core_rst_n) begin

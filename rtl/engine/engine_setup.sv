@@ -32,7 +32,7 @@ module engine_setup
   output logic [4:0]               start_row,
 
   output logic signed [28:0]       e1_along,
-  output logic signed [29:0]       e1_along_end,
+  output logic signed [29:10]      e1_along_end,
   output logic signed [28:0]       e1_across,
   (* keep *) output logic signed [15:0] e1_along_direction_x,
   (* keep *) output logic signed [15:0] e1_along_direction_y,
@@ -272,7 +272,7 @@ module engine_setup
       e1_row_last <= '0;
     end else begin
       e1_along <= e1_along_hold;
-      e1_along_end <= 30'(e1_along_hold) - 30'(signed'({1'b0, length, 10'b0}));
+      e1_along_end <= 20'(signed'(e1_along_hold[28:10])) - 20'(signed'({1'b0, length}));
       e1_across <= 29'(accumulate >>> 4);
       e1_along_direction_x <= direction_x;
       e1_along_direction_y <= direction_y;

@@ -127,7 +127,7 @@ module rast_engine
   logic [RUN_BITS-1:0]       start_run;
   logic [4:0]                start_row;
   logic signed [28:0]        e1_along;
-  logic signed [29:0]        e1_along_end;
+  logic signed [29:10]       e1_along_end;
   logic signed [28:0]        e1_across;
   logic signed [15:0]        e1_along_direction_x;
   logic signed [15:0]        e1_along_direction_y;
@@ -193,7 +193,7 @@ module rast_engine
   logic                    e2_valid;
   logic                    e2_first;
   logic signed [28:0]      e2_along [GROUPS];
-  logic signed [29:0]      e2_along_end [GROUPS];
+  logic signed [29:10]     e2_along_end [GROUPS];
   logic signed [28:0]      e2_across [GROUPS];
   logic [LANES-1:0]        e2_lane_mask;
   logic                    e2_box_row;
