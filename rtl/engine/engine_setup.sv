@@ -1,5 +1,6 @@
-// Per-record setup (E1): the record's along and across sums at the center of the first pixel of its first run,
-// in sixteenths of the exact sums, the tile's column mask, the rectangle's row bounds and the run range for the sequencer.
+// Per-record setup (E1): the record's along and across sums at the center of the first pixel of its first
+// run, in sixteenths of the exact sums, the tile's column mask, the rectangle's row bounds and the run range
+// for the sequencer. The port register holds the start point less that pixel center.
 // Every record has at least four runs, so the port register holds it for four cycles and one multiplier forms
 // the four products in turn. The coefficients load in the fourth cycle, together with the sequencer.
 module engine_setup
@@ -131,7 +132,6 @@ module engine_setup
   (* keep *) logic [1:0] e1_select_start_y;
   (* keep *) logic [1:0] e1_select_negated;
   (* keep *) logic [1:0] e1_select_direction_y;
-  (* keep *) logic [1:0] e1_select_minus_x;
   (* keep *) logic [3:0] e1_select_accumulator;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -140,14 +140,12 @@ module engine_setup
       e1_select_start_y <= '0;
       e1_select_negated <= '0;
       e1_select_direction_y <= '0;
-      e1_select_minus_x <= '0;
       e1_select_accumulator <= '0;
     end else begin
       e1_step <= {e1_step[1:0], record_valid};
       e1_select_start_y <= {2{record_valid || e1_step[1]}};
       e1_select_negated <= {2{e1_step[1]}};
       e1_select_direction_y <= {2{record_valid || e1_step[0]}};
-      e1_select_minus_x <= {2{e1_step[0]}};
       e1_select_accumulator <= {4{record_valid || e1_step[1]}};
     end
   end
@@ -161,8 +159,6 @@ module engine_setup
   logic signed [16:0] start_y_wide;
   logic signed [16:0] factor_start;
   logic signed [15:0] factor_direction;
-  logic signed [15:0] direction_x_term;
-  logic signed [33:0] constant;
   logic signed [33:0] base;
   logic signed [33:0] accumulate;
   logic signed [33:0] e1_accumulator;
@@ -181,17 +177,12 @@ module engine_setup
       else
         factor_start[i] = start_y_wide[i];
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 16; i++)
       factor_direction[i] = e1_select_direction_y[i / 8] ? direction_y[i] : direction_x[i];
-      direction_x_term[i] = direction_x[i] ^ e1_select_minus_x[i / 8];
-    end
     for (int i = 0; i < 34; i++)
-      base[i] = e1_select_accumulator[i / 9] ? e1_accumulator[i] : constant[i];
+      base[i] = e1_select_accumulator[i / 9] ? e1_accumulator[i] : 1'(i >= 22);
   end
 
-  // 8 uy + 8 ux, or 8 uy - 8 ux from the one's complement of ux and a carry in
-  assign constant = 34'sd8 * 34'(direction_y) + 34'sd8 * 34'(direction_x_term)
-                  + (e1_select_minus_x[0] ? 34'sd8 : 34'sd0) - 34'sd4194304;
   assign accumulate = base - 34'(factor_start) * 34'(factor_direction);
 
   logic e1_multiply_clk;

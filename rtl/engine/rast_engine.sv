@@ -66,9 +66,9 @@ module rast_engine
   logic [2:0]            e0_group_first;
   logic [2:0]            e0_group_last;
 
-  // Start point relative to the first pixel of the record's first run in this tile
-  // The sequencer then steps its sums from run to run by additions alone. A rectangle keeps its box corner,
-  // since its runs need no sums.
+  // Start point less the center of the first pixel of the record's first run in this tile
+  // The setup's sums are then those of that pixel, and the sequencer steps them from run to run by additions
+  // alone. A rectangle keeps its box corner, since its runs need no sums.
   logic [COL_BITS-1:LANE_BITS] port_column_first;
   logic [RUN_BITS-1:0]         port_run_first;
   logic signed [16:0]          port_start_x;
@@ -78,9 +78,9 @@ module rast_engine
   assign port_run_first = port_column_first[9:5] < rec_tile ? '0
                         : port_column_first[9:5] == rec_tile ? port_column_first[4:LANE_BITS] : '1;
   assign port_start_x = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SX +: 16]))
-                      : 17'(signed'(rec_data[REC_SX +: 16])) - 17'({rec_tile, port_run_first, LANE_BITS'(0), 4'd0});
+                      : 17'(signed'(rec_data[REC_SX +: 16])) - 17'({rec_tile, port_run_first, LANE_BITS'(0), 4'd8});
   assign port_start_y = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SY +: 16]))
-                      : 17'(signed'(rec_data[REC_SY +: 16])) - 17'({rec_group_first, 2'd0, 4'd0});
+                      : 17'(signed'(rec_data[REC_SY +: 16])) - 17'({rec_group_first, 2'd0, 4'd8});
 
   clock_gate u_e0_gate (
     .clk(core_clk),
