@@ -21,35 +21,63 @@ module engine_lane
 );
 
   // Lane sums, in sixteenths of the exact sums, then in pixels
-  logic               along_carry;
-  logic signed [28:0] across_sum;
-  logic signed [18:0] along;
-  logic signed [19:0] along_end;
-  logic signed [18:0] across;
+  // A lane adds its step to bits 21:0 of the run sums alone. The step is below 2^19, so the bits above take
+  // at most the carry out of bit 21, and their few tests depend on the run alone, which every lane of a
+  // group shares. Along and along less length share the carry out of their low ten bits, which are equal.
+  logic                 along_carry;
+  logic                 across_carry;
+  logic                 along_high_carry;
+  logic                 along_end_high_carry;
+  logic                 across_high_carry;
+  logic [HALF_BITS-1:0] along_low;
+  logic [HALF_BITS-1:0] along_end_low;
+  logic [HALF_BITS-1:0] across_low;
+  logic [6:0]           along_high;
+  logic [7:0]           along_end_high;
+  logic [6:0]           across_high;
 
-  // Along and along less length share the carry out of their low ten bits, which are equal.
   assign along_carry = 1'((11'(run_along[9:0]) + 11'(offset_along[9:0])) >> 10);
-  assign along = 19'(run_along[28:10]) + 19'(offset_along[18:10]) + 19'(along_carry);
-  assign along_end = run_along_end + 20'(offset_along[18:10]) + 20'(along_carry);
-  assign across_sum = run_across + 29'(signed'({1'b0, offset_across}));
-  assign across = 19'(across_sum >>> 10);
+  assign across_carry = 1'((11'(run_across[9:0]) + 11'(offset_across[9:0])) >> 10);
+  assign {along_high_carry, along_low} = 13'(run_along[21:10]) + 13'(offset_along[18:10]) + 13'(along_carry);
+  assign {along_end_high_carry, along_end_low} = 13'(run_along_end[21:10]) + 13'(offset_along[18:10])
+                                               + 13'(along_carry);
+  assign {across_high_carry, across_low} = 13'(run_across[21:10]) + 13'(offset_across[18:10]) + 13'(across_carry);
+  assign along_high = run_along[28:22];
+  assign along_end_high = run_along_end[29:22];
+  assign across_high = run_across[28:22];
+
+  // Signs and the tests of the high bits, after the carry
+  logic before_start;
+  logic along_high_ones;
+  logic along_end_negative;
+  logic along_end_high_zero;
+  logic beyond_end;
+  logic across_negative;
+  logic across_high_ones;
+  logic across_high_zero;
+
+  assign before_start = along_high[6] ^ (along_high_carry && &along_high[5:0]);
+  assign along_high_ones = along_high_carry ? along_high == 7'h7E : along_high == 7'h7F;
+  assign along_end_negative = along_end_high[7] ^ (along_end_high_carry && &along_end_high[6:0]);
+  assign along_end_high_zero = along_end_high_carry ? along_end_high == 8'hFF : along_end_high == 8'h00;
+  assign beyond_end = !along_end_negative && !(along_end_high_zero && along_end_low == '0);
+  assign across_negative = across_high[6] ^ (across_high_carry && &across_high[5:0]);
+  assign across_high_ones = across_high_carry ? across_high == 7'h7E : across_high == 7'h7F;
+  assign across_high_zero = across_high_carry ? across_high == 7'h7F : across_high == 7'h00;
 
   // Clamp against the segment
-  logic                 before_start;
-  logic                 beyond_end;
+  // A negative sum is outside below -4,095, so where its high bits are not all ones, or where they are and its
+  // low bits are zero (-4,096).
   logic [HALF_BITS-1:0] along_magnitude;
   logic                 along_outside;
 
-  assign before_start = along < 0;
-  assign beyond_end = along_end > 0;
-
   always_comb begin
     if (before_start) begin
-      along_magnitude = -along[11:0];
-      along_outside = along < -19'sd4095;
+      along_magnitude = -along_low;
+      along_outside = !along_high_ones || along_low == '0;
     end else if (beyond_end) begin
-      along_magnitude = along_end[11:0];
-      along_outside = along_end > 20'sd4095;
+      along_magnitude = along_end_low;
+      along_outside = !along_end_high_zero;
     end else begin
       along_magnitude = '0;
       along_outside = 1'b0;
@@ -61,12 +89,12 @@ module engine_lane
   logic                 across_outside;
 
   always_comb begin
-    if (across < 0) begin
-      across_magnitude = -across[11:0];
-      across_outside = across < -19'sd4095;
+    if (across_negative) begin
+      across_magnitude = -across_low;
+      across_outside = !across_high_ones || across_low == '0;
     end else begin
-      across_magnitude = across[11:0];
-      across_outside = across > 19'sd4095;
+      across_magnitude = across_low;
+      across_outside = !across_high_zero;
     end
   end
 
