@@ -41,7 +41,7 @@ module engine_setup
   (* keep *) output logic signed [15:0] e1_across_direction_y,
   (* keep *) output logic [5:0]     e1_direction_sign_x,
   (* keep *) output logic [5:0]     e1_direction_sign_y,
-  output logic [HALF_BITS-1:0]     e1_radius,
+  output logic [2*HALF_BITS-1:0]   e1_radius_squared,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
   output logic [31:0]              e1_column_mask,
@@ -231,6 +231,14 @@ module engine_setup
       e1_start_y_negated <= -start_y;
   end
 
+  // Radius squared from three products of its 6-bit halves, so that no port register bit drives more than
+  // eighteen of their gates
+  logic [2*HALF_BITS-1:0] radius_squared;
+
+  assign radius_squared = {12'(radius[11:6] * radius[11:6]), 12'd0}
+                        + {5'd0, 12'(radius[11:6] * radius[5:0]), 7'd0}
+                        + {12'd0, 12'(radius[5:0] * radius[5:0])};
+
   // E1 coefficients
   logic e1_clk;
 
@@ -252,7 +260,7 @@ module engine_setup
       e1_across_direction_y <= '0;
       e1_direction_sign_x <= '0;
       e1_direction_sign_y <= '0;
-      e1_radius <= '0;
+      e1_radius_squared <= '0;
       e1_rectangle <= 1'b0;
       e1_dark <= 1'b0;
       e1_column_mask <= '0;
@@ -271,7 +279,7 @@ module engine_setup
       e1_across_direction_y <= direction_y;
       e1_direction_sign_x <= {6{direction_x[15]}};
       e1_direction_sign_y <= {6{direction_y[15]}};
-      e1_radius <= radius;
+      e1_radius_squared <= radius_squared;
       e1_rectangle <= rectangle;
       e1_dark <= dark;
       e1_column_mask <= column_mask;

@@ -135,7 +135,7 @@ module rast_engine
   logic signed [15:0]        e1_across_direction_y;
   logic [5:0]                e1_direction_sign_x;
   logic [5:0]                e1_direction_sign_y;
-  logic [HALF_BITS-1:0]      e1_radius;
+  logic [2*HALF_BITS-1:0]    e1_radius_squared;
   logic                      e1_rectangle;
   logic                      e1_dark;
   logic [31:0]               e1_column_mask;
@@ -176,7 +176,7 @@ module rast_engine
     .e1_across_direction_y(e1_across_direction_y),
     .e1_direction_sign_x(e1_direction_sign_x),
     .e1_direction_sign_y(e1_direction_sign_y),
-    .e1_radius(e1_radius),
+    .e1_radius_squared(e1_radius_squared),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
     .e1_column_mask(e1_column_mask),
@@ -238,15 +238,7 @@ module rast_engine
   );
 
   // E2 coefficients, loaded with the record's first run
-  // The radius is held in copies of its 6-bit halves, one for each operand of the three products that square
-  // it, so that no register drives a whole multiplier.
   logic                  e2_coefficient_clk;
-  (* keep *) logic [5:0] e2_radius_high;
-  (* keep *) logic [5:0] e2_radius_high_copy;
-  (* keep *) logic [5:0] e2_radius_high_cross;
-  (* keep *) logic [5:0] e2_radius_low;
-  (* keep *) logic [5:0] e2_radius_low_copy;
-  (* keep *) logic [5:0] e2_radius_low_cross;
   logic                  e2_rectangle;
   logic                  e2_dark;
   logic [18:0]           lane_offset_along [LANES];
@@ -261,21 +253,9 @@ module rast_engine
 
   always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e2_radius_high <= '0;
-      e2_radius_high_copy <= '0;
-      e2_radius_high_cross <= '0;
-      e2_radius_low <= '0;
-      e2_radius_low_copy <= '0;
-      e2_radius_low_cross <= '0;
       e2_rectangle <= 1'b0;
       e2_dark <= 1'b0;
     end else begin
-      e2_radius_high <= e1_radius[11:6];
-      e2_radius_high_copy <= e1_radius[11:6];
-      e2_radius_high_cross <= e1_radius[11:6];
-      e2_radius_low <= e1_radius[5:0];
-      e2_radius_low_copy <= e1_radius[5:0];
-      e2_radius_low_cross <= e1_radius[5:0];
       e2_rectangle <= e1_rectangle;
       e2_dark <= e1_dark;
     end
@@ -341,12 +321,8 @@ module rast_engine
   end
 
   // Radius squared, one copy for every four lanes
-  logic [2*HALF_BITS-1:0] radius_squared;
-
-  assign radius_squared = {12'(e2_radius_high * e2_radius_high_copy), 12'd0}
-                        + {5'd0, 12'(e2_radius_high_cross * e2_radius_low_cross), 7'd0}
-                        + {12'd0, 12'(e2_radius_low * e2_radius_low_copy)};
-
+  // The copies load straight from the setup's register, which the next record replaces no earlier than this
+  // record's fourth run, two cycles after its first run has left E2.
   for (genvar group = 0; group < GROUPS; group++) begin : g_radius
     (* keep *) logic [2*HALF_BITS-1:0] e3_radius_squared_copy;
 
@@ -354,7 +330,7 @@ module rast_engine
       if (!core_rst_n)
         e3_radius_squared_copy <= '0;
       else
-        e3_radius_squared_copy <= radius_squared;
+        e3_radius_squared_copy <= e1_radius_squared;
     end
 
     assign e3_radius_squared[group] = e3_radius_squared_copy;
