@@ -110,12 +110,9 @@ module engine_sequencer
   logic signed [28:0] row_step_along;
   logic signed [29:10] row_step_along_end;
   logic signed [28:0] row_step_across;
-  logic signed [28:0] next_row_along;
-  logic signed [29:10] next_row_along_end;
-  logic signed [28:0] next_row_across;
-  logic signed [28:0] next_run_along;
-  logic signed [29:10] next_run_along_end;
-  logic signed [28:0] next_run_across;
+  logic signed [28:0] next_along;
+  logic signed [29:10] next_along_end;
+  logic signed [28:0] next_across;
   logic signed [28:0] run_along;
   logic signed [29:10] run_along_end;
   logic signed [28:0] run_across;
@@ -141,23 +138,13 @@ module engine_sequencer
       row_step_along_end[i] = e1_direction_sign_y[i < 22 ? 2 : 3];
   end
 
-  // The along and along less length sums differ by a multiple of 2^10, so they share their low ten bits,
-  // which only the along sums hold.
-  logic [10:0] row_low;
-  logic [10:0] run_low;
-
-  assign row_low = {1'b0, e2_row_along[9:0]} + {1'b0, row_step_along[9:0]};
-  assign run_low = {1'b0, e2_along[0][9:0]} + {1'b0, column_step_along[9:0]};
-  assign next_row_along = {19'(e2_row_along[28:10]) + 19'(row_step_along[28:10]) + 19'(row_low[10]), row_low[9:0]};
-  assign next_row_along_end = e2_row_along_end + row_step_along_end + 20'(row_low[10]);
-  assign next_row_across = e2_row_across - row_step_across;
-  assign next_run_along = {19'(e2_along[0][28:10]) + 19'(column_step_along[28:10]) + 19'(run_low[10]), run_low[9:0]};
-  assign next_run_along_end = e2_along_end[0] + column_step_along_end + 20'(run_low[10]);
-  assign next_run_across = e2_across[0] + column_step_across;
-
-  // Each select register steers at most fifteen bits
-  (* keep *) logic [5:0] e1_first_select;
-  (* keep *) logic [5:0] e1_row_select;
+  // One adder for each sum, which adds the row step to the row's first run at a new row and the column step
+  // to the run before otherwise. The along and along less length sums differ by a multiple of 2^10, so they
+  // share their low ten bits, which only the along sums hold. A select reaches each bit that it steers
+  // in both polarities, so the row select registers steer at most five bits each (two multiplexers a bit),
+  // the first-run ones at most ten.
+  (* keep *) logic [7:0]  e1_first_select;
+  (* keep *) logic [15:0] e1_row_select;
 
   always_ff @(posedge e1_walk_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -168,33 +155,46 @@ module engine_sequencer
       e1_row_select <= '0;
     end else begin
       e1_first_select <= '0;
-      e1_row_select <= {6{row_done}};
+      e1_row_select <= {16{row_done}};
     end
   end
 
+  logic signed [28:0]  base_along;
+  logic signed [29:10] base_along_end;
+  logic signed [28:0]  base_across;
+  logic signed [28:0]  step_along;
+  logic signed [29:10] step_along_end;
+  logic signed [28:0]  step_across;
+  logic [10:0]         along_low;
+  logic                across_row;
+
   always_comb begin
     for (int i = 0; i < 29; i++) begin
-      if (e1_first_select[i / 15])
-        run_along[i] = e1_along[i];
-      else if (e1_row_select[i / 15])
-        run_along[i] = next_row_along[i];
-      else
-        run_along[i] = next_run_along[i];
-      if (e1_first_select[4 + i / 15])
-        run_across[i] = e1_across[i];
-      else if (e1_row_select[4 + i / 15])
-        run_across[i] = next_row_across[i];
-      else
-        run_across[i] = next_run_across[i];
+      base_along[i] = e1_row_select[i / 5] ? e2_row_along[i] : e2_along[0][i];
+      step_along[i] = e1_row_select[i / 5] ? row_step_along[i] : column_step_along[i];
+      base_across[i] = e1_row_select[10 + i / 5] ? e2_row_across[i] : e2_across[0][i];
+      step_across[i] = e1_row_select[10 + i / 5] ? ~row_step_across[i] : column_step_across[i];
     end
     for (int i = 10; i < 30; i++) begin
-      if (e1_first_select[2 + (i - 10) / 10])
-        run_along_end[i] = e1_along_end[i];
-      else if (e1_row_select[2 + (i - 10) / 10])
-        run_along_end[i] = next_row_along_end[i];
-      else
-        run_along_end[i] = next_run_along_end[i];
+      base_along_end[i] = e1_row_select[6 + (i - 10) / 5] ? e2_row_along_end[i] : e2_along_end[0][i];
+      step_along_end[i] = e1_row_select[6 + (i - 10) / 5] ? row_step_along_end[i] : column_step_along_end[i];
     end
+  end
+
+  // A row's across step is negative, so it enters as its complement with a carry in.
+  assign across_row = e1_row_select[15];
+  assign along_low = {1'b0, base_along[9:0]} + {1'b0, step_along[9:0]};
+  assign next_along = {19'(base_along[28:10]) + 19'(step_along[28:10]) + 19'(along_low[10]), along_low[9:0]};
+  assign next_along_end = base_along_end + step_along_end + 20'(along_low[10]);
+  assign next_across = base_across + step_across + 29'(across_row);
+
+  always_comb begin
+    for (int i = 0; i < 29; i++) begin
+      run_along[i] = e1_first_select[i / 10] ? e1_along[i] : next_along[i];
+      run_across[i] = e1_first_select[5 + i / 10] ? e1_across[i] : next_across[i];
+    end
+    for (int i = 10; i < 30; i++)
+      run_along_end[i] = e1_first_select[3 + (i - 10) / 10] ? e1_along_end[i] : next_along_end[i];
   end
 
   logic e2_row_clk;
