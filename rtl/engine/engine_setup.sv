@@ -162,7 +162,6 @@ module engine_setup
   logic signed [33:0] base;
   logic signed [33:0] accumulate;
   logic signed [33:0] e1_accumulator;
-  logic signed [28:0] e1_along_hold;
   logic signed [16:0] e1_start_y_negated;
 
   assign start_x_wide = start_x;
@@ -217,11 +216,13 @@ module engine_setup
       e1_accumulator <= accumulate;
   end
 
+  // The along sum loads as soon as it is formed, two cycles before the other coefficients. The sequencer
+  // reads it only in the record's first run, and the previous record's first run has left E1 by then.
   always_ff @(posedge e1_hold_clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      e1_along_hold <= '0;
+      e1_along <= '0;
     else
-      e1_along_hold <= 29'(e1_accumulator >>> 4);
+      e1_along <= 29'(e1_accumulator >>> 4);
   end
 
   always_ff @(posedge e1_negate_clk or negedge core_rst_n) begin
@@ -251,7 +252,6 @@ module engine_setup
 
   always_ff @(posedge e1_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e1_along <= '0;
       e1_along_end <= '0;
       e1_across <= '0;
       e1_along_direction_x <= '0;
@@ -270,8 +270,7 @@ module engine_setup
       e1_run_last <= '0;
       e1_row_last <= '0;
     end else begin
-      e1_along <= e1_along_hold;
-      e1_along_end <= 20'(signed'(e1_along_hold[28:10])) - 20'(signed'({1'b0, length}));
+      e1_along_end <= 20'(signed'(e1_along[28:10])) - 20'(signed'({1'b0, length}));
       e1_across <= 29'(accumulate >>> 4);
       e1_along_direction_x <= direction_x;
       e1_along_direction_y <= direction_y;
