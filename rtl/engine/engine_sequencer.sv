@@ -20,11 +20,11 @@ module engine_sequencer
   input  logic signed [29:10]      e1_along_end,
   input  logic signed [28:0]       e1_across,
   input  logic signed [15:0]       e1_along_direction_x,
-  input  logic signed [15:0]       e1_along_direction_y,
-  input  logic signed [15:0]       e1_across_direction_x,
   input  logic signed [15:0]       e1_across_direction_y,
-  input  logic [5:0]               e1_direction_sign_x,
-  input  logic [5:0]               e1_direction_sign_y,
+  input  logic [3:0]               e1_direction_sign_x,
+  input  logic [1:0]               e1_direction_sign_y,
+  input  logic signed [21:0]       e1_row_step_along,
+  input  logic signed [21:0]       e1_row_step_across,
   input  logic [31:0]              e1_column_mask,
   input  logic [5:0]               e1_box_row_low,
   input  logic [5:0]               e1_box_row_high,
@@ -54,7 +54,6 @@ module engine_sequencer
   logic [RUN_BITS-1:0]     e1_run;
   logic [RUNS_PER_ROW-1:0] e1_run_select;
   logic [4:0]              e1_row;
-  logic                    e1_row_first;
   logic                    row_done;
 
   clock_gate u_e1_gate (
@@ -70,20 +69,17 @@ module engine_sequencer
     if (!core_rst_n) begin
       e1_valid <= 1'b0;
       e1_first <= 1'b0;
-      e1_row_first <= 1'b0;
       e1_run <= '0;
       e1_run_select <= '0;
       e1_row <= '0;
     end else if (record_valid) begin
       e1_valid <= 1'b1;
       e1_first <= 1'b1;
-      e1_row_first <= 1'b0;
       e1_run <= start_run;
       e1_run_select <= RUNS_PER_ROW'(1) << start_run;
       e1_row <= start_row;
     end else begin
       e1_first <= 1'b0;
-      e1_row_first <= row_done;
       if (row_done) begin
         e1_run <= e1_run_first;
         e1_run_select <= RUNS_PER_ROW'(1) << e1_run_first;
@@ -98,53 +94,38 @@ module engine_sequencer
   end
 
   // Run sums by steps
-  // The record's sums are those of its first run, so a run adds the column step to the run before it, and
-  // the first run of a row adds the row step to the first run of the row before. The steps take their sign
-  // extension from copies of the direction signs, two for each adder, so that no sign bit drives a whole adder.
-  logic signed [28:0] e2_row_along;
-  logic signed [29:10] e2_row_along_end;
-  logic signed [28:0] e2_row_across;
-  logic signed [28:0] column_step_along;
+  // The record's sums are those of its first run. A run adds the column step to the run before it, and the
+  // first run of a row adds the setup's row step, which leads back from the last run of the row before. The
+  // column steps take their sign extension from copies of the direction signs, two for each adder, so that
+  // no sign bit drives a whole adder.
+  logic signed [28:0]  column_step_along;
   logic signed [29:10] column_step_along_end;
-  logic signed [28:0] column_step_across;
-  logic signed [28:0] row_step_along;
-  logic signed [29:10] row_step_along_end;
-  logic signed [28:0] row_step_across;
-  logic signed [28:0] next_along;
+  logic signed [28:0]  column_step_across;
+  logic signed [28:0]  next_along;
   logic signed [29:10] next_along_end;
-  logic signed [28:0] next_across;
-  logic signed [28:0] run_along;
+  logic signed [28:0]  next_across;
+  logic signed [28:0]  run_along;
   logic signed [29:10] run_along_end;
-  logic signed [28:0] run_across;
+  logic signed [28:0]  run_across;
 
   always_comb begin
     column_step_along = 29'(e1_along_direction_x) << LANE_BITS;
     column_step_along_end = 20'(e1_along_direction_x >>> (10 - LANE_BITS));
     column_step_across = 29'(e1_across_direction_y) << LANE_BITS;
-    row_step_along = 29'(e1_along_direction_y);
-    row_step_along_end = 20'(e1_along_direction_y >>> 10);
-    row_step_across = 29'(e1_across_direction_x);
     for (int i = 15 + LANE_BITS; i < 29; i++) begin
       column_step_along[i] = e1_direction_sign_x[i < 23 + LANE_BITS / 2 ? 0 : 1];
-      column_step_across[i] = e1_direction_sign_y[i < 23 + LANE_BITS / 2 ? 4 : 5];
+      column_step_across[i] = e1_direction_sign_y[i < 23 + LANE_BITS / 2 ? 0 : 1];
     end
     for (int i = 15 + LANE_BITS; i < 30; i++)
       column_step_along_end[i] = e1_direction_sign_x[i < 23 + LANE_BITS / 2 ? 2 : 3];
-    for (int i = 15; i < 29; i++) begin
-      row_step_along[i] = e1_direction_sign_y[i < 22 ? 0 : 1];
-      row_step_across[i] = e1_direction_sign_x[i < 22 ? 4 : 5];
-    end
-    for (int i = 15; i < 30; i++)
-      row_step_along_end[i] = e1_direction_sign_y[i < 22 ? 2 : 3];
   end
 
-  // One adder for each sum, which adds the row step to the row's first run at a new row and the column step
-  // to the run before otherwise. The along and along less length sums differ by a multiple of 2^10, so they
-  // share their low ten bits, which only the along sums hold. A select reaches each bit that it steers
-  // in both polarities, so the row select registers steer at most five bits each (two multiplexers a bit),
-  // the first-run ones at most ten.
-  (* keep *) logic [7:0]  e1_first_select;
-  (* keep *) logic [15:0] e1_row_select;
+  // One adder for each sum, with the row step selected into it at a new row. The along and along less length
+  // sums differ by a multiple of 2^10, so they share their low ten bits, which only the along sums hold. A
+  // select reaches each bit that it steers in both polarities, so each select register steers at most ten
+  // bits.
+  (* keep *) logic [7:0] e1_first_select;
+  (* keep *) logic [7:0] e1_row_select;
 
   always_ff @(posedge e1_walk_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -155,38 +136,29 @@ module engine_sequencer
       e1_row_select <= '0;
     end else begin
       e1_first_select <= '0;
-      e1_row_select <= {16{row_done}};
+      e1_row_select <= {8{row_done}};
     end
   end
 
-  logic signed [28:0]  base_along;
-  logic signed [29:10] base_along_end;
-  logic signed [28:0]  base_across;
   logic signed [28:0]  step_along;
   logic signed [29:10] step_along_end;
   logic signed [28:0]  step_across;
   logic [10:0]         along_low;
-  logic                across_row;
 
   always_comb begin
     for (int i = 0; i < 29; i++) begin
-      base_along[i] = e1_row_select[i / 5] ? e2_row_along[i] : e2_along[0][i];
-      step_along[i] = e1_row_select[i / 5] ? row_step_along[i] : column_step_along[i];
-      base_across[i] = e1_row_select[10 + i / 5] ? e2_row_across[i] : e2_across[0][i];
-      step_across[i] = e1_row_select[10 + i / 5] ? ~row_step_across[i] : column_step_across[i];
+      step_along[i] = e1_row_select[i / 10] ? e1_row_step_along[i < 22 ? i : 21] : column_step_along[i];
+      step_across[i] = e1_row_select[5 + i / 10] ? e1_row_step_across[i < 22 ? i : 21] : column_step_across[i];
     end
-    for (int i = 10; i < 30; i++) begin
-      base_along_end[i] = e1_row_select[6 + (i - 10) / 5] ? e2_row_along_end[i] : e2_along_end[0][i];
-      step_along_end[i] = e1_row_select[6 + (i - 10) / 5] ? row_step_along_end[i] : column_step_along_end[i];
-    end
+    for (int i = 10; i < 30; i++)
+      step_along_end[i] = e1_row_select[3 + (i - 10) / 10] ? e1_row_step_along[i < 22 ? i : 21]
+                                                           : column_step_along_end[i];
   end
 
-  // A row's across step is negative, so it enters as its complement with a carry in.
-  assign across_row = e1_row_select[15];
-  assign along_low = {1'b0, base_along[9:0]} + {1'b0, step_along[9:0]};
-  assign next_along = {19'(base_along[28:10]) + 19'(step_along[28:10]) + 19'(along_low[10]), along_low[9:0]};
-  assign next_along_end = base_along_end + step_along_end + 20'(along_low[10]);
-  assign next_across = base_across + step_across + 29'(across_row);
+  assign along_low = {1'b0, e2_along[0][9:0]} + {1'b0, step_along[9:0]};
+  assign next_along = {19'(e2_along[0][28:10]) + 19'(step_along[28:10]) + 19'(along_low[10]), along_low[9:0]};
+  assign next_along_end = e2_along_end[0] + step_along_end + 20'(along_low[10]);
+  assign next_across = e2_across[0] + step_across;
 
   always_comb begin
     for (int i = 0; i < 29; i++) begin
@@ -195,27 +167,6 @@ module engine_sequencer
     end
     for (int i = 10; i < 30; i++)
       run_along_end[i] = e1_first_select[3 + (i - 10) / 10] ? e1_along_end[i] : next_along_end[i];
-  end
-
-  logic e2_row_clk;
-
-  clock_gate u_e2_row_gate (
-    .clk(core_clk),
-    .enable(e1_valid && (e1_first || e1_row_first)),
-    .test_enable(scan_en),
-    .gated_clk(e2_row_clk)
-  );
-
-  always_ff @(posedge e2_row_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      e2_row_along <= '0;
-      e2_row_along_end <= '0;
-      e2_row_across <= '0;
-    end else begin
-      e2_row_along <= run_along;
-      e2_row_along_end <= run_along_end;
-      e2_row_across <= run_across;
-    end
   end
 
   // Run stage registers

@@ -39,8 +39,10 @@ module engine_setup
   (* keep *) output logic signed [15:0] e1_along_direction_y,
   (* keep *) output logic signed [15:0] e1_across_direction_x,
   (* keep *) output logic signed [15:0] e1_across_direction_y,
-  (* keep *) output logic [5:0]     e1_direction_sign_x,
-  (* keep *) output logic [5:0]     e1_direction_sign_y,
+  (* keep *) output logic [3:0]     e1_direction_sign_x,
+  (* keep *) output logic [1:0]     e1_direction_sign_y,
+  output logic signed [21:0]       e1_row_step_along,
+  output logic signed [21:0]       e1_row_step_across,
   output logic [2*HALF_BITS-1:0]   e1_radius_squared,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
@@ -240,6 +242,22 @@ module engine_setup
                         + {5'd0, 12'(radius[11:6] * radius[5:0]), 7'd0}
                         + {12'd0, 12'(radius[5:0] * radius[5:0])};
 
+  // Row steps, from the last run of a row to the first run of the next
+  logic [RUN_BITS-1:0] run_span;
+  logic signed [21:0]  row_return_x;
+  logic signed [21:0]  row_return_y;
+
+  assign run_span = run_last - run_first;
+
+  always_comb begin
+    row_return_x = '0;
+    row_return_y = '0;
+    for (int i = 0; i < RUN_BITS; i++) begin
+      row_return_x = row_return_x + (run_span[i] ? 22'(direction_x) <<< (LANE_BITS + i) : 22'sd0);
+      row_return_y = row_return_y + (run_span[i] ? 22'(direction_y) <<< (LANE_BITS + i) : 22'sd0);
+    end
+  end
+
   // E1 coefficients
   logic e1_clk;
 
@@ -260,6 +278,8 @@ module engine_setup
       e1_across_direction_y <= '0;
       e1_direction_sign_x <= '0;
       e1_direction_sign_y <= '0;
+      e1_row_step_along <= '0;
+      e1_row_step_across <= '0;
       e1_radius_squared <= '0;
       e1_rectangle <= 1'b0;
       e1_dark <= 1'b0;
@@ -276,8 +296,10 @@ module engine_setup
       e1_along_direction_y <= direction_y;
       e1_across_direction_x <= direction_x;
       e1_across_direction_y <= direction_y;
-      e1_direction_sign_x <= {6{direction_x[15]}};
-      e1_direction_sign_y <= {6{direction_y[15]}};
+      e1_direction_sign_x <= {4{direction_x[15]}};
+      e1_direction_sign_y <= {2{direction_y[15]}};
+      e1_row_step_along <= 22'(direction_y) - row_return_x;
+      e1_row_step_across <= -22'(direction_x) - row_return_y;
       e1_radius_squared <= radius_squared;
       e1_rectangle <= rectangle;
       e1_dark <= dark;

@@ -133,8 +133,10 @@ module rast_engine
   logic signed [15:0]        e1_along_direction_y;
   logic signed [15:0]        e1_across_direction_x;
   logic signed [15:0]        e1_across_direction_y;
-  logic [5:0]                e1_direction_sign_x;
-  logic [5:0]                e1_direction_sign_y;
+  logic [3:0]                e1_direction_sign_x;
+  logic [1:0]                e1_direction_sign_y;
+  logic signed [21:0]        e1_row_step_along;
+  logic signed [21:0]        e1_row_step_across;
   logic [2*HALF_BITS-1:0]    e1_radius_squared;
   logic                      e1_rectangle;
   logic                      e1_dark;
@@ -176,6 +178,8 @@ module rast_engine
     .e1_across_direction_y(e1_across_direction_y),
     .e1_direction_sign_x(e1_direction_sign_x),
     .e1_direction_sign_y(e1_direction_sign_y),
+    .e1_row_step_along(e1_row_step_along),
+    .e1_row_step_across(e1_row_step_across),
     .e1_radius_squared(e1_radius_squared),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
@@ -212,11 +216,11 @@ module rast_engine
     .e1_along_end(e1_along_end),
     .e1_across(e1_across),
     .e1_along_direction_x(e1_along_direction_x),
-    .e1_along_direction_y(e1_along_direction_y),
-    .e1_across_direction_x(e1_across_direction_x),
     .e1_across_direction_y(e1_across_direction_y),
     .e1_direction_sign_x(e1_direction_sign_x),
     .e1_direction_sign_y(e1_direction_sign_y),
+    .e1_row_step_along(e1_row_step_along),
+    .e1_row_step_across(e1_row_step_across),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
     .e1_box_row_high(e1_box_row_high),
