@@ -1,20 +1,20 @@
-// Per-record setup (E1): the record's along and across sums at the center of band pixel (0, 0), in sixteenths
-// of the exact sums, the tile's column mask, the rectangle's row bounds and the run range for the sequencer.
+// Per-record setup (E1): the record's along and across sums at the center of the first pixel of its first
+// run, in sixteenths of the exact sums, the tile's column mask, the rectangle's row bounds and the run range
+// for the sequencer. The port register holds the start point less that pixel center.
 // Every record has at least four runs, so the port register holds it for four cycles and one multiplier forms
 // the four products in turn. The coefficients load in the fourth cycle, together with the sequencer.
 module engine_setup
   import rast_pkg::*;
 #(
-  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1),
-  localparam int PAIRS = LANES / 2
+  localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1)
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
   input  logic                     scan_en,
 
   input  logic                     record_valid,
-  input  logic signed [15:0]       start_x,
-  input  logic signed [15:0]       start_y,
+  input  logic signed [16:0]       start_x,
+  input  logic signed [16:0]       start_y,
   input  logic signed [15:0]       direction_x,
   input  logic signed [15:0]       direction_y,
   input  logic [LEN_BITS-1:0]      length,
@@ -33,18 +33,19 @@ module engine_setup
   output logic [4:0]               start_row,
 
   output logic signed [28:0]       e1_along,
-  output logic signed [29:0]       e1_along_end,
+  output logic signed [29:10]      e1_along_end,
   output logic signed [28:0]       e1_across,
   (* keep *) output logic signed [15:0] e1_along_direction_x,
   (* keep *) output logic signed [15:0] e1_along_direction_y,
   (* keep *) output logic signed [15:0] e1_across_direction_x,
   (* keep *) output logic signed [15:0] e1_across_direction_y,
-  output logic signed [15:0]       e1_lane_direction_x [PAIRS],
-  output logic signed [15:0]       e1_lane_direction_y [PAIRS],
-  output logic [HALF_BITS-1:0]     e1_radius,
+  (* keep *) output logic [3:0]     e1_direction_sign_x,
+  (* keep *) output logic [1:0]     e1_direction_sign_y,
+  output logic signed [21:0]       e1_row_step_along,
+  output logic signed [21:0]       e1_row_step_across,
+  output logic [2*HALF_BITS-1:0]   e1_radius_squared,
   output logic                     e1_rectangle,
   output logic                     e1_dark,
-  output logic [4:0]               e1_tile,
   output logic [31:0]              e1_column_mask,
   output logic [5:0]               e1_box_row_low,
   output logic [5:0]               e1_box_row_high,
@@ -133,7 +134,6 @@ module engine_setup
   (* keep *) logic [1:0] e1_select_start_y;
   (* keep *) logic [1:0] e1_select_negated;
   (* keep *) logic [1:0] e1_select_direction_y;
-  (* keep *) logic [1:0] e1_select_minus_x;
   (* keep *) logic [3:0] e1_select_accumulator;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -142,14 +142,12 @@ module engine_setup
       e1_select_start_y <= '0;
       e1_select_negated <= '0;
       e1_select_direction_y <= '0;
-      e1_select_minus_x <= '0;
       e1_select_accumulator <= '0;
     end else begin
       e1_step <= {e1_step[1:0], record_valid};
       e1_select_start_y <= {2{record_valid || e1_step[1]}};
       e1_select_negated <= {2{e1_step[1]}};
       e1_select_direction_y <= {2{record_valid || e1_step[0]}};
-      e1_select_minus_x <= {2{e1_step[0]}};
       e1_select_accumulator <= {4{record_valid || e1_step[1]}};
     end
   end
@@ -163,16 +161,13 @@ module engine_setup
   logic signed [16:0] start_y_wide;
   logic signed [16:0] factor_start;
   logic signed [15:0] factor_direction;
-  logic signed [15:0] direction_x_term;
-  logic signed [33:0] constant;
   logic signed [33:0] base;
   logic signed [33:0] accumulate;
   logic signed [33:0] e1_accumulator;
-  logic signed [28:0] e1_along_hold;
   logic signed [16:0] e1_start_y_negated;
 
-  assign start_x_wide = 17'(start_x);
-  assign start_y_wide = 17'(start_y);
+  assign start_x_wide = start_x;
+  assign start_y_wide = start_y;
 
   always_comb begin
     for (int i = 0; i < 17; i++) begin
@@ -183,17 +178,12 @@ module engine_setup
       else
         factor_start[i] = start_y_wide[i];
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 16; i++)
       factor_direction[i] = e1_select_direction_y[i / 8] ? direction_y[i] : direction_x[i];
-      direction_x_term[i] = direction_x[i] ^ e1_select_minus_x[i / 8];
-    end
     for (int i = 0; i < 34; i++)
-      base[i] = e1_select_accumulator[i / 9] ? e1_accumulator[i] : constant[i];
+      base[i] = e1_select_accumulator[i / 9] ? e1_accumulator[i] : 1'(i >= 22);
   end
 
-  // 8 uy + 8 ux, or 8 uy - 8 ux from the one's complement of ux and a carry in
-  assign constant = 34'sd8 * 34'(direction_y) + 34'sd8 * 34'(direction_x_term)
-                  + (e1_select_minus_x[0] ? 34'sd8 : 34'sd0) - 34'sd4194304;
   assign accumulate = base - 34'(factor_start) * 34'(factor_direction);
 
   logic e1_multiply_clk;
@@ -228,18 +218,44 @@ module engine_setup
       e1_accumulator <= accumulate;
   end
 
+  // The along sum loads as soon as it is formed, two cycles before the other coefficients. The sequencer
+  // reads it only in the record's first run, and the previous record's first run has left E1 by then.
   always_ff @(posedge e1_hold_clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      e1_along_hold <= '0;
+      e1_along <= '0;
     else
-      e1_along_hold <= 29'(e1_accumulator >>> 4);
+      e1_along <= 29'(e1_accumulator >>> 4);
   end
 
   always_ff @(posedge e1_negate_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       e1_start_y_negated <= '0;
     else
-      e1_start_y_negated <= -17'(start_y);
+      e1_start_y_negated <= -start_y;
+  end
+
+  // Radius squared from three products of its 6-bit halves, so that no port register bit drives more than
+  // eighteen of their gates
+  logic [2*HALF_BITS-1:0] radius_squared;
+
+  assign radius_squared = {12'(radius[11:6] * radius[11:6]), 12'd0}
+                        + {5'd0, 12'(radius[11:6] * radius[5:0]), 7'd0}
+                        + {12'd0, 12'(radius[5:0] * radius[5:0])};
+
+  // Row steps, from the last run of a row to the first run of the next
+  logic [RUN_BITS-1:0] run_span;
+  logic signed [21:0]  row_return_x;
+  logic signed [21:0]  row_return_y;
+
+  assign run_span = run_last - run_first;
+
+  always_comb begin
+    row_return_x = '0;
+    row_return_y = '0;
+    for (int i = 0; i < RUN_BITS; i++) begin
+      row_return_x = row_return_x + (run_span[i] ? 22'(direction_x) <<< (LANE_BITS + i) : 22'sd0);
+      row_return_y = row_return_y + (run_span[i] ? 22'(direction_y) <<< (LANE_BITS + i) : 22'sd0);
+    end
   end
 
   // E1 coefficients
@@ -254,17 +270,19 @@ module engine_setup
 
   always_ff @(posedge e1_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e1_along <= '0;
       e1_along_end <= '0;
       e1_across <= '0;
       e1_along_direction_x <= '0;
       e1_along_direction_y <= '0;
       e1_across_direction_x <= '0;
       e1_across_direction_y <= '0;
-      e1_radius <= '0;
+      e1_direction_sign_x <= '0;
+      e1_direction_sign_y <= '0;
+      e1_row_step_along <= '0;
+      e1_row_step_across <= '0;
+      e1_radius_squared <= '0;
       e1_rectangle <= 1'b0;
       e1_dark <= 1'b0;
-      e1_tile <= '0;
       e1_column_mask <= '0;
       e1_box_row_low <= '0;
       e1_box_row_high <= '0;
@@ -272,17 +290,19 @@ module engine_setup
       e1_run_last <= '0;
       e1_row_last <= '0;
     end else begin
-      e1_along <= e1_along_hold;
-      e1_along_end <= 30'(e1_along_hold) - 30'(signed'({1'b0, length, 10'b0}));
+      e1_along_end <= 20'(signed'(e1_along[28:10])) - 20'(signed'({1'b0, length}));
       e1_across <= 29'(accumulate >>> 4);
       e1_along_direction_x <= direction_x;
       e1_along_direction_y <= direction_y;
       e1_across_direction_x <= direction_x;
       e1_across_direction_y <= direction_y;
-      e1_radius <= radius;
+      e1_direction_sign_x <= {4{direction_x[15]}};
+      e1_direction_sign_y <= {2{direction_y[15]}};
+      e1_row_step_along <= 22'(direction_y) - row_return_x;
+      e1_row_step_across <= -22'(direction_x) - row_return_y;
+      e1_radius_squared <= radius_squared;
       e1_rectangle <= rectangle;
       e1_dark <= dark;
-      e1_tile <= tile;
       e1_column_mask <= column_mask;
       e1_box_row_low <= rectangle ? row_bound(box_row_first) : 6'd0;
       e1_box_row_high <= rectangle ? row_bound(box_row_last + 13'sd1) : 6'd32;
@@ -290,25 +310,6 @@ module engine_setup
       e1_run_last <= run_last;
       e1_row_last <= {group_end, 2'b11};
     end
-  end
-
-  // One copy of the direction for the steps of every two lanes
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_copy
-    (* keep *) logic signed [15:0] e1_lane_direction_x_copy;
-    (* keep *) logic signed [15:0] e1_lane_direction_y_copy;
-
-    always_ff @(posedge e1_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        e1_lane_direction_x_copy <= '0;
-        e1_lane_direction_y_copy <= '0;
-      end else begin
-        e1_lane_direction_x_copy <= direction_x;
-        e1_lane_direction_y_copy <= direction_y;
-      end
-    end
-
-    assign e1_lane_direction_x[pair] = e1_lane_direction_x_copy;
-    assign e1_lane_direction_y[pair] = e1_lane_direction_y_copy;
   end
 
 endmodule

@@ -34,8 +34,8 @@ module rast_engine
 );
 
   localparam int GROUPS = (LANES + 3) / 4;
-  localparam int PAIRS = LANES / 2;
   localparam int RUN_COUNT_BITS = $clog2(1024 / LANES + 1);
+  localparam int LANE_BITS = $clog2(LANES);
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -52,8 +52,8 @@ module rast_engine
   // Port register
   logic                  e0_clk;
   logic                  e0_valid;
-  logic signed [15:0]    e0_start_x;
-  logic signed [15:0]    e0_start_y;
+  logic signed [16:0]    e0_start_x;
+  logic signed [16:0]    e0_start_y;
   logic signed [15:0]    e0_direction_x;
   logic signed [15:0]    e0_direction_y;
   logic [LEN_BITS-1:0]   e0_length;
@@ -65,6 +65,22 @@ module rast_engine
   logic [4:0]            e0_tile;
   logic [2:0]            e0_group_first;
   logic [2:0]            e0_group_last;
+
+  // Start point less the center of the first pixel of the record's first run in this tile
+  // The setup's sums are then those of that pixel, and the sequencer steps them from run to run by additions
+  // alone. A rectangle keeps its box corner, since its runs need no sums.
+  logic [COL_BITS-1:LANE_BITS] port_column_first;
+  logic [RUN_BITS-1:0]         port_run_first;
+  logic signed [16:0]          port_start_x;
+  logic signed [16:0]          port_start_y;
+
+  assign port_column_first = rec_data[REC_XFIRST + LANE_BITS +: COL_BITS - LANE_BITS];
+  assign port_run_first = port_column_first[9:5] < rec_tile ? '0
+                        : port_column_first[9:5] == rec_tile ? port_column_first[4:LANE_BITS] : '1;
+  assign port_start_x = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SX +: 16]))
+                      : 17'(signed'(rec_data[REC_SX +: 16])) - 17'({rec_tile, port_run_first, LANE_BITS'(0), 4'd8});
+  assign port_start_y = rec_data[REC_RECT] ? 17'(signed'(rec_data[REC_SY +: 16]))
+                      : 17'(signed'(rec_data[REC_SY +: 16])) - 17'({rec_group_first, 2'd0, 4'd8});
 
   clock_gate u_e0_gate (
     .clk(core_clk),
@@ -89,8 +105,8 @@ module rast_engine
       e0_group_first <= '0;
       e0_group_last <= '0;
     end else begin
-      e0_start_x <= rec_data[REC_SX +: 16];
-      e0_start_y <= rec_data[REC_SY +: 16];
+      e0_start_x <= port_start_x;
+      e0_start_y <= port_start_y;
       e0_direction_x <= rec_data[REC_UX +: 16];
       e0_direction_y <= rec_data[REC_UY +: 16];
       e0_length <= rec_data[REC_LEN +: LEN_BITS];
@@ -111,18 +127,19 @@ module rast_engine
   logic [RUN_BITS-1:0]       start_run;
   logic [4:0]                start_row;
   logic signed [28:0]        e1_along;
-  logic signed [29:0]        e1_along_end;
+  logic signed [29:10]       e1_along_end;
   logic signed [28:0]        e1_across;
   logic signed [15:0]        e1_along_direction_x;
   logic signed [15:0]        e1_along_direction_y;
   logic signed [15:0]        e1_across_direction_x;
   logic signed [15:0]        e1_across_direction_y;
-  logic signed [15:0]        e1_lane_direction_x [PAIRS];
-  logic signed [15:0]        e1_lane_direction_y [PAIRS];
-  logic [HALF_BITS-1:0]      e1_radius;
+  logic [3:0]                e1_direction_sign_x;
+  logic [1:0]                e1_direction_sign_y;
+  logic signed [21:0]        e1_row_step_along;
+  logic signed [21:0]        e1_row_step_across;
+  logic [2*HALF_BITS-1:0]    e1_radius_squared;
   logic                      e1_rectangle;
   logic                      e1_dark;
-  logic [4:0]                e1_tile;
   logic [31:0]               e1_column_mask;
   logic [5:0]                e1_box_row_low;
   logic [5:0]                e1_box_row_high;
@@ -159,12 +176,13 @@ module rast_engine
     .e1_along_direction_y(e1_along_direction_y),
     .e1_across_direction_x(e1_across_direction_x),
     .e1_across_direction_y(e1_across_direction_y),
-    .e1_lane_direction_x(e1_lane_direction_x),
-    .e1_lane_direction_y(e1_lane_direction_y),
-    .e1_radius(e1_radius),
+    .e1_direction_sign_x(e1_direction_sign_x),
+    .e1_direction_sign_y(e1_direction_sign_y),
+    .e1_row_step_along(e1_row_step_along),
+    .e1_row_step_across(e1_row_step_across),
+    .e1_radius_squared(e1_radius_squared),
     .e1_rectangle(e1_rectangle),
     .e1_dark(e1_dark),
-    .e1_tile(e1_tile),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
     .e1_box_row_high(e1_box_row_high),
@@ -179,7 +197,7 @@ module rast_engine
   logic                    e2_valid;
   logic                    e2_first;
   logic signed [28:0]      e2_along [GROUPS];
-  logic signed [29:0]      e2_along_end [GROUPS];
+  logic signed [29:10]     e2_along_end [GROUPS];
   logic signed [28:0]      e2_across [GROUPS];
   logic [LANES-1:0]        e2_lane_mask;
   logic                    e2_box_row;
@@ -198,10 +216,11 @@ module rast_engine
     .e1_along_end(e1_along_end),
     .e1_across(e1_across),
     .e1_along_direction_x(e1_along_direction_x),
-    .e1_along_direction_y(e1_along_direction_y),
-    .e1_across_direction_x(e1_across_direction_x),
     .e1_across_direction_y(e1_across_direction_y),
-    .e1_tile(e1_tile),
+    .e1_direction_sign_x(e1_direction_sign_x),
+    .e1_direction_sign_y(e1_direction_sign_y),
+    .e1_row_step_along(e1_row_step_along),
+    .e1_row_step_across(e1_row_step_across),
     .e1_column_mask(e1_column_mask),
     .e1_box_row_low(e1_box_row_low),
     .e1_box_row_high(e1_box_row_high),
@@ -223,15 +242,7 @@ module rast_engine
   );
 
   // E2 coefficients, loaded with the record's first run
-  // The radius is held in copies of its 6-bit halves, one for each operand of the three products that square
-  // it, so that no register drives a whole multiplier.
   logic                  e2_coefficient_clk;
-  (* keep *) logic [5:0] e2_radius_high;
-  (* keep *) logic [5:0] e2_radius_high_copy;
-  (* keep *) logic [5:0] e2_radius_high_cross;
-  (* keep *) logic [5:0] e2_radius_low;
-  (* keep *) logic [5:0] e2_radius_low_copy;
-  (* keep *) logic [5:0] e2_radius_low_cross;
   logic                  e2_rectangle;
   logic                  e2_dark;
   logic [18:0]           lane_offset_along [LANES];
@@ -246,46 +257,48 @@ module rast_engine
 
   always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e2_radius_high <= '0;
-      e2_radius_high_copy <= '0;
-      e2_radius_high_cross <= '0;
-      e2_radius_low <= '0;
-      e2_radius_low_copy <= '0;
-      e2_radius_low_cross <= '0;
       e2_rectangle <= 1'b0;
       e2_dark <= 1'b0;
     end else begin
-      e2_radius_high <= e1_radius[11:6];
-      e2_radius_high_copy <= e1_radius[11:6];
-      e2_radius_high_cross <= e1_radius[11:6];
-      e2_radius_low <= e1_radius[5:0];
-      e2_radius_low_copy <= e1_radius[5:0];
-      e2_radius_low_cross <= e1_radius[5:0];
       e2_rectangle <= e1_rectangle;
       e2_dark <= e1_dark;
     end
   end
 
   // Lane steps, 16 x lane x direction in sixteenths of the exact sums, biased by 2^18
+  // Odd lanes hold their own steps, from the sequencer's direction copies (lanes 1 and 5 from the copies
+  // of the along sums, lanes 3 and 7 from those of the across sums, to share out their fanout). An even
+  // lane's step is twice that of half its lane, so it is the half lane's step shifted, with the bias bit
+  // restored.
   assign lane_offset_along[0] = 19'h40000;
   assign lane_offset_across[0] = 19'h40000;
 
-  for (genvar lane = 1; lane < LANES; lane++) begin : g_offset
+  for (genvar lane = 1; lane < LANES; lane += 2) begin : g_offset
     (* keep *) logic [18:0] e2_offset_along;
     (* keep *) logic [18:0] e2_offset_across;
+    logic signed [15:0]     direction_x;
+    logic signed [15:0]     direction_y;
+
+    assign direction_x = lane % 4 == 1 ? e1_along_direction_x : e1_across_direction_x;
+    assign direction_y = lane % 4 == 1 ? e1_along_direction_y : e1_across_direction_y;
 
     always_ff @(posedge e2_coefficient_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         e2_offset_along <= '0;
         e2_offset_across <= '0;
       end else begin
-        e2_offset_along <= 19'(e1_lane_direction_x[lane / 2]) * 19'(lane) + 19'h40000;
-        e2_offset_across <= 19'(e1_lane_direction_y[lane / 2]) * 19'(lane) + 19'h40000;
+        e2_offset_along <= 19'(direction_x) * 19'(lane) + 19'h40000;
+        e2_offset_across <= 19'(direction_y) * 19'(lane) + 19'h40000;
       end
     end
 
     assign lane_offset_along[lane] = e2_offset_along;
     assign lane_offset_across[lane] = e2_offset_across;
+  end
+
+  for (genvar lane = 2; lane < LANES; lane += 2) begin : g_double
+    assign lane_offset_along[lane] = {~lane_offset_along[lane / 2][17], lane_offset_along[lane / 2][16:0], 1'b0};
+    assign lane_offset_across[lane] = {~lane_offset_across[lane / 2][17], lane_offset_across[lane / 2][16:0], 1'b0};
   end
 
   // E3 coefficients
@@ -312,12 +325,8 @@ module rast_engine
   end
 
   // Radius squared, one copy for every four lanes
-  logic [2*HALF_BITS-1:0] radius_squared;
-
-  assign radius_squared = {12'(e2_radius_high * e2_radius_high_copy), 12'd0}
-                        + {5'd0, 12'(e2_radius_high_cross * e2_radius_low_cross), 7'd0}
-                        + {12'd0, 12'(e2_radius_low * e2_radius_low_copy)};
-
+  // The copies load straight from the setup's register, which the next record replaces no earlier than this
+  // record's fourth run, two cycles after its first run has left E2.
   for (genvar group = 0; group < GROUPS; group++) begin : g_radius
     (* keep *) logic [2*HALF_BITS-1:0] e3_radius_squared_copy;
 
@@ -325,7 +334,7 @@ module rast_engine
       if (!core_rst_n)
         e3_radius_squared_copy <= '0;
       else
-        e3_radius_squared_copy <= radius_squared;
+        e3_radius_squared_copy <= e1_radius_squared;
     end
 
     assign e3_radius_squared[group] = e3_radius_squared_copy;
