@@ -5,7 +5,9 @@
 // A primitive enters only when S0 is empty, so two neighbouring stages never
 // hold primitives at once. Each multiplier therefore serves a stage pair, and
 // the fields that pass through are registered once every second stage. The
-// whole pipeline stops while the output register waits.
+// whole pipeline stops while the output register waits. Widths hold the
+// clipping window, where |dx| < 2^15, |dy| < 2^14 and the squared length
+// has at most 30 bits; the result outside the window is not specified.
 module setup (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,17 +50,19 @@ module setup (
     return root[9:0];
   endfunction
 
-  // a nonzero square normalizes to an interval of 64 or more
-  logic [9:0] seed_table [256];
+  // A nonzero square normalizes to an interval of 64 or more, whose seed
+  // lies in 512 to 1,020, so the table holds the seed less 512.
+  logic [8:0] seed_table [256];
 
   for (genvar interval = 0; interval < 256; interval++) begin : g_seed
-    assign seed_table[interval] = interval < 64 ? 10'd0 : seed_value(interval);
+    localparam logic [9:0] SEED = seed_value(interval < 64 ? 64 : interval);
+    assign seed_table[interval] = SEED[8:0];
   end
 
-  // passed fields
+  // passed fields; y values fit 15 bits in the window
   typedef struct packed {
-    logic [31:0] low;
-    logic [31:0] high;
+    logic [30:0] low;
+    logic [30:0] high;
     logic [11:0] half_x;
     logic [11:0] half_y;
     logic        rect;
@@ -115,9 +119,9 @@ module setup (
 
   // S0 and S1: the primitive as received
   logic signed [15:0] start_x;
-  logic signed [15:0] start_y;
+  logic signed [13:0] start_y;
   logic signed [15:0] end_x;
-  logic signed [15:0] end_y;
+  logic signed [13:0] end_y;
   logic [11:0]        half_x;
   logic [11:0]        half_y;
   logic               rect;
@@ -128,9 +132,9 @@ module setup (
 
   always_ff @(posedge stage_clk[0]) begin
     start_x <= issue_beat0[15:0];
-    start_y <= issue_beat0[31:16];
+    start_y <= issue_beat0[29:16];
     end_x <= issue_beat0[47:32];
-    end_y <= issue_beat0[63:48];
+    end_y <= issue_beat0[61:48];
     half_x <= issue_beat1[BEAT_HX +: HALF_BITS];
     half_y <= issue_beat1[BEAT_HY +: HALF_BITS];
     rect <= issue_beat1[BEAT_RECT];
@@ -141,50 +145,50 @@ module setup (
   end
 
   // S0: differences
-  logic signed [16:0] delta_x;
-  logic signed [16:0] delta_y;
+  logic signed [15:0] delta_x;
+  logic signed [14:0] delta_y;
 
   always_ff @(posedge stage_clk[1]) begin
-    delta_x <= 17'(end_x) - 17'(start_x);
-    delta_y <= 17'(end_y) - 17'(start_y);
+    delta_x <= end_x - start_x;
+    delta_y <= 15'(end_y) - 15'(start_y);
   end
 
   // S1: box and columns
-  logic signed [17:0] box_x_min;
-  logic signed [17:0] box_x_max;
-  logic signed [17:0] box_y_min;
-  logic signed [17:0] box_y_max;
-  logic signed [17:0] reach_y;
-  logic signed [13:0] column_first;
-  logic signed [13:0] column_last;
-  logic signed [13:0] row_first;
-  logic signed [13:0] row_last;
-  logic signed [13:0] column_first_full;
-  logic signed [13:0] column_last_full;
-  logic signed [13:0] row_first_full;
-  logic signed [13:0] row_last_full;
+  logic signed [15:0] box_x_min;
+  logic signed [15:0] box_x_max;
+  logic signed [14:0] box_y_min;
+  logic signed [14:0] box_y_max;
+  logic signed [14:0] reach_y;
+  logic signed [11:0] column_first;
+  logic signed [11:0] column_last;
+  logic signed [10:0] row_first;
+  logic signed [10:0] row_last;
+  logic signed [11:0] column_first_full;
+  logic signed [11:0] column_last_full;
+  logic signed [10:0] row_first_full;
+  logic signed [10:0] row_last_full;
   pass_t              pass_s1;
 
   // the signs of the differences order the end points
-  assign reach_y = rect ? 18'(half_y) : 18'(half_x);
-  assign box_x_min = (delta_x[16] ? 18'(end_x) : 18'(start_x)) - 18'(half_x);
-  assign box_x_max = (delta_x[16] ? 18'(start_x) : 18'(end_x)) + 18'(half_x);
-  assign box_y_min = (delta_y[16] ? 18'(end_y) : 18'(start_y)) - reach_y;
-  assign box_y_max = (delta_y[16] ? 18'(start_y) : 18'(end_y)) + reach_y;
+  assign reach_y = rect ? 15'(half_y) : 15'(half_x);
+  assign box_x_min = (delta_x[15] ? end_x : start_x) - 16'(half_x);
+  assign box_x_max = (delta_x[15] ? start_x : end_x) + 16'(half_x);
+  assign box_y_min = 15'(delta_y[14] ? end_y : start_y) - reach_y;
+  assign box_y_max = 15'(delta_y[14] ? start_y : end_y) + reach_y;
 
-  assign column_first_full = 14'((box_x_min + 18'sd7) >>> 4);
-  assign column_last_full = 14'((box_x_max - 18'sd8) >>> 4);
-  assign row_first_full = 14'((box_y_min + 18'sd7) >>> 4);
-  assign row_last_full = 14'((box_y_max - 18'sd8) >>> 4);
+  assign column_first_full = 12'((box_x_min + 16'sd7) >>> 4);
+  assign column_last_full = 12'((box_x_max - 16'sd8) >>> 4);
+  assign row_first_full = 11'((box_y_min + 15'sd7) >>> 4);
+  assign row_last_full = 11'((box_y_max - 15'sd8) >>> 4);
 
-  assign column_first = column_first_full < 0 ? 14'sd0 : column_first_full;
-  assign column_last = column_last_full > 14'sd1023 ? 14'sd1023 : column_last_full;
-  assign row_first = row_first_full < 0 ? 14'sd0 : row_first_full;
-  assign row_last = row_last_full > 14'sd31 ? 14'sd31 : row_last_full;
+  assign column_first = column_first_full < 0 ? 12'sd0 : column_first_full;
+  assign column_last = column_last_full > 12'sd1023 ? 12'sd1023 : column_last_full;
+  assign row_first = row_first_full < 0 ? 11'sd0 : row_first_full;
+  assign row_last = row_last_full > 11'sd31 ? 11'sd31 : row_last_full;
 
   always_comb begin
-    pass_s1.low = rect ? {box_y_min[15:0], box_x_min[15:0]} : {start_y, start_x};
-    pass_s1.high = {box_y_max[15:0], box_x_max[15:0]};
+    pass_s1.low = rect ? {box_y_min, box_x_min} : {15'(start_y), start_x};
+    pass_s1.high = {box_y_max, box_x_max};
     pass_s1.half_x = half_x;
     pass_s1.half_y = half_y;
     pass_s1.rect = rect;
@@ -200,17 +204,17 @@ module setup (
   end
 
   // squarer shared by S1 and S2: delta_x^2, then delta_y^2 plus delta_x^2
-  logic signed [16:0] square_in;
-  logic [33:0]        square_add;
-  logic [33:0]        square_out;
-  logic [33:0]        square_sum;
+  logic signed [15:0] square_in;
+  logic [29:0]        square_add;
+  logic [29:0]        square_out;
+  logic [29:0]        square_sum;
   pass_t              pass_s2;
-  logic signed [16:0] delta_x_s2;
-  logic signed [16:0] delta_y_s2;
+  logic signed [15:0] delta_x_s2;
+  logic signed [14:0] delta_y_s2;
 
-  assign square_in = valid[2] ? delta_y_s2 : delta_x;
-  assign square_add = valid[2] ? square_sum : 34'd0;
-  assign square_out = 34'(square_in * square_in) + square_add;
+  assign square_in = valid[2] ? 16'(delta_y_s2) : delta_x;
+  assign square_add = valid[2] ? square_sum : 30'd0;
+  assign square_out = 30'(square_in * square_in) + square_add;
 
   always_ff @(posedge stage_clk[2]) begin
     pass_s2 <= pass_s1;
@@ -223,51 +227,54 @@ module setup (
     square_sum <= square_out;
   end
 
-  // S3: normalize, seed, and scale the operands of the final products
-  logic [4:0]         zero_pairs;
-  logic [33:0]        norm;
+  // S3: normalize, seed, and scale the operands of the final products.
+  // The square has at most 15 bit pairs, so the normalized square, the
+  // scaled square and the scaled differences keep two zero bits less at
+  // the bottom, which the final products put back as shifts.
+  logic [3:0]         lead_pairs;
+  logic [29:0]        norm;
   logic [7:0]         interval;
-  logic [9:0]         seed;
+  logic [8:0]         seed;
   logic               flash;
   pass_t              pass_s4;
-  logic [33:0]        norm_s4;
-  logic [9:0]         seed_s4;
-  logic [33:0]        scaled_square;
-  logic signed [17:0] scaled_x;
-  logic signed [17:0] scaled_y;
+  logic [29:0]        norm_s4;
+  logic [8:0]         seed_s4;
+  logic [29:0]        scaled_square;
+  logic signed [15:0] scaled_x;
+  logic signed [15:0] scaled_y;
   logic               flash_s4;
 
   always_comb begin
-    zero_pairs = 5'd16;
-    for (int pair = 0; pair < 17; pair++) begin
+    lead_pairs = 4'd14;
+    for (int pair = 0; pair < 15; pair++) begin
       if (square_sum[2 * pair +: 2] != 2'd0) begin
-        zero_pairs = 5'(16 - pair);
+        lead_pairs = 4'(14 - pair);
       end
     end
   end
 
-  assign norm = square_sum << {zero_pairs, 1'b0};
-  assign interval = norm[33:26];
+  assign norm = square_sum << {lead_pairs, 1'b0};
+  assign interval = norm[29:22];
   assign seed = seed_table[interval];
-  assign flash = square_sum == 34'd0;
+  assign flash = square_sum == 30'd0;
 
   always_ff @(posedge stage_clk[4]) begin
     pass_s4 <= pass_s2;
     norm_s4 <= norm;
     seed_s4 <= seed;
-    scaled_square <= square_sum << zero_pairs;
-    scaled_x <= 18'(delta_x_s2) <<< zero_pairs;
-    scaled_y <= 18'(delta_y_s2) <<< zero_pairs;
+    scaled_square <= square_sum << lead_pairs;
+    scaled_x <= delta_x_s2 <<< lead_pairs;
+    scaled_y <= 16'(delta_y_s2) <<< lead_pairs;
     flash_s4 <= flash;
   end
 
   // S4 and S5 share one multiplier for norm * seed * seed
-  logic [43:0] newton_in;
-  logic [53:0] newton_out;
-  logic [53:0] newton_product;
+  logic [39:0] newton_in;
+  logic [49:0] newton_out;
+  logic [49:0] newton_product;
 
-  assign newton_in = valid[5] ? newton_product[43:0] : 44'(norm_s4);
-  assign newton_out = 54'(newton_in * seed_s4);
+  assign newton_in = valid[5] ? newton_product[39:0] : 40'(norm_s4);
+  assign newton_out = 50'(newton_in * {1'b1, seed_s4});
 
   always_ff @(posedge stage_clk[5]) begin
     newton_product <= newton_out;
@@ -275,11 +282,12 @@ module setup (
 
   // S6: one Newton step
   pass_t              pass_s6;
-  logic [9:0]         seed_s6;
-  logic [33:0]        scaled_square_s6;
-  logic signed [17:0] scaled_x_s6;
-  logic signed [17:0] scaled_y_s6;
+  logic [8:0]         seed_s6;
+  logic [29:0]        scaled_square_s6;
+  logic signed [15:0] scaled_x_s6;
+  logic signed [15:0] scaled_y_s6;
   logic               flash_s6;
+  logic signed [16:0] step;
   logic [16:0]        refined;
   logic [16:0]        inverse_root;
 
@@ -292,8 +300,9 @@ module setup (
     flash_s6 <= flash_s4;
   end
 
-  // seed * (3 * 2^14 - t) as one sum of products
-  assign refined = 17'((26'(seed_s6) * 26'd49152 - 26'(seed_s6) * 26'(newton_product[53:38])) >> 9);
+  // seed * (3 * 2^14 - t), of which bits 25:9 are kept
+  assign step = 17'sd49152 - $signed({1'b0, newton_product[49:34]});
+  assign refined = 17'(28'($signed({2'b01, seed_s6}) * step) >>> 9);
 
   always_ff @(posedge stage_clk[7]) begin
     inverse_root <= refined;
@@ -303,33 +312,33 @@ module setup (
   // rounding, and the length product in two halves, rounded in S8
   pass_t              pass_s8;
   logic [16:0]        inverse_root_s8;
-  logic signed [17:0] scaled_y_s8;
-  logic [16:0]        square_low_s8;
+  logic signed [15:0] scaled_y_s8;
+  logic [14:0]        square_low_s8;
   logic               flash_s8;
-  logic signed [17:0] direction_in;
+  logic signed [15:0] direction_in;
   logic [16:0]        root_in;
-  logic [16:0]        length_in;
-  logic [48:0]        length_add;
+  logic [14:0]        length_in;
+  logic [46:0]        length_add;
   logic signed [15:0] direction_out;
-  logic [48:0]        length_out;
+  logic [46:0]        length_out;
   logic signed [15:0] unit_x_s8;
-  logic [33:0]        length_high_s8;
+  logic [31:0]        length_high_s8;
 
   assign direction_in = valid[8] ? scaled_y_s8 : scaled_x_s6;
   assign root_in = valid[8] ? inverse_root_s8 : inverse_root;
-  assign length_in = valid[8] ? square_low_s8 : scaled_square_s6[33:17];
-  assign length_add = valid[8] ? 49'({length_high_s8, 17'd0}) + 49'd2147483648 : 49'd0;
-  assign direction_out = 16'((36'(direction_in * $signed({1'b0, root_in})) + 36'sd131072) >>> 18);
-  assign length_out = 49'(length_in * root_in) + length_add;
+  assign length_in = valid[8] ? square_low_s8 : scaled_square_s6[29:15];
+  assign length_add = valid[8] ? 47'({length_high_s8, 15'd0}) + 47'd536870912 : 47'd0;
+  assign direction_out = 16'((34'(direction_in * $signed({1'b0, root_in})) + 34'sd32768) >>> 16);
+  assign length_out = 47'(length_in * root_in) + length_add;
 
   always_ff @(posedge stage_clk[8]) begin
     pass_s8 <= pass_s6;
     inverse_root_s8 <= inverse_root;
     scaled_y_s8 <= scaled_y_s6;
-    square_low_s8 <= scaled_square_s6[16:0];
+    square_low_s8 <= scaled_square_s6[14:0];
     flash_s8 <= flash_s6;
     unit_x_s8 <= direction_out;
-    length_high_s8 <= length_out[33:0];
+    length_high_s8 <= length_out[31:0];
   end
 
   // S8: assemble the record
@@ -338,16 +347,16 @@ module setup (
   always_comb begin
     record = '0;
     record[REC_SX +: 16] = pass_s8.low[15:0];
-    record[REC_SY +: 16] = pass_s8.low[31:16];
+    record[REC_SY +: 16] = 16'($signed(pass_s8.low[30:16]));
     if (pass_s8.rect) begin
       record[REC_UX +: 16] = pass_s8.high[15:0];
-      record[REC_UY +: 16] = pass_s8.high[31:16];
+      record[REC_UY +: 16] = 16'($signed(pass_s8.high[30:16]));
     end else if (flash_s8) begin
       record[REC_UX +: 16] = 16'd16384;
     end else begin
       record[REC_UX +: 16] = unit_x_s8;
       record[REC_UY +: 16] = direction_out;
-      record[REC_LEN +: LEN_BITS] = length_out[48:32];
+      record[REC_LEN +: LEN_BITS] = length_out[46:30];
     end
     record[REC_HX +: HALF_BITS] = pass_s8.half_x;
     record[REC_HY +: HALF_BITS] = pass_s8.half_y;
