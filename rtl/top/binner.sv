@@ -227,13 +227,14 @@ module binner (
         .gated_clk(capture_clk[buffer][parity])
       );
 
-      logic [15:0] data;
+      // entry bits 15:14 are always zero
+      logic [13:0] data;
 
       always_ff @(posedge capture_clk[buffer][parity]) begin
-        data <= macro_data[buffer][parity];
+        data <= macro_data[buffer][parity][13:0];
       end
 
-      assign capture[buffer][parity] = data;
+      assign capture[buffer][parity] = {2'b00, data};
     end
   end
 

@@ -415,9 +415,13 @@ module dispatcher (
     assign queue[engine][1] = second;
   end
 
-  // output registers, placed at the engines' west edges
+  // Output registers, placed at the engines' west edges. They leave out the
+  // record bits that no engine reads, hy and bit 127, and send them as zero.
+  localparam int HIGH_BITS = 127 - REC_RECT;
+
   for (genvar engine = 0; engine < 4; engine++) begin : g_output
-    logic [127:0] data;
+    logic [REC_HY-1:0]    data;
+    logic [HIGH_BITS-1:0] data_high;
     logic [2:0]   group_first;
     logic [2:0]   group_last;
     logic         last;
@@ -440,7 +444,8 @@ module dispatcher (
     );
 
     always_ff @(posedge record_clk[engine]) begin
-      data <= store_record;
+      data <= store_record[REC_HY-1:0];
+      data_high <= store_record[REC_RECT +: HIGH_BITS];
       group_first <= f2_group_first;
       group_last <= f2_group_last;
       last <= f2_last;
@@ -454,7 +459,7 @@ module dispatcher (
 
     assign out_last[engine] = last;
     assign out_runs[engine] = runs;
-    assign rec_data[engine] = data;
+    assign rec_data[engine] = {1'b0, data_high, HALF_BITS'(0), data};
     assign rec_tile[engine] = tile_column;
     assign rec_group_first[engine] = group_first;
     assign rec_group_last[engine] = group_last;

@@ -15,7 +15,14 @@ module prim_store (
   output logic [127:0] record
 );
 
-  logic [1:0][127:0] captured;
+  import rast_pkg::*;
+
+  // The capture registers leave out hy and bit 127, which the dispatcher
+  // never sends on.
+  localparam int HIGH_BITS = 127 - REC_RECT;
+
+  logic [1:0][REC_HY-1:0]    captured;
+  logic [1:0][HIGH_BITS-1:0] captured_high;
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic         macro_write;
@@ -24,7 +31,8 @@ module prim_store (
     logic [127:0] macro_data;
     logic         capture_enable;
     logic         capture_clk;
-    logic [127:0] data;
+    logic [REC_HY-1:0]    data;
+    logic [HIGH_BITS-1:0] data_high;
 
     assign macro_write = write && write_buffer == 1'(buffer);
     assign macro_read = read && read_buffer == 1'(buffer);
@@ -52,12 +60,14 @@ module prim_store (
     );
 
     always_ff @(posedge capture_clk) begin
-      data <= macro_data;
+      data <= macro_data[REC_HY-1:0];
+      data_high <= macro_data[REC_RECT +: HIGH_BITS];
     end
 
     assign captured[buffer] = data;
+    assign captured_high[buffer] = data_high;
   end
 
-  assign record = captured[read_buffer];
+  assign record = {1'b0, captured_high[read_buffer], HALF_BITS'(0), captured[read_buffer]};
 
 endmodule
