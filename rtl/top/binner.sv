@@ -111,31 +111,32 @@ module binner (
 
   // Fill counts of the input buffer, and a copy of the closed band's counts
   // that the dispatcher reads. A flip moves the counts over and starts the
-  // input side from zero.
-  logic [1:0] input_fill_clk;
-  logic       dispatch_fill_clk;
+  // input side from zero. Each count has its own clock gate, so a count that
+  // neither clears nor takes an append holds without a feedback choice.
+  logic dispatch_fill_clk;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_fill
     logic [5:0] next_count;
 
     assign next_count = pair_count[parity] + 6'd1;
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(flip || append[parity]),
-      .test_enable(scan_en),
-      .gated_clk(input_fill_clk[parity])
-    );
-
     for (genvar pair = 0; pair < TILES / 2; pair++) begin : g_count
+      logic       count_clk;
       logic [5:0] count;
 
-      always_ff @(posedge input_fill_clk[parity] or negedge rst_n) begin
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(flip || (append[parity] && pair_tile[parity][4:1] == 4'(pair))),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
           count <= '0;
         end else if (flip) begin
           count <= '0;
-        end else if (pair_tile[parity][4:1] == 4'(pair)) begin
+        end else begin
           count <= next_count;
         end
       end
