@@ -220,19 +220,30 @@ module dispatcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      f1_engine <= fetch_engine;
-      f1_group_first <= queue[fetch_engine][0][10:8];
-      f1_group_last <= queue[fetch_engine][0][13:11];
-      f1_first <= first_next[fetch_engine];
-      f1_last <= sent_count[fetch_engine] + 6'd1 == total[fetch_engine];
-      f2_engine <= f1_engine;
-      f2_group_first <= f1_group_first;
-      f2_group_last <= f1_group_last;
-      f2_first <= f1_first;
-      f2_last <= f1_last;
-    end
+  // the fields move on whenever the pipeline does
+  logic fetch_clk;
+
+  clock_gate u_gate_fetch (
+    .clk(clk),
+    .enable(!stall),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    f1_engine <= fetch_engine;
+    f1_group_first <= queue[fetch_engine][0][10:8];
+    f1_group_last <= queue[fetch_engine][0][13:11];
+    f1_first <= first_next[fetch_engine];
+    f1_last <= sent_count[fetch_engine] + 6'd1 == total[fetch_engine];
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    f2_engine <= f1_engine;
+    f2_group_first <= f1_group_first;
+    f2_group_last <= f1_group_last;
+    f2_first <= f1_first;
+    f2_last <= f1_last;
   end
 
   // runs of the landing record in its tile
@@ -268,10 +279,12 @@ module dispatcher (
   logic [3:0]  push;
   logic [13:0] push_entry [4];
   count_t      wait_base [4];
+  logic [3:0]  drain_start;
   logic [3:0]  record_clk;
   logic [3:0]  tag_clk;
 
   assign accept = out_valid & rec_ready;
+  assign drain_start = accept & ~out_drain & out_last;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
@@ -295,7 +308,6 @@ module dispatcher (
     if (!rst_n) begin
       has_tile <= '0;
       fetching <= '0;
-      first_next <= '0;
       first_waiting <= '0;
       drain_waiting <= '0;
       out_valid <= '0;
@@ -304,28 +316,13 @@ module dispatcher (
         queue_count[engine] <= '0;
         bin_pending[engine] <= '0;
         wait_count[engine] <= '0;
-        drain_count[engine] <= '0;
-        read_count[engine] <= '0;
-        sent_count[engine] <= '0;
       end
     end else begin
       for (int engine = 0; engine < 4; engine++) begin
         if (assign_tile[engine]) begin
           has_tile[engine] <= 1'b1;
-          read_count[engine] <= '0;
-          sent_count[engine] <= '0;
-          first_next[engine] <= 1'b1;
-        end else begin
-          if (accept[engine] && out_drain[engine]) begin
-            has_tile[engine] <= 1'b0;
-          end
-          if (bin_grant[0][engine] || bin_grant[1][engine]) begin
-            read_count[engine] <= read_count[engine] + 6'd1;
-          end
-          if (fetched[engine]) begin
-            sent_count[engine] <= sent_count[engine] + 6'd1;
-            first_next[engine] <= 1'b0;
-          end
+        end else if (accept[engine] && out_drain[engine]) begin
+          has_tile[engine] <= 1'b0;
         end
 
         queue_count[engine] <= queue_count[engine] + 2'(push[engine]) - 2'(fetched[engine]);
@@ -347,15 +344,10 @@ module dispatcher (
         wait_count[engine] <= land[engine] ? wait_base[engine] + land_runs : wait_base[engine];
 
         // the drain follows the last record's runs through the engine
-        if (accept[engine] && !out_drain[engine] && out_last[engine]) begin
+        if (drain_start[engine]) begin
           drain_waiting[engine] <= 1'b1;
-          drain_count[engine] <= COUNT_BITS'(RECORD_LATENCY - 3) + out_runs[engine];
-        end else if (drain_waiting[engine]) begin
-          if (drain_count[engine] == '0) begin
-            drain_waiting[engine] <= 1'b0;
-          end else begin
-            drain_count[engine] <= drain_count[engine] - 1'b1;
-          end
+        end else if (drain_waiting[engine] && drain_count[engine] == '0) begin
+          drain_waiting[engine] <= 1'b0;
         end
 
         if (land[engine] || drain_load[engine]) begin
@@ -368,16 +360,94 @@ module dispatcher (
     end
   end
 
-  // tile and entry queues
-  logic [3:0] queue_clk;
+  // Entry and record counts and the drain count, each behind its own clock
+  // gate. A tile's assignment restarts both counts.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_count
+    logic       read_clk;
+    logic       sent_clk;
+    logic       drain_clk;
+    logic       read_step;
+    logic [5:0] entries_read;
+    logic [5:0] records_sent;
+    logic       first;
+    count_t     drain_left;
+
+    assign read_step = bin_grant[0][engine] || bin_grant[1][engine];
+
+    clock_gate u_gate_read (
+      .clk(clk),
+      .enable(assign_tile[engine] || read_step),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    clock_gate u_gate_sent (
+      .clk(clk),
+      .enable(assign_tile[engine] || fetched[engine]),
+      .test_enable(scan_en),
+      .gated_clk(sent_clk)
+    );
+
+    clock_gate u_gate_drain (
+      .clk(clk),
+      .enable(drain_start[engine] || (drain_waiting[engine] && drain_left != '0)),
+      .test_enable(scan_en),
+      .gated_clk(drain_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries_read <= '0;
+      end else begin
+        entries_read <= assign_tile[engine] ? 6'd0 : entries_read + 6'd1;
+      end
+    end
+
+    always_ff @(posedge sent_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        records_sent <= '0;
+        first <= 1'b0;
+      end else begin
+        records_sent <= assign_tile[engine] ? 6'd0 : records_sent + 6'd1;
+        first <= assign_tile[engine];
+      end
+    end
+
+    always_ff @(posedge drain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_left <= '0;
+      end else if (drain_start[engine]) begin
+        drain_left <= COUNT_BITS'(RECORD_LATENCY - 3) + out_runs[engine];
+      end else begin
+        drain_left <= drain_left - 1'b1;
+      end
+    end
+
+    assign read_count[engine] = entries_read;
+    assign sent_count[engine] = records_sent;
+    assign first_next[engine] = first;
+    assign drain_count[engine] = drain_left;
+  end
+
+  // tile and entry queues; the head loads on a fetch or into an empty
+  // queue, the second entry behind a head that stays
+  logic [3:0] head_clk;
+  logic [3:0] second_clk;
   logic [3:0] tile_clk;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_queue
-    clock_gate u_gate_queue (
+    clock_gate u_gate_head (
       .clk(clk),
-      .enable(fetched[engine] || push[engine]),
+      .enable(fetched[engine] || (push[engine] && queue_count[engine] == 2'd0)),
       .test_enable(scan_en),
-      .gated_clk(queue_clk[engine])
+      .gated_clk(head_clk[engine])
+    );
+
+    clock_gate u_gate_second (
+      .clk(clk),
+      .enable((fetched[engine] || push[engine]) && queue_count[engine] == (fetched[engine] ? 2'd2 : 2'd1)),
+      .test_enable(scan_en),
+      .gated_clk(second_clk[engine])
     );
 
     clock_gate u_gate_tile (
@@ -397,16 +467,12 @@ module dispatcher (
       tile_column <= next_tile[4:0];
     end
 
-    always_ff @(posedge queue_clk[engine]) begin
-      if (fetched[engine]) begin
-        head <= push[engine] && queue_count[engine] == 2'd1 ? push_entry[engine] : second;
-      end else if (queue_count[engine] == 2'd0) begin
-        head <= push_entry[engine];
-      end
+    always_ff @(posedge head_clk[engine]) begin
+      head <= fetched[engine] && !(push[engine] && queue_count[engine] == 2'd1) ? second : push_entry[engine];
+    end
 
-      if (queue_count[engine] == (fetched[engine] ? 2'd2 : 2'd1)) begin
-        second <= push_entry[engine];
-      end
+    always_ff @(posedge second_clk[engine]) begin
+      second <= push_entry[engine];
     end
 
     assign total[engine] = entries;
