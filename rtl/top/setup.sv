@@ -59,10 +59,11 @@ module setup (
     assign seed_table[interval] = SEED[8:0];
   end
 
-  // passed fields; y values fit 15 bits in the window
+  // Passed fields; y values fit 15 bits in the window. A rectangle's box
+  // corner x1, y1 travels in the difference registers, which the arithmetic
+  // of a round aperture needs and a rectangle's does not.
   typedef struct packed {
     logic [30:0] low;
-    logic [30:0] high;
     logic [11:0] half_x;
     logic [11:0] half_y;
     logic        rect;
@@ -188,7 +189,6 @@ module setup (
 
   always_comb begin
     pass_s1.low = rect ? {box_y_min, box_x_min} : {15'(start_y), start_x};
-    pass_s1.high = {box_y_max, box_x_max};
     pass_s1.half_x = half_x;
     pass_s1.half_y = half_y;
     pass_s1.rect = rect;
@@ -218,8 +218,8 @@ module setup (
 
   always_ff @(posedge stage_clk[2]) begin
     pass_s2 <= pass_s1;
-    delta_x_s2 <= delta_x;
-    delta_y_s2 <= delta_y;
+    delta_x_s2 <= rect ? box_x_max : delta_x;
+    delta_y_s2 <= rect ? box_y_max : delta_y;
   end
 
   // square_sum holds delta_x^2 in S2 and the squared length in S3
@@ -232,6 +232,7 @@ module setup (
   // scaled square and the scaled differences keep two zero bits less at
   // the bottom, which the final products put back as shifts.
   logic [3:0]         lead_pairs;
+  logic [3:0]         scale_pairs;
   logic [29:0]        norm;
   logic [7:0]         interval;
   logic [8:0]         seed;
@@ -253,6 +254,7 @@ module setup (
     end
   end
 
+  assign scale_pairs = pass_s2.rect ? 4'd0 : lead_pairs;
   assign norm = square_sum << {lead_pairs, 1'b0};
   assign interval = norm[29:22];
   assign seed = seed_table[interval];
@@ -263,8 +265,8 @@ module setup (
     norm_s4 <= norm;
     seed_s4 <= seed;
     scaled_square <= square_sum << lead_pairs;
-    scaled_x <= delta_x_s2 <<< lead_pairs;
-    scaled_y <= 16'(delta_y_s2) <<< lead_pairs;
+    scaled_x <= delta_x_s2 <<< scale_pairs;
+    scaled_y <= 16'(delta_y_s2) <<< scale_pairs;
     flash_s4 <= flash;
   end
 
@@ -309,7 +311,8 @@ module setup (
   end
 
   // S7 and S8 share two multipliers: the direction products with their
-  // rounding, and the length product in two halves, rounded in S8
+  // rounding, and the length product in two halves, with the rounding
+  // added to the high half in S7
   pass_t              pass_s8;
   logic [16:0]        inverse_root_s8;
   logic signed [15:0] scaled_y_s8;
@@ -327,7 +330,7 @@ module setup (
   assign direction_in = valid[8] ? scaled_y_s8 : scaled_x_s6;
   assign root_in = valid[8] ? inverse_root_s8 : inverse_root;
   assign length_in = valid[8] ? square_low_s8 : scaled_square_s6[29:15];
-  assign length_add = valid[8] ? 47'({length_high_s8, 15'd0}) + 47'd536870912 : 47'd0;
+  assign length_add = valid[8] ? 47'({length_high_s8, 15'd0}) : 47'd16384;
   assign direction_out = 16'((34'(direction_in * $signed({1'b0, root_in})) + 34'sd32768) >>> 16);
   assign length_out = 47'(length_in * root_in) + length_add;
 
@@ -337,7 +340,7 @@ module setup (
     scaled_y_s8 <= scaled_y_s6;
     square_low_s8 <= scaled_square_s6[14:0];
     flash_s8 <= flash_s6;
-    unit_x_s8 <= direction_out;
+    unit_x_s8 <= pass_s6.rect ? scaled_x_s6 : direction_out;
     length_high_s8 <= length_out[31:0];
   end
 
@@ -348,13 +351,12 @@ module setup (
     record = '0;
     record[REC_SX +: 16] = pass_s8.low[15:0];
     record[REC_SY +: 16] = 16'($signed(pass_s8.low[30:16]));
+    record[REC_UX +: 16] = unit_x_s8;
     if (pass_s8.rect) begin
-      record[REC_UX +: 16] = pass_s8.high[15:0];
-      record[REC_UY +: 16] = 16'($signed(pass_s8.high[30:16]));
+      record[REC_UY +: 16] = scaled_y_s8;
     end else if (flash_s8) begin
       record[REC_UX +: 16] = 16'd16384;
     end else begin
-      record[REC_UX +: 16] = unit_x_s8;
       record[REC_UY +: 16] = direction_out;
       record[REC_LEN +: LEN_BITS] = length_out[46:30];
     end
