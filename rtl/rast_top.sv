@@ -402,6 +402,7 @@ module rast_top
   ahb_regs u_ahb_regs (
     .clk(ahb_clk),
     .rst_n(ahb_rst_n),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -7,6 +7,7 @@
 module ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -118,10 +119,19 @@ module ahb_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= '0;
-    end else if (read_pending) begin
+    end else begin
       ahb_hrdata <= read_data;
     end
   end
