@@ -40,7 +40,10 @@ module dispatcher (
   import rast_pkg::*;
 
   localparam int RUN_SHIFT = 5 - RUN_BITS;
-  localparam int COUNT_BITS = 9;
+  // A record has at most 8 groups of 4 rows of RUNS_PER_ROW runs. It is
+  // fetched at a wait of FETCH_AHEAD or less and lands on a wait below that
+  // maximum, so a wait stays below twice the maximum.
+  localparam int COUNT_BITS = $clog2(TILE_ROWS * RUNS_PER_ROW) + 1;
   localparam logic [COUNT_BITS-1:0] FETCH_AHEAD = 6;
   localparam logic [COUNT_BITS-1:0] DRAIN_WAIT = COUNT_BITS'(TILE_ROWS - 1);
 
