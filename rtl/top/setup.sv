@@ -7,7 +7,7 @@
 // the fields that pass through are registered once every second stage. The
 // whole pipeline stops while the output register waits. Widths hold the
 // clipping window, where |dx| < 2^15, |dy| < 2^14 and the squared length
-// has at most 30 bits; the result outside the window is not specified.
+// has at most 30 bits. Outside the window the result is not specified.
 module setup (
   input  logic         clk,
   input  logic         rst_n,
@@ -228,9 +228,9 @@ module setup (
   end
 
   // S3: normalize, seed, and scale the operands of the final products.
-  // The square has at most 15 bit pairs, so the normalized square, the
-  // scaled square and the scaled differences keep two zero bits less at
-  // the bottom, which the final products put back as shifts.
+  // The square has at most 15 bit pairs, so the normalized square leaves
+  // out four zero bits at the bottom and the scaled square and differences
+  // two, which the products put back as shifts.
   logic [3:0]         lead_pairs;
   logic [3:0]         scale_pairs;
   logic [29:0]        norm;
