@@ -59,11 +59,11 @@ module setup (
     assign seed_table[interval] = SEED[8:0];
   end
 
-  // Passed fields; y values fit 15 bits in the window. A rectangle's box
-  // corner x1, y1 travels in the difference registers, which the arithmetic
-  // of a round aperture needs and a rectangle's does not.
+  // Passed fields. A rectangle's box corner x1, y1 travels in the
+  // difference registers, which the arithmetic of a round aperture needs and
+  // a rectangle's does not.
   typedef struct packed {
-    logic [30:0] low;
+    logic [31:0] low;
     logic [11:0] half_x;
     logic [11:0] half_y;
     logic        rect;
@@ -120,9 +120,9 @@ module setup (
 
   // S0 and S1: the primitive as received
   logic signed [15:0] start_x;
-  logic signed [13:0] start_y;
+  logic signed [15:0] start_y;
   logic signed [15:0] end_x;
-  logic signed [13:0] end_y;
+  logic signed [15:0] end_y;
   logic [11:0]        half_x;
   logic [11:0]        half_y;
   logic               rect;
@@ -133,9 +133,9 @@ module setup (
 
   always_ff @(posedge stage_clk[0]) begin
     start_x <= issue_beat0[15:0];
-    start_y <= issue_beat0[29:16];
+    start_y <= issue_beat0[31:16];
     end_x <= issue_beat0[47:32];
-    end_y <= issue_beat0[61:48];
+    end_y <= issue_beat0[63:48];
     half_x <= issue_beat1[BEAT_HX +: HALF_BITS];
     half_y <= issue_beat1[BEAT_HY +: HALF_BITS];
     rect <= issue_beat1[BEAT_RECT];
@@ -157,9 +157,9 @@ module setup (
   // S1: box and columns
   logic signed [15:0] box_x_min;
   logic signed [15:0] box_x_max;
-  logic signed [14:0] box_y_min;
-  logic signed [14:0] box_y_max;
-  logic signed [14:0] reach_y;
+  logic signed [15:0] box_y_min;
+  logic signed [15:0] box_y_max;
+  logic signed [15:0] reach_y;
   logic signed [11:0] column_first;
   logic signed [11:0] column_last;
   logic signed [10:0] row_first;
@@ -171,16 +171,16 @@ module setup (
   pass_t              pass_s1;
 
   // the signs of the differences order the end points
-  assign reach_y = rect ? 15'(half_y) : 15'(half_x);
+  assign reach_y = rect ? 16'(half_y) : 16'(half_x);
   assign box_x_min = (delta_x[15] ? end_x : start_x) - 16'(half_x);
   assign box_x_max = (delta_x[15] ? start_x : end_x) + 16'(half_x);
-  assign box_y_min = 15'(delta_y[14] ? end_y : start_y) - reach_y;
-  assign box_y_max = 15'(delta_y[14] ? start_y : end_y) + reach_y;
+  assign box_y_min = (delta_y[14] ? end_y : start_y) - reach_y;
+  assign box_y_max = (delta_y[14] ? start_y : end_y) + reach_y;
 
   assign column_first_full = 12'((box_x_min + 16'sd7) >>> 4);
   assign column_last_full = 12'((box_x_max - 16'sd8) >>> 4);
-  assign row_first_full = 11'((box_y_min + 15'sd7) >>> 4);
-  assign row_last_full = 11'((box_y_max - 15'sd8) >>> 4);
+  assign row_first_full = 11'((box_y_min + 16'sd7) >>> 4);
+  assign row_last_full = 11'((box_y_max - 16'sd8) >>> 4);
 
   assign column_first = column_first_full < 0 ? 12'sd0 : column_first_full;
   assign column_last = column_last_full > 12'sd1023 ? 12'sd1023 : column_last_full;
@@ -188,7 +188,7 @@ module setup (
   assign row_last = row_last_full > 11'sd31 ? 11'sd31 : row_last_full;
 
   always_comb begin
-    pass_s1.low = rect ? {box_y_min, box_x_min} : {15'(start_y), start_x};
+    pass_s1.low = rect ? {box_y_min, box_x_min} : {start_y, start_x};
     pass_s1.half_x = half_x;
     pass_s1.half_y = half_y;
     pass_s1.rect = rect;
@@ -210,16 +210,16 @@ module setup (
   logic [29:0]        square_sum;
   pass_t              pass_s2;
   logic signed [15:0] delta_x_s2;
-  logic signed [14:0] delta_y_s2;
+  logic signed [15:0] delta_y_s2;
 
-  assign square_in = valid[2] ? 16'(delta_y_s2) : delta_x;
+  assign square_in = valid[2] ? delta_y_s2 : delta_x;
   assign square_add = valid[2] ? square_sum : 30'd0;
   assign square_out = 30'(square_in * square_in) + square_add;
 
   always_ff @(posedge stage_clk[2]) begin
     pass_s2 <= pass_s1;
     delta_x_s2 <= rect ? box_x_max : delta_x;
-    delta_y_s2 <= rect ? box_y_max : delta_y;
+    delta_y_s2 <= rect ? box_y_max : 16'(delta_y);
   end
 
   // square_sum holds delta_x^2 in S2 and the squared length in S3
@@ -266,7 +266,7 @@ module setup (
     seed_s4 <= seed;
     scaled_square <= square_sum << lead_pairs;
     scaled_x <= delta_x_s2 <<< scale_pairs;
-    scaled_y <= 16'(delta_y_s2) <<< scale_pairs;
+    scaled_y <= delta_y_s2 <<< scale_pairs;
     flash_s4 <= flash;
   end
 
@@ -350,7 +350,7 @@ module setup (
   always_comb begin
     record = '0;
     record[REC_SX +: 16] = pass_s8.low[15:0];
-    record[REC_SY +: 16] = 16'($signed(pass_s8.low[30:16]));
+    record[REC_SY +: 16] = pass_s8.low[31:16];
     record[REC_UX +: 16] = unit_x_s8;
     if (pass_s8.rect) begin
       record[REC_UY +: 16] = scaled_y_s8;
