@@ -238,6 +238,15 @@ corner on extracted parasitics::
 Release 1.0's sign-off (top-32) had 0.538 ns of setup slack and 0.114 ns
 of hold slack.
 
+Sign-off's power check on the same layout needs the engine's sign-off
+report, so the engine's power check ran first (``signoff run
+signoff/rast_engine.toml --only power``, 7.83 mW, as at release). The top's
+check then passed with ``power_mw=8.0496`` for the top's cells and SRAMs on
+the workload run, and it notes that the engines' own power is not in that
+figure. Release 1.0 gave 39.5 mW with the engines, which less four engines
+at 7.83 mW leaves about 8.2 mW for the same part. That comparison is by
+subtraction across two runs, so the saving of some 2% is an estimate.
+
 Sign-off's function checks on the final RTL (``signoff run
 signoff/rast_top.toml --only lock,design,bench,coverage,mutants``) passed:
 line coverage 100.0%, branch coverage 98.5%, mutants 96.7% of all and
@@ -249,12 +258,11 @@ after reset.
 Not run
 -------
 
-Sign-off's layout, power, electrical, DRC, LVS and IR checks were not run
-on the new layout, so there is no workload power figure. Fewer
-registers and more of them behind clock gates lower the clock and register
-power, but this is not measured. The equivalence checker was not run on the
-changes that alter the register set. Sign-off's rtl check, scan shift and
-gate-level benches were not run.
+Sign-off's layout, electrical, IR, DRC and LVS checks were not run on the
+new layout, and neither were its rtl, equiv and gatesim checks, the scan
+shift simulation or the flat timing script. The equivalence checker was not
+run on the changes that alter the register set. The run table was not
+extended with this layout.
 
 Open
 ----
