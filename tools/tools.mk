@@ -28,3 +28,6 @@ unit_synthesize = gatesyn tools/unit_synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2
 
 # Zero-delay simulation of a netlist and its bench with a VCD of every pin, for the workload power by unit
 WORKLOAD_SIMULATOR := poppy sim -f {files} --top {top} -nospecify -vcd {vcd}
+
+# Unit benches: unit_bench FILE-LIST TOP PLUSARGS
+unit_bench = poppy sim -f $(1) --top $(2) $(3)
