@@ -271,6 +271,7 @@ ci:
 	signoff run signoff/rast_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rast_engine.function
 	signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rast_top.function
 	python3 -m pytest -q tests/model
+	$(MAKE) check-setup
 	$(MAKE) rast_engine-scan_stitch rast_engine-equivalence
 	signoff run signoff/rast_engine.toml --early $(rast_engine_build)/5_scan_stitch.def --out $(SIGNOFF_OUT)/rast_engine.early
 	$(MAKE) check-floorplan-rast_engine

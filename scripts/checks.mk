@@ -20,7 +20,7 @@ layout_check = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(BUILD)/$(1)/$(2).def \
 
 .PHONY: checks check-fanout check-stage-balance check-floorplan check-scan check-reset check-flat-timing
 
-checks: check-fanout check-stage-balance check-floorplan check-scan check-reset check-bench-monitors
+checks: check-fanout check-stage-balance check-floorplan check-scan check-reset check-bench-monitors check-setup
 
 # Engine after placement and timing repair
 check-fanout:
@@ -107,3 +107,15 @@ check-handoff:
 check-bench-monitors:
 	python3 scripts/bench_monitors.py --design designs/rast_top.json --compiler '$(BENCH_COMPILER)' \
 	  --out $(CHECKS)/bench_monitors
+
+# Setup alone against the model's records for 20,000 random primitives inside the clipping window
+SETUP_BENCH_FILES := rtl/rast_pkg.sv tb/sg13g2_slgcp_model.sv rtl/lib/clock_gate.sv rtl/top/setup.sv tests/setup/setup_tb.sv
+
+.PHONY: check-setup
+check-setup:
+	mkdir -p $(CHECKS)/setup
+	python3 tests/setup/setup_vectors.py --out $(CHECKS)/setup/vectors.txt
+	printf '%s\n' $(SETUP_BENCH_FILES) > $(CHECKS)/setup/files.f
+	$(call unit_bench,$(CHECKS)/setup/files.f,setup_tb,+vectors=$(CHECKS)/setup/vectors.txt) > $(CHECKS)/setup/bench.log 2>&1 || { tail -20 $(CHECKS)/setup/bench.log; false; }
+	tail -2 $(CHECKS)/setup/bench.log
+	grep -qx 'SETUP PASS' $(CHECKS)/setup/bench.log
