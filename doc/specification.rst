@@ -28,8 +28,10 @@ Pixel column ``X`` (0 to 1,023) and row ``Y`` (0 to 31) have their center at
 Arithmetic truncates. ``a >>> n`` below is an arithmetic shift right, which
 rounds toward minus infinity. Only the final unit direction and the length
 round, half up, as ``(v + 2^(n-1)) >>> n``, which takes a tie toward plus
-infinity for either sign. Every intermediate value below is exact, and the
-widths given are those that the RTL needs to hold it.
+infinity for either sign. Every intermediate value below is exact. The
+widths given hold it for a primitive inside the parser's clipping window
+(see Primitive stream), and the RTL leaves out low bits that are known to be
+zero where the text says so.
 
 Primitive stream
 ----------------
@@ -71,9 +73,12 @@ low on every other beat.
 The parser clips every primitive to the band widened by its half-size plus
 one pixel on each side, so every coordinate lies in
 ``[-h - 16, 16,384 + h + 16]`` for x and ``[-h - 16, 512 + h + 16]`` for y,
-where ``h`` is the larger half-size. The model rejects a case outside this
-window. The RTL's widths hold any 16-bit input, but its result is specified
-only inside the window.
+where ``h`` is the larger half-size. Setup's arithmetic is sized to this
+window, and a primitive outside it is outside the specification. Its record
+holds values that are not specified, and so do the pixels it paints, but it
+still takes its store index and passes its last-in-band flag on like any
+other. The model rejects such a primitive. (Release 1.0 sized setup for any
+16-bit input.)
 
 A round aperture has radius ``hx``, and its ``hy`` is ignored. A rectangular
 aperture only flashes or moves parallel to an axis, so the area it sweeps is
@@ -132,17 +137,22 @@ The box of a rectangle is ``x0 = min(sx, ex) - hx``, ``x1 = max(sx, ex) +
 hx``, ``y0 = min(sy, ey) - hy``, ``y1 = max(sy, ey) + hy``. Inside the
 clipping window all four fit in 16 bits.
 
+No engine reads ``hy`` or bit 127. The store keeps the whole record, but its
+capture registers and the dispatcher's output registers leave these bits
+out, so a record reaches an engine with both fields zero.
+
 Unit direction and length
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For a round aperture:
 
-1. ``dx = ex - sx`` and ``dy = ey - sy`` (17-bit signed), and
-   ``q = dx^2 + dy^2`` (34-bit unsigned).
+1. ``dx = ex - sx`` and ``dy = ey - sy``, and ``q = dx^2 + dy^2``. Inside
+   the window ``|dx| < 2^15`` and ``|dy| < 2^14``, so ``dx`` is 16-bit
+   signed, ``dy`` 15-bit signed and ``q`` at most 30 bits.
 2. A zero-length primitive (``q = 0``, a flash) gets ``ux = 16,384`` (1.0),
    ``uy = 0`` and ``len = 0``. Its test then reduces to the disc
    ``|rel|^2 <= hx^2``.
-3. Otherwise let ``n`` be the bit length of ``q`` (1 to 34) and
+3. Otherwise let ``n`` be the bit length of ``q`` (1 to 30) and
    ``k = ceil(n / 2)``. The normalized square is ``m = q << (34 - 2k)``, a
    34-bit value in ``[2^32, 2^34)``, and ``q = (m / 2^32) 4^(k-1)``.
 4. The seed comes from the top eight bits, ``i = m >> 26`` (64 to 255), as
@@ -160,6 +170,17 @@ most about 2^-14.6 in ``y1`` and 2^-13.7 in the rounded unit direction. For
 ``dx = 1, dy = 0`` the result is exactly ``ux = 16,384``, while
 ``dx = 63, dy = 0`` gives 16,383, one LSB short of 1.0. The model's
 geometric check allows for errors of this size.
+
+Setup forms the same values with fewer bits. Since ``k`` is at most 15, the
+low four bits of ``m`` are zero, so setup holds ``m / 16 = q << (30 - 2k)``
+in 30 bits and takes ``t`` as ``((m / 16) y0^2) >> 34``. Every seed has its
+top bit set, so the seed table holds ``y0 - 512`` in 9 bits and the products
+put the top bit back. The Newton step is one signed product,
+``y1 = (y0 (3 * 2^14 - t)) >>> 9``, of which 17 bits are kept. For the last
+products setup scales ``dx``, ``dy`` and ``q`` by ``2^(15 - k)``, which
+gives fixed shifts. ``ux = (dx' y1 + 2^15) >>> 16`` with
+``dx' = dx 2^(15 - k)`` in 16 bits, the same for ``uy``, and
+``len = (q' y1 + 2^29) >> 30`` with ``q' = q 2^(15 - k)`` in 30 bits.
 
 Bounding box
 ~~~~~~~~~~~~
@@ -206,11 +227,45 @@ Primitives are applied in bin order, which is stream order.
 Lane arithmetic
 ~~~~~~~~~~~~~~~
 
-Lane ``j`` of a run tests the pixel ``16 j`` sixteenths to the right of the
-run's first pixel, so its exact sums are those of the first pixel plus
-``16 j ux`` (along) and ``16 j uy`` (across). The engine forms the first
-pixel's two sums once a run and adds each lane's per-primitive offset before
-the shift. The result is bit-exact with the direct form above.
+The engine multiplies only once a record, and per run and per lane it
+adds. Its E1 stage forms the exact sums at the first pixel of the record's
+first run in the tile, column ``32 t + LANES r0`` and row ``4 gf`` for the
+first run ``r0``, since the port register already holds the start point
+less that pixel's center. From there every run and every lane moves by a
+step that is formed once a record, where ``s`` is the record's last run
+less its first run in the tile.
+
+.. list-table:: Steps of the exact sums
+   :header-rows: 1
+
+   * - from
+     - to
+     - along
+     - across
+   * - a run
+     - the next run of the row
+     - ``16 LANES ux``
+     - ``16 LANES uy``
+   * - the last run of a row
+     - the first run of the next row
+     - ``16 uy - 16 LANES s ux``
+     - ``-16 ux - 16 LANES s uy``
+   * - a run's first pixel
+     - lane ``j``
+     - ``16 j ux``
+     - ``16 j uy``
+
+The engine holds each sum divided by 16 and rounded down. Every step is a
+multiple of 16, so nothing is lost that the shift by 14 keeps, and the
+result is bit-exact with the direct form above. Along less length, the along
+sum less ``2^14 len``, has the same low ten held bits as the along sum, so
+only its upper bits are held and stepped. Odd lanes hold their own steps,
+and an even lane takes the step of half its lane shifted by one. A lane
+step is held with a bias of 2^18, which the held sums carry the other way,
+so it is positive and below 2^19. A lane adds it to the low 22 held bits
+alone, the bits above take at most the carry out of bit 21, and the sign and
+the test for 4,096 or more are decided from the run's upper bits and that
+carry.
 
 Memories and double buffering
 -----------------------------
@@ -309,8 +364,57 @@ starts at index 0.
 Setup
 ~~~~~
 
-Setup forms the record as above. A primitive arrives at most every second
-cycle, so each multiplier serves two cycles.
+Setup forms the record as above in nine stages, S0 to S8, and an output
+register. A primitive enters only when S0 is empty, so it arrives at most
+every second cycle and no two neighbouring stages hold primitives at once.
+Each multiplier therefore serves a pair of stages, and the fields that pass
+through are registered once every second stage. The whole pipeline stops
+while the output register waits.
+
+.. list-table:: Setup stages
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - S0
+     - input register, and the differences ``dx`` and ``dy``
+   * - S1
+     - bounding box, ``xf``, ``xl``, ``yf``, ``yl`` and the empty flag, and
+       ``dx^2`` on the squarer
+   * - S2
+     - ``q = dy^2 + dx^2`` on the same squarer
+   * - S3
+     - normalization, seed, flash (``q = 0``), and the scaled ``dx'``,
+       ``dy'`` and ``q'``
+   * - S4
+     - ``(m / 16) y0`` on the Newton multiplier
+   * - S5
+     - ``(m / 16) y0^2`` on the same multiplier, which gives ``t``
+   * - S6
+     - the Newton step ``y1`` on a multiplier of its own
+   * - S7
+     - ``ux`` on the direction multiplier, and the high half of ``q' y1``
+       with its rounding on the length multiplier
+   * - S8
+     - ``uy`` and the low half of ``q' y1`` on the same two, and the record
+       assembled
+
+Setup has five multipliers. The squarer, the Newton multiplier and the
+direction and length multipliers each serve a stage pair, and only the
+Newton step runs in one stage. The length product is split at bit 15 of
+``q'``. The high half takes the rounding ``2^29`` as ``2^14`` in S7, and S8
+adds the low half's product to it.
+
+The arithmetic holds the clipping window and no more: ``dx`` in 16 bits,
+``dy`` in 15, ``q`` and ``q'`` in 30 and the box in 16. The coordinates are
+taken at their full 16 bits, since the record's ``sx`` and ``sy`` and the
+box are formed from them.
+
+A rectangle needs none of the arithmetic. Its corner ``x0``, ``y0`` travels
+in the field that holds a round aperture's start point, and its corner
+``x1``, ``y1`` in the difference registers from S2 on, unscaled, into bits
+47:32 and 63:48 of the record.
 
 Binner
 ~~~~~~
@@ -319,7 +423,9 @@ The binner appends ``(index, gf, gl)`` to the bin of every tile column from
 ``tf`` to ``tl``, two appends a cycle, one even and one odd tile. Each bin
 has a fill counter, 0 to 32, cleared when its buffer is handed to the input
 side. An append to a full bin is dropped and sets the sticky bin-overflow
-error.
+error. Each fill counter loads through a clock gate of its own, which opens
+only for that clear and for an append to its bin. Entry bits 15:14 are
+written as zero, and the capture registers of a bin read leave them out.
 
 Dispatcher
 ~~~~~~~~~~
@@ -329,13 +435,24 @@ in order, reads each record and sends it with ``t``, ``gf``, ``gl`` and the
 band bit, then sends the drain command. An empty bin still gets its drain,
 so every row of every band is written. The store has one read port for all
 engines, so at most one record a cycle leaves it. Its four output registers
-sit by the west edge of their engine (see Floorplan).
+sit by the west edge of their engine (see Floorplan). Like the store's
+capture registers they leave out ``hy`` and bit 127, and they send both as
+zero.
 
 The dispatcher times each drain by count. The engine's runs of a record
 accepted in cycle ``a`` are written in cycles ``a + RECORD_LATENCY`` to
 ``a + RECORD_LATENCY + R - 1``, where ``R`` is the record's run count in that
 tile (see Engine). The drain for a tile is offered no earlier than
 ``a + RECORD_LATENCY + R - 1`` after its last record.
+
+The wait, drain and run counts have ``log2(1,024 / LANES) + 1`` bits, 8 at
+8 lanes and 9 at 4. A record has at most ``1,024 / LANES`` runs in a tile,
+and it is fetched at a predicted wait of six cycles or less and lands while
+the wait is below ``1,024 / LANES``, so a wait stays below
+``2,048 / LANES``. Each engine's entry count, record count and drain count,
+and the head and second entry of its queue, load through clock gates of
+their own. The fetch pipeline's fields move on one gate that follows the
+stall.
 
 Band writer
 ~~~~~~~~~~~
@@ -385,7 +502,8 @@ in the first data-phase cycle of a read. Writes have no wait state and reads
 have one, and a selected IDLE or BUSY transfer gets a zero-wait OKAY. Only
 32-bit transfers at word addresses are defined. An access to an unmapped
 address reads zero and writes nothing, with an OKAY response, and
-``ahb_hresp`` is always OKAY.
+``ahb_hresp`` is always OKAY. The read data register loads through a clock
+gate that opens only in the first data-phase cycle of a read.
 
 The registers are ID, CONTROL, STATUS, ERROR and BAND_COUNT, and their map
 and reset values are given in the KOWARI-RAST interface, section Register
@@ -432,26 +550,28 @@ in E2 to E4 in cycles ``a + 5 + j`` to ``a + 7 + j``.
      - work
    * - E0
      - ``a``
-     - west port register, loaded at the end of the cycle
+     - west port register, loaded at the end of the cycle, which takes a
+       round aperture's start point less the center of the first pixel of
+       its first run in the tile
    * - E1
      - ``a + 1`` to ``a + 4``
-     - per-record constants: the exact sums of the tile's first pixel
-       center, the lane steps ``16 j ux`` and ``16 j uy``, the radius
-       squared and the run range, formed by one shared multiply-accumulate
-       over four cycles
+     - per-record constants: the exact sums at that pixel from one shared
+       multiply-accumulate over four cycles, along less length, the radius
+       squared, the row step, the column mask, the box rows and the run
+       range
    * - E2
      - ``a + 5 + j``
-     - run sequencer, and the run's ``along`` and ``across`` sums from the
-       per-record constants plus small products of the run's column and row,
-       shared by the lanes
+     - run sequencer, and the run's sums by one addition each, shared by
+       the lanes, and the rectangle's row test. The lane steps load with
+       the record's first run.
    * - E3
      - ``a + 6 + j``
      - per lane, add the lane step, shift, clamp against the length, and form
        the magnitudes and the flags for 4,096 or more
    * - E4
      - ``a + 7 + j``
-     - per lane, the squares, their sum, the compare with the radius squared
-       or the box, polarity, and the bitmap write at the end of the cycle
+     - per lane, the squares, their sum, the compare with the radius
+       squared, polarity, and the bitmap write at the end of the cycle
 
 The record latency is therefore 7 cycles, and ``RECORD_LATENCY`` in
 ``rast_pkg`` is 7, within the limit of 10. The dispatcher times its drains
@@ -462,22 +582,33 @@ path must reach at least 60% of the period (see Clocks and timing budgets),
 so short stages are merged and never padded. The per-record multiplies sit
 in E1, where four cycles share one multiplier, because every record walks at
 least four runs and so holds the port register that long. The per-run work
-in E2 needs only products of the 10-bit column and 5-bit row, which is
-strength reduction of the plan's full run products. The clamp and the
-squarer do not fit in one stage, and the clamp alone is too short for one,
-so the stage is cut after the clamp, where the magnitudes are formed.
+in E2 is one addition for each sum, with a column step or a row step
+selected into it, which replaces the plan's full run products. The clamp
+and the squarer do not fit in one stage, and the clamp alone is too short
+for one, so the stage is cut after the clamp, where the magnitudes are
+formed.
 
 Every stage loads the record's coefficients as the record's first run enters
 it, and they travel with the runs, so a new record loads while the last runs
 of the previous one are still in flight and no run sees another record's
 coefficients. Primitives then follow each other with no gap. This replaces
 the two coefficient banks of the plan, which needed an interlock for short
-records. The run sums are formed once a run and shared by the lanes, and each
-lane adds its own step. The coefficients still fan out to every lane, and no
+records. Two registers keep to a looser rule. The along sum loads as soon
+as the multiply-accumulate has formed it, ahead of the other constants, and
+only the record's first run reads it. The E3 copies of the radius squared
+load straight from the E1 register, with no copy in E2, as the first run
+enters E3. The next record is accepted in cycle ``a + 4`` or later, since
+every record walks at least four runs, so neither E1 register changes before
+the end of cycle ``a + 7``, after the first run has taken both.
+
+The run sums are formed once a run and shared by the lanes, and each lane
+adds its own step. The coefficients still fan out to every lane, and no
 flop may drive more than 24 sinks after placement, counted through buffers
 and inverters to the first logic input. A coefficient that needs more is
 copied, and the copies carry keep attributes so that synthesis does not merge
-them.
+them. The run sums have one copy for every four lanes, the sign extension of
+the column steps comes from copies of the direction signs, and each select
+register of the step adders steers at most ten bits.
 
 The bitmap rows, the lane pipeline and the coefficient registers are clock
 gated. The drain reads one row a cycle and clears it as it goes. A run
