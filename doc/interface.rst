@@ -136,6 +136,13 @@ that pair is a null pair that closes an otherwise empty band. Beats may
 follow each other in every cycle, and the receiver takes at most one beat a
 cycle.
 
+Every coordinate of a primitive lies in the parser's clipping window,
+``[-h - 16, 16,384 + h + 16]`` for x and ``[-h - 16, 512 + h + 16]`` for y
+in sixteenths of a pixel, where ``h`` is the larger of its half-sizes. A
+primitive outside the window is outside the specification. Its record and
+the pixels it paints are not specified, but it takes its store index and
+passes its last-in-band flag on like any other shape.
+
 ``prim_ready`` is low while setup cannot take a primitive, while both store
 buffers hold a closed band (the input side has closed band ``n + 1`` while
 band ``n`` is still being dispatched), and while the core is in reset. It can
@@ -381,7 +388,8 @@ Engine ports
      - high for a drain command, whose record and group fields are ignored
    * - ``rec_data[127:0]``
      - in
-     - record
+     - record. The dispatcher sends ``hy`` (bits 104:93) and bit 127 as
+       zero, and the engine reads neither.
    * - ``rec_tile[4:0]``
      - in
      - tile column of the command
