@@ -97,14 +97,16 @@ set stack_height [expr {[llength $engines] * $engine_height + ([llength $engines
 
 # The west column holds the bins with the binner west of them and the dispatcher's record
 # path east of them. The bands are wide for the vertical wires, not for the cells: at 110 um
-# global routing overflowed by 6,000 tracks in the column, at 190 um by 730. The dispatcher's band
-# is 20 um wider than the binner's, since the records on their way south to the lower store pass
-# it beside the bins along with the engines' command buses; at 210 um it overflowed by 96 tracks
-# level with the north end of the bins.
+# global routing overflowed by 6,000 tracks in the column, at 190 um by 730. Beside the bins only
+# the two bands carry vertical wires, and the dispatcher's band takes the most: the records on their
+# way from both store pairs, the setup's writes to them and the engines' command buses. With
+# 210 um and 230 um it overflowed beside the bins on the smaller outline of release 1.1, while the
+# logic band west of the bins, which the smaller setup no longer fills, had tracks to spare; so
+# 30 um of the logic band go to the dispatcher's band.
 set bins [block_instances RM_IHPSG13_1P_512x16*]
 lassign [master_size [lindex $bins 0]] bin_width bin_height
-set logic_band 210.0
-set dispatch_band 230.0
+set logic_band 180.0
+set dispatch_band 270.0
 set west_column [expr {$logic_band + $bin_width + $dispatch_band}]
 set engine_left [snap [expr {$core_left + $west_column}] $core_left $site_width]
 set engine_right [expr {$engine_left + $engine_width}]
@@ -171,11 +173,19 @@ set lower_bottom [snap [expr {$core_middle - $pair_gap / 2 - $bin_offset - $bin_
 place_pair [lrange $bins 0 1] $bin_left $upper_bottom $bin_offset
 place_pair [lrange $bins 2 3] $bin_left $lower_bottom $bin_offset
 
-# Bitmaps sit midway across the east column: band writer west of them, read port east of them.
+# Bitmaps sit in the east column with the band writer's band west of them and the read port east of
+# them. The writer's band carries the four engines' row buses down and up to the middle and the writes
+# into both pairs' channels, about 360 vertical wires beside the bitmaps; at 85 um (bitmaps midway) it
+# overflowed there, so it has 110 um and the read port, whose wires leave eastward, the rest.
 set bitmaps [block_instances RM_IHPSG13_1P_512x32*]
 lassign [master_size [lindex $bitmaps 0]] bitmap_width bitmap_height
-set bitmap_left [snap [expr {($engine_right + $core_right - $bitmap_width) / 2}] $core_left $site_width]
-set bitmap_offset [pair_offset [lindex $bitmaps 0] $pair_channel $row_height]
+set writer_band 110.0
+set bitmap_left [snap [expr {$engine_right + $writer_band}] $core_left $site_width]
+# Their channel is wider than the bins', since both ends carry buses: the band writer's data and
+# addresses of two macros come in at the west mouth and the read data leave at the east one. At
+# 40 um the west mouth overflowed.
+set bitmap_channel 60.0
+set bitmap_offset [pair_offset [lindex $bitmaps 0] $bitmap_channel $row_height]
 set lower_bottom [snap [expr {$core_middle - $pair_gap / 2 - $bitmap_offset - $bitmap_height}] $core_bottom $row_height]
 place_pair [lrange $bitmaps 0 1] $bitmap_left $upper_bottom $bitmap_offset
 place_pair [lrange $bitmaps 2 3] $bitmap_left $lower_bottom $bitmap_offset

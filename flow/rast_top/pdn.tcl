@@ -28,16 +28,15 @@ foreach lib [[ord::get_db] getLibs] {
 # Core grid
 # TopMetal1 runs up and down over everything, and TopMetal2 across it; the TopMetal2 straps reach
 # the die edge and are the level's supply pins. At a pitch of 60 um every bin macro (236.8 um) is
-# crossed by at least three straps of each net. An engine draws about 30 mA over 0.62 mm2, under
-# 0.2 mA for each 60 um square of the grid, so with every TopMetal2 strap fed the drop is mostly
-# that of the Metal1 rails between the TopMetal1 straps that feed them. With the timer's default
-# activity at placement, the setup logic in the west column dropped 3.5% with TopMetal1 every
-# 60 um, 1.3% every 30 um and 0.7% every 20 um. Each crossing stacks vias from Metal1 up, which
-# costs signal tracks: global routing overflowed 2,100 tracks at 60 um, 6,600 at 30 um and 6,500
-# at 20 um. TopMetal1 therefore stands every 30 um, which meets the top's 2% share.
+# crossed by at least three straps of each net. Each TopMetal1 strap stacks vias down to every
+# Metal1 rail that it crosses, and those stacks take Metal2 to Metal4 tracks along its whole length,
+# which the dispatcher's band beside the bins needs for the record and command buses. Sign-off read
+# the top's own drop at 0.037% with TopMetal1 every 30 um, and the rails between two straps drop
+# with the square of their distance, so every 60 um gives about 0.15%, a thirteenth of the top's 2%
+# share. TopMetal1 therefore stands every 60 um.
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -followpins -width $rail_width
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 60.0 -offset 15.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -24,8 +24,8 @@ if {![info exists ::env(FLOW_STAGE)]} {
 }
 set core_utilization 0.52
 set aspect_ratio 1.0
-# Core of the outline frozen at RTL freeze (die 2,693.92 um square)
-set frozen_core {2653.92 2653.56}
+# Core of the outline frozen at the RTL freeze of release 1.1 (die 2,595.28 um square)
+set frozen_core {2555.04 2555.28}
 set macro_lefs [concat \
   [lmap cell $sram_cells { string cat $sram_folder/lef/$cell.lef }] \
   [list $engine_views/rast_engine.lef]]
@@ -45,7 +45,10 @@ set max_routing_layer Metal5
 set supply_nets {VDD VSS}
 
 # Placement
-set place_density 0.60
+# The top's cells fill about a fifth of the west column, and at a target density of 0.60 the placer
+# packed the dispatcher and the setup into blocks whose pins crowded the vertical buses beside the
+# bins, where global routing overflowed by up to ten tracks. At 0.45 they spread over the column.
+set place_density 0.45
 
 # Scan
 # The engines' sixteen chains come first on the scan ports, then the top's core chains and its ahb_clk chain.
