@@ -40,8 +40,8 @@ proc ::pin_registers {inst pattern} {
   lsort -unique $found
 }
 
-# Each fence is exclusive, sized for its registers at the placement density and aligned to the rows,
-# so repair and hold buffers still find room around it.
+# Each fence is exclusive, sized for its registers at the fence density and aligned to the rows, so
+# repair and hold buffers still find room around it.
 proc ::make_fence {name left right middle members} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -52,7 +52,7 @@ proc ::make_fence {name left right middle members} {
     set master [$inst getMaster]
     set area [expr {$area + [::fence_um [$master getWidth]] * [::fence_um [$master getHeight]]}]
   }
-  set rows [expr {max(1, int(ceil($area / $::place_density / ($right - $left) / $row_height)))}]
+  set rows [expr {max(1, int(ceil($area / $::fence_density / ($right - $left) / $row_height)))}]
   set bottom [expr {$core_bottom + round(($middle - $rows * $row_height / 2 - $core_bottom) / $row_height) * $row_height}]
   set top [expr {$bottom + $rows * $row_height}]
   set region [odb::dbRegion_create $block $name]
@@ -117,3 +117,22 @@ set reset_cells [lsort -unique [lmap iterm [[$reset_pin getNet] getITerms] { $it
 set core_left [::fence_um [[$block getCoreArea] xMin]]
 ::make_fence reset_synchronizer $core_left [expr {$core_left + 20.0}] \
   [::fence_um [expr {([$reset_box yMin] + [$reset_box yMax]) / 2}]] $reset_cells
+
+# Fences must not overlap: a cell of one group inside another's exclusive region is illegal, and
+# legalization does not move it out.
+set boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach first $boxes {
+  foreach second $boxes {
+    lassign $first name_a left_a bottom_a right_a top_a
+    lassign $second name_b left_b bottom_b right_b top_b
+    if {[string compare $name_a $name_b] >= 0} continue
+    if {$left_a < $right_b && $left_b < $right_a && $bottom_a < $top_b && $bottom_b < $top_a} {
+      error "fences $name_a and $name_b overlap"
+    }
+  }
+}

@@ -49,6 +49,10 @@ set supply_nets {VDD VSS}
 # packed the dispatcher and the setup into blocks whose pins crowded the vertical buses beside the
 # bins, where global routing overflowed by up to ten tracks. At 0.45 they spread over the column.
 set place_density 0.45
+# Fences are sized for their registers at release 1.0's density. At 0.45 the dispatcher's four fences
+# grew taller than an engine and its channel, and neighbours overlapped by a row, where hold buffers of
+# one fence's group then stood inside the other's region.
+set fence_density 0.60
 
 # Scan
 # The engines' sixteen chains come first on the scan ports, then the top's core chains and its ahb_clk chain.
