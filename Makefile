@@ -225,7 +225,7 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # Layout pictures for the documents, drawn from each level's final layout: the placement coloured
 # by unit with the SRAMs and engines outlined (LEVEL_placement.png, and LEVEL.png at the README's
 # size), and the routing with a colour and a panel for each metal (LEVEL_routing.png). The committed
-# pictures were drawn from `make all` at b1b6e94, whose design and flow are those of release 1.0.
+# pictures were drawn from `make all` at 7159249, the layout of release 1.1.
 rast_engine_routing_width := 1400
 rast_top_routing_width := 2000
 
