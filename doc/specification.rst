@@ -705,7 +705,8 @@ whose engine came nearest 18,000 cells. The engine synthesized to 19,765
 cells at 8 lanes and about 15,000 at 4, so ``LANES`` stays 8 and the planned
 engine size of 18,000 stands. The top synthesized to about 16,900 cells
 against the planned 13,000, most of it the five multipliers of setup, so the
-top's planned size is corrected to 17,000.
+top's planned size is corrected to 17,000. Release 1.1 recovered area in the
+RTL and synthesizes to 17,898 engine cells at 8 lanes and 15,195 top cells.
 
 The throughput figure is the mean cycles per band over a sustained run in
 which the formatter reads at full rate, and it must stay within
@@ -815,10 +816,11 @@ rows flow from the engines' east edges to the bitmap SRAMs and out at the
 east edge. The outlines below are estimates from the planned cell counts.
 The floorplan scripts compute both outlines again from the synthesized
 netlist by the same rules, and the first synthesis corrected them. At RTL
-freeze the outlines joined the locked limits: the engine die is
-1,349.46 x 449.82 um and the top die 2,693.92 um square, with a core of
-2,653.92 x 2,653.56 um that the top's floorplan now keeps, since a later
-synthesis a few cells larger would round the core up by one row.
+freeze the die areas joined the locked limits as goals. Release 1.1's
+netlists give an engine die of 1,281.42 x 427.14 um and a top die of
+2,595.28 um square, with a core of 2,555.04 x 2,555.28 um that the top's
+floorplan keeps, since a later synthesis a few cells larger would round the
+core up by one row.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -874,24 +876,28 @@ channel is the widest, since the 128-bit record, its write data and the
 capture registers' outputs all leave it at its west end, and 60 um left the
 global router short of tracks at that mouth.
 
-The west column, about 680 um wide, holds the stream and register ports,
+The west column, about 690 um wide, holds the stream and register ports,
 setup, the binner, the four bin macros (236.8 um wide) and the dispatcher.
-The binner's band west of the bins is 210 um and the dispatcher's band east
-of them 230 um. The bands are sized by routing, not by cell area: the
+The binner's band west of the bins is 180 um and the dispatcher's band east
+of them 270 um. The bands are sized by routing, not by cell area: the
 engines' command wires and the records run up and down the column, and with
 110 um bands global routing overflowed there by about 6,000 tracks. The
-dispatcher's band is the wider one because the setup pipeline sits north of
-the bins and every record it writes to the south store passes the bins on
-that side, next to the command buses. The dispatcher's four output registers
+dispatcher's band is the wider one because the records from both store
+pairs, the setup's writes to both and the engines' command buses all pass
+the bins on that side. The top's cells fill about a fifth of the column, so
+they are placed at a target density of 0.45, which spreads their pins
+among the buses. The dispatcher's four output registers
 sit by the west edge of their engine, since its 128-bit record bus runs up
 to 1.9 mm up the column. The east column holds the four bitmap macros
-(416.64 um wide) as two facing pairs, with the band writer by the engines'
-east edges and the read port by the east pins.
+(416.64 um wide) as two facing pairs, with the band writer in a 110 um band
+by the engines' east edges, where the four engines' row buses meet, and the
+read port by the east pins.
 
 SRAM pins are on the macro's bottom edge. The macros of one band buffer face
 each other (MX below and R0 above) across a channel that holds their
 capture registers, write multiplexers and the unit that uses them, 40 um
-for the bins and bitmaps and 80 um for the stores.
+for the bins, 60 um for the bitmaps, whose channel carries buses at both
+ends, and 80 um for the stores.
 
 The top routes signals on Metal1 to Metal5 and keeps TopMetal1 and
 TopMetal2 for power. Top signals cannot cross an engine, since both use
@@ -934,7 +940,7 @@ of its own after global placement, built like the ``scan_en`` tree: groups
 of eight loads by location, a buffer at each group's centre, and so on up
 to one buffer beside the driver, so that every register is the same number
 of buffers from the root. The engine's ``core_rst_n`` tree has 4 levels for
-2,477 registers, the top's core reset tree 4 levels for 764 registers and
+2,199 registers, the top's core reset tree 4 levels for 756 registers and
 the four engine pins, and ``ahb_rst_n`` 2 levels for 46 registers. Repair
 leaves the trees as built. The SRAMs' BIST ports are tied off, so the
 macros are not reached by scan.
@@ -942,10 +948,15 @@ macros are not reached by scan.
 The supply is 1.2 V nominal, and static IR drop may be at most 3% on each
 rail. Because the drops of the two levels add, the budget is split as 1%
 (12 mV) inside an engine and 2% (24 mV) at the top. The engine grid has
-Metal1 rails, Metal4 straps and Metal5 straps that are its supply pins. The
-top has TopMetal1 and TopMetal2 straps over everything, with vias down to
-the engines' Metal5 pins, and Metal5 straps across the SRAMs' Metal4 supply
-pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+Metal1 rails, Metal4 strap pairs every 40 um and Metal5 straps every 40 um
+that are its supply pins. The top has TopMetal1 straps every 60 um and
+TopMetal2 straps every 60 um over everything, with vias down to the
+engines' Metal5 pins, and Metal5 straps across the SRAMs' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The strap pitches are set by the
+drop that sign-off measured at release 1.0 (0.032% in the engine with pairs
+every 20 um, 0.037% at the top with TopMetal1 every 30 um): each via stack
+down to the rails takes vertical signal tracks, and the wider pitches keep
+the drop within a tenth of each level's share.
 
 Resets
 ------
