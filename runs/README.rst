@@ -62,3 +62,15 @@ An empty field was not measured in that run.
 The figures come from the stage logs in ``build/LEVEL/`` (the lines
 ``slow corner: worst setup slack``, ``report_tns`` and the global router's
 final congestion report) and from sign-off's ``report.json``.
+   * - ``outline_1_1.rst``
+     - engine-12 to engine-14, top-34 to top-45
+     - release 1.1's outlines, the top's global route without overflow,
+       the engine's Metal4 pitch and the top's fences
+   * - ``engine_recovery.rst``, ``top_recovery.rst``
+     - (synthesis and benches)
+     - release 1.1's RTL changes for area and power, with their evidence
+   * - ``unit_accounting.rst``
+     - (synthesis)
+     - cells, area, registers and workload power of every unit at
+       releases 1.0 and 1.1
+

@@ -43,3 +43,17 @@ engine-10,rast_engine,sign-off,0.803,0.0,0.093,0,0,340855,62,top_closure.rst
 top-32,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst
 engine-11,rast_engine,sign-off,0.803,0.0,0.093,0,0,340855,62,top_closure.rst
 top-33,rast_top,sign-off,0.538,0.0,0.114,2,0,457423,53,top_closure.rst
+engine-12,rast_engine,global route,,,,1,,,,outline_1_1.rst
+engine-13,rast_engine,fill,1.184,0.0,0.095,0,0,,,outline_1_1.rst
+top-34,rast_top,global route,,,,37,,,,outline_1_1.rst
+top-35,rast_top,global route,0.272,,0.095,4,,,,outline_1_1.rst
+top-36,rast_top,global route,0.303,,,1,,,,outline_1_1.rst
+top-37,rast_top,global route,,,,10,,,,outline_1_1.rst
+top-38,rast_top,global route,0.317,,,3,,,,outline_1_1.rst
+top-39,rast_top,power grid,,,,,,,,outline_1_1.rst
+top-40,rast_top,global route,,,,5,,,,outline_1_1.rst
+top-41,rast_top,global route,,,,5,,,,outline_1_1.rst
+top-42,rast_top,fill,0.696,0.0,0.108,0,0,,,outline_1_1.rst
+top-43,rast_top,global route,,,,1,,,,outline_1_1.rst
+engine-14,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
+top-44,rast_top,sign-off,,,,0,0,,,outline_1_1.rst

@@ -378,3 +378,118 @@ sign-off does. The activity has no glitches, as the simulation has no
 delays. The fast and slow corners were not taken for power. The routed
 engine check above was run by hand, and ``make accounting`` does not repeat
 it.
+
+Release 1.1
+-----------
+
+``make accounting`` on the RTL of release 1.1 (commit ed32b25, the same
+script and settings) gives the figures below. Power is again the cell power
+of the synthesized netlist in sign-off's workload runs, at the typical
+corner, so it compares with the release 1.0 figures above and not with
+sign-off's.
+
+.. list-table:: Engine, release 1.0 and 1.1
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - registers
+     - power (mW)
+   * - lanes (8)
+     - 8,600 -> 8,368
+     - 89,884 -> 87,157
+     - 208 -> 208
+     - 3.102 -> 3.088
+   * - bitmap
+     - 4,593 -> 4,584
+     - 82,282 -> 82,300
+     - 1,024 -> 1,024
+     - 0.594 -> 0.594
+   * - setup
+     - 2,574 -> 3,127
+     - 41,813 -> 42,617
+     - 446 -> 334
+     - 0.306 -> 0.265
+   * - glue
+     - 1,763 -> 1,160
+     - 36,940 -> 25,304
+     - 507 -> 359
+     - 0.439 -> 0.454
+   * - sequencer
+     - 2,518 -> 947
+     - 33,235 -> 17,785
+     - 230 -> 212
+     - 2.152 -> 1.734
+   * - drain
+     - 108 -> 108
+     - 3,487 -> 3,487
+     - 62 -> 62
+     - 0.075 -> 0.075
+   * - engine
+     - 20,156 -> 18,294
+     - 287,641 -> 258,649
+     - 2,477 -> 2,199
+     - 6.668 -> 6.209
+
+.. list-table:: Top, standard cells, release 1.0 and 1.1
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - registers
+     - power (mW)
+   * - setup
+     - 9,343 -> 8,522
+     - 136,426 -> 121,997
+     - 1,243 -> 1,076
+     - 1.175 -> 1.098
+   * - dispatcher
+     - 2,985 -> 2,586
+     - 65,187 -> 59,096
+     - 964 -> 900
+     - 1.573 -> 0.997
+   * - binner
+     - 1,630 -> 1,180
+     - 35,053 -> 31,191
+     - 515 -> 507
+     - 0.186 -> 0.149
+   * - band writer
+     - 1,022 -> 1,016
+     - 17,012 -> 16,975
+     - 192 -> 192
+     - 0.279 -> 0.279
+   * - store
+     - 601 -> 558
+     - 15,346 -> 13,892
+     - 256 -> 230
+     - 0.076 -> 0.069
+   * - read port
+     - 450 -> 450
+     - 12,200 -> 12,200
+     - 209 -> 209
+     - 0.295 -> 0.295
+   * - stream receiver
+     - 444 -> 445
+     - 12,167 -> 12,167
+     - 209 -> 209
+     - 0.289 -> 0.289
+   * - register file
+     - 187 -> 145
+     - 3,672 -> 3,298
+     - 49 -> 49
+     - 0.135 -> 0.049
+   * - top standard cells
+     - 17,035 -> 15,323
+     - 306,126 -> 281,360
+     - 3,754 -> 3,489
+     - 4.784 -> 4.092
+
+The sequencer's run sums, formed by additions instead of products, and the
+dispatcher's gated counts and narrower output registers saved the most
+power. The lanes, which square both distances of every lane on every run,
+masked lanes included, still take half the engine's cell power, and the
+bitmap's 1,024 flops a third of its area; neither changed. The engine's
+setup grew by 553 cells while losing 112 registers, since it now forms the
+run and row steps that the sequencer multiplied before.
