@@ -13,7 +13,13 @@ with the runs in place of two banks, the shared multipliers of setup and the
 engine, and the stream and register rules of the second review). It found
 the other changes sound, including the drain timing by count, records of
 four runs back to back, the band budget at latency 7 and the clear
-handshake's timing.
+handshake's timing. Row DR-24 comes from a fourth review, of release 1.1's
+area and power changes (run sums by steps, lane steps shared between lanes,
+lane adders on the low bits, coefficients loaded straight from E1, setup
+widths held to the clipping window, record bits dropped past the store,
+counts sized from the lanes and the new clock gates). It worked those cases
+against the model in simulation at 8 and 4 lanes and found them sound; it
+did not time them.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +257,13 @@ handshake's timing.
        error on a mismatch, and restarts at a misplaced ``prim_first``,
        closing the band before it.
      - Top bench framing run, and the model's framing case.
+   * - DR-24
+     - Two comments give the wrong cycle for coefficients that no longer
+       travel with the runs: the engine setup's along sum loads one cycle
+       before the other coefficients (a + 3 against a + 4), not two, and the
+       radius-squared copies' source can change no earlier than the end of
+       a + 8. The behaviour is correct; the specification states it rightly.
+     - low
+     - The comments are corrected with the next RTL change, since release
+       1.1's RTL is frozen and signed off.
+     - A probe of the load cycles with records accepted in cycles 4 and 20.
