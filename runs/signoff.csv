@@ -19,16 +19,16 @@ rast_top,band_cycles_times_lanes,19088
 rast_top,bench_band_cycles,2386
 rast_top,bench_lanes,8
 rast_top,bench_read_latency,4
-rast_top,cell_area_um2,457423
-rast_top,core_area_um2,7.04234e+06
-rast_top,die_area_um2,7.2572e+06
-rast_top,excepted_endpoints,114
-rast_top,exceptions,14
-rast_top,hold_slack_ns,0.114485
+rast_top,cell_area_um2,426342
+rast_top,core_area_um2,6.52884e+06
+rast_top,die_area_um2,6.73548e+06
+rast_top,excepted_endpoints,168
+rast_top,exceptions,20
+rast_top,hold_slack_ns,0.1009
 rast_top,max_delays_ns,11.68
 rast_top,period_ns,8.68
-rast_top,power_mw,39.4726
-rast_top,setup_slack_ns,0.537575
-rast_top,synth_cells,16949
-rast_top,timed_endpoints,19181
-rast_top,wire_length_um,2.8159e+06
+rast_top,power_mw,37.4985
+rast_top,setup_slack_ns,0.595236
+rast_top,synth_cells,15195
+rast_top,timed_endpoints,27322
+rast_top,wire_length_um,2.66305e+06
