@@ -956,7 +956,8 @@ pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The strap pitches are set by the
 drop that sign-off measured at release 1.0 (0.032% in the engine with pairs
 every 20 um, 0.037% at the top with TopMetal1 every 30 um): each via stack
 down to the rails takes vertical signal tracks, and the wider pitches keep
-the drop within a tenth of each level's share.
+the drop within a tenth of each level's share. Sign-off read 0.058% in the
+engine and 0.061% at the top with the release 1.1 pitches.
 
 Resets
 ------

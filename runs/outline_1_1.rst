@@ -148,6 +148,21 @@ share, and the placement runs of the grid put pairs every 40 um at about
 2.5 times the drop of pairs every 20 um, so about 0.08% is expected. With
 pairs every 40 um (engine-13) the engine routed without overflow.
 
+Sign-off on these layouts
+-------------------------
+
+The engine's whole sign-off run on engine-13's layout (engine-14) and the
+top's on top-45 passed and recorded their figures::
+
+   SIGNOFF PASS rast_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, rebuilt, record
+
+The static drop came out at 0.058% in the engine (0.032% with Metal4 pairs
+every 20 um) and 0.061% at the top (0.037% with TopMetal1 every 30 um),
+below the expected 0.08% and 0.15%, and within a tenth of each share.
+Setup slack is 1.079 ns in the engine and 0.595 ns at the top, hold slack
+0.120 ns and 0.101 ns.
+
 What was not checked
 --------------------
 

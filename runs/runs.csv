@@ -57,3 +57,4 @@ top-42,rast_top,fill,0.696,0.0,0.108,0,0,,,outline_1_1.rst
 top-43,rast_top,global route,,,,1,,,,outline_1_1.rst
 engine-14,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
 top-44,rast_top,sign-off,,,,0,0,,,outline_1_1.rst
+top-45,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
