@@ -6,21 +6,26 @@ holds the four raster engines (``rast_engine``), the twelve SRAM macros, its
 own clock trees and its own power grid. The chip places it between the Gerber
 parser to its west and the modulator formatter to its east, and connects two
 clocks, two resets, one supply and one ground, and the test ports. The die is
-2,693.92 um square with a core of 2,653.92 x 2,653.56 um, the outline frozen
-at RTL freeze. Each engine is 1,349.46 x 449.82 um.
+2,595.28 um square with a core of 2,555.04 x 2,555.28 um, the outline of
+release 1.1 frozen in the top's settings. Each engine is 1,281.42 x
+427.14 um.
 
-The figures below come from one ``make signoff`` in a fresh clone at commit
-1efba40, which rebuilt both levels from an empty build folder, ran sign-off
-on the engine (engine-10) and on the top (top-32), and then the project's
-own checks and the hand-off read-back. Both levels gave SIGNOFF PASS, the
-engine with 30 checks and the top with 32. Every project check passed as
-well: flop fanout, stage balance, floorplan targets, scan shift, the
-four-state reset check, the bench monitors, flat timing, the IR budget of
-both levels together, the hand-off read-back, and the equivalence of each
-level's final netlist with the RTL. The whole run took 48 minutes 47
-seconds. What each port shows cycle by cycle is given in the KOWARI-RAST
-interface, and the design and its budgets in the KOWARI-RAST
-specification.
+The figures below are those of release 1.1's layout at commit 7159249.
+Sign-off ran on the engine (engine-14) and on the top (top-45), and both
+gave SIGNOFF PASS, the engine with 29 checks and the top with
+31. The project's flat timing and IR budget checks then ran on
+these two runs and passed. The release run, one ``make signoff`` from a
+clean checkout, has not been made yet. Engine-14 and top-45 become the
+release's figures once that run gives the same files. The engine's hand-off views were written from engine-14's
+layout and read back against it. The top's hand-off views in the build
+still come from the layout before the top's fences were resized, so the
+top's hand-off figures are left out here until ``make handoff`` has been
+run on top-45's layout (see Known limits). The project's other checks (flop
+fanout, stage balance, floorplan targets, scan shift, the four-state reset
+check, the bench monitors and the equivalence of each level's final netlist
+with the RTL) have not been run on this layout. What each port shows cycle
+by cycle is given in the KOWARI-RAST interface, and the design and its
+budgets in the KOWARI-RAST specification.
 
 Views
 -----
@@ -52,8 +57,8 @@ team that times or checks the hierarchy flat.
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - parasitics of the routed layout at each corner
    * - ``LEVEL.MODE.CORNER.sdc``
-     - constraints of each mode (``func``, ``shift``) at each corner, six
-       files, which stand alone in any timer
+     - constraints of each mode (``func``, ``shift``, ``capture``) at each
+       corner, nine files, which stand alone in any timer
    * - ``LEVEL_clocks.txt``
      - clock insertion delay and skew at each corner
 
@@ -62,21 +67,26 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 the SRAMs' fast models at -55 C with the cells at -40 C, as sign-off does.
 
 The typical SPEF is the project's own extraction with the platform's rules,
-the same rules that the layout stages use. The slow and fast files scale
-every capacitance of it by the kit's spread between its maximum, nominal and
-minimum wire rules, which is 1.1157 and 0.8807 for the engine and 1.1126 and
-0.8874 for the top. Sign-off extracts on its own and scales capacitance by
-1.12 and 0.88 for its slow and fast corners.
+the same rules that the layout stages use. Before it extracts, the hand-off
+takes every cut layer's resistance from the technology LEF (20 ohm for Via1
+to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2), as sign-off's
+extraction does. The layout database carries a tenth of these values from
+the platform's wire model, which in release 1.0 made the hand-off SPEF read
+the top's clock tree about 0.10 ns faster than sign-off. The slow and fast
+files scale every capacitance of the typical one by the kit's spread between
+its maximum, nominal and minimum wire rules, which is 1.1162 and 0.8808 for
+the engine and 1.1133 and 0.8869 for the top. Sign-off extracts on its own
+and scales capacitance by 1.12 and 0.88 for its slow and fast corners.
 
 The source constraints count every port budget from the mean clock arrival
 at the level's registers, which they measure on the routed tree. The
 hand-off SDC writes each of these delays as a plain number from the ideal
 clock edge. The number counts in the clock arrival at the register nearest
 the mean, as that corner's parasitics give it, so each corner has its own
-file. Clocks, uncertainty, the 5% OCV derates, the
-driving cell, the output load and every exception are kept as in the
-source. The files hold no procedure and source nothing, and the first line
-of each says that it is generated and by which script.
+file. Clocks, uncertainty, the 5% OCV derates, the driving cell, the output
+load and every exception are kept as in the source. The files hold no
+procedure and source nothing, and the first line of each says that it is
+generated and by which script.
 
 ``LEVEL_clocks.txt`` gives the clock arrival without derates, on the
 hand-off parasitics, at the registers, the SRAM clock pins and, at the top,
@@ -91,110 +101,82 @@ Liberty that sign-off reads, at the top the engine's hand-off Liberty, then
 the netlist, the SPEF and the SDC. Any warning or error while loading fails
 the check, since it names an object that the files do not share. The worst
 slacks must then agree with sign-off's of the same mode and corner within
-2% of the period (0.174 ns). When the check was written, it was seen to fail
-on an SDC with one port name broken, on a SPEF with one net renamed and on a
-missing netlist.
+2% of the period (0.174 ns in every mode). When the check was written, it
+was seen to fail on an SDC with one port name broken, on a SPEF with one net
+renamed and on a missing netlist, and later on a capture SDC with its period
+halved.
 
-.. list-table:: Worst slack of the hand-off views read back against sign-off (ns, top-32 and engine-10)
+.. list-table:: Worst slack of the engine's hand-off views read back against sign-off (ns, engine-14)
    :header-rows: 1
 
-   * - level
-     - mode
+   * - mode
      - corner
      - setup, read back
      - setup, sign-off
      - hold, read back
      - hold, sign-off
-   * - top
-     - ``func``
+   * - ``func``
      - slow
-     - 0.516
-     - 0.538
-     - 0.345
-     - 0.331
-   * - top
-     - ``func``
+     - 1.061
+     - 1.079
+     - 0.319
+     - 0.358
+   * - ``func``
      - typical
-     - 1.772
-     - 1.774
-     - 0.197
-     - 0.194
-   * - top
-     - ``func``
+     - 3.207
+     - 3.222
+     - 0.177
+     - 0.210
+   * - ``func``
      - fast
-     - 2.181
-     - 2.182
-     - 0.115
-     - 0.115
-   * - top
-     - ``shift``
+     - 4.105
+     - 4.157
+     - 0.096
+     - 0.120
+   * - ``shift``
      - slow
-     - 7.627
-     - 7.639
-     - 0.345
-     - 0.331
-   * - top
-     - ``shift``
+     - 24.381
+     - 24.398
+     - 0.319
+     - 0.358
+   * - ``shift``
      - typical
-     - 8.067
-     - 8.075
-     - 0.197
-     - 0.194
-   * - top
-     - ``shift``
+     - 26.527
+     - 26.542
+     - 0.177
+     - 0.210
+   * - ``shift``
      - fast
-     - 8.295
-     - 8.299
-     - 0.115
-     - 0.115
-   * - engine
-     - ``func``
+     - 27.736
+     - 27.745
+     - 0.096
+     - 0.120
+   * - ``capture``
      - slow
-     - 0.742
-     - 0.803
-     - 0.332
-     - 0.337
-   * - engine
-     - ``func``
+     - 24.381
+     - 24.398
+     - 0.319
+     - 0.358
+   * - ``capture``
      - typical
-     - 3.293
-     - 3.266
-     - 0.180
-     - 0.178
-   * - engine
-     - ``func``
+     - 26.527
+     - 26.542
+     - 0.177
+     - 0.210
+   * - ``capture``
      - fast
-     - 4.142
-     - 4.191
-     - 0.102
-     - 0.093
-   * - engine
-     - ``shift``
-     - slow
-     - 24.394
-     - 24.355
-     - 0.332
-     - 0.337
-   * - engine
-     - ``shift``
-     - typical
-     - 26.613
-     - 26.586
-     - 0.180
-     - 0.178
-   * - engine
-     - ``shift``
-     - fast
-     - 27.832
-     - 27.806
-     - 0.102
-     - 0.093
+     - 27.736
+     - 27.745
+     - 0.096
+     - 0.120
 
-All 24 comparisons passed in ``make signoff`` at 1efba40, and every
-session loaded with no warning. Netlist, cell Liberty and constraints are
-the same on both sides, so the differences come from the two extractions.
-The largest is the engine's setup in ``func`` at the slow corner, 0.061 ns
-below sign-off's. At the top the read-back is within 0.022 ns of sign-off.
+All 18 comparisons of the engine passed, and every session loaded with no
+warning (``make check-handoff`` on engine-14). Netlist, cell Liberty and
+constraints are the same on both sides, so the differences come from the
+two extractions. The largest is the setup in ``func`` at the fast corner,
+0.052 ns below sign-off's. The hand-off reads every hold slack 0.02 to
+0.04 ns below sign-off's, so it errs on the safe side for hold. The top's
+read-back waits for its hand-off views of top-45's layout.
 
 Pins and floorplan
 ------------------
@@ -204,7 +186,7 @@ All signal pins are on the west and east edges, on Metal3, each a
 Metal2 to Metal5 and its power grid on TopMetal1 and TopMetal2 across its
 whole area. Its LEF obstructs Metal1 to TopMetal2 over the whole die, so the
 chip routes nothing over it. Positions are the pins' centres, measured from
-the south edge in the top-32 LEF. The middle of the edge is at 1,346.96 um.
+the south edge in the top-45 LEF. The middle of the edge is at 1,297.64 um.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -217,44 +199,48 @@ the south edge in the top-32 LEF. The middle of the edge is at 1,346.96 um.
    * - west
      - ``ahb_*`` with ``ahb_clk`` and ``ahb_rst_n``
      - 88
-     - 1,047 to 1,276
+     - 998 to 1,227
    * - west
      - ``prim_valid``, ``prim_ready``, ``prim_first``, ``prim_data[63:0]``
      - 67
-     - 1,351 to 1,407
+     - 1,300 to 1,357
    * - west
      - ``core_rst_n``, ``core_clk``
      - 2
-     - 1,407 and 1,408
+     - 1,358 and 1,359
    * - west
      - ``scan_mode``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
      - 44
-     - 1,438 to 1,647
+     - 1,388 to 1,597
    * - east
      - ``fmt_*``
      - 77
-     - 1,267 to 1,427
+     - 1,218 to 1,370
 
-Inside, the engines stand in one column at x = 696.96 um, from y = 400.68 um
-to 2,279.34 um, with plain channels of 26.46 um between them. The west
+Inside, the engines stand in one column at x = 706.56 um, from y = 396.90 um
+to 2,184.84 um, with plain channels of 26.46 um between them. The west
 column holds the stream receiver, setup, the binner with its four bin SRAMs
-and the dispatcher. There the binner's band west of the bin SRAMs is 210 um
-wide and the dispatcher's band east of them 230 um. The store SRAMs are
-pairs north and south of the engines, and the bitmap SRAMs stand in the east
-column by the read port. The stream and formatter budgets leave the chip
-about half a cycle, so the parser's and the formatter's port registers
-should sit close to these pins.
+and the dispatcher. There the logic band west of the bin SRAMs is 180 um
+wide and the dispatcher's band east of them 270 um, because the dispatcher's
+band carries the records from both store pairs, the setup's writes into them
+and the engines' command buses. The store SRAMs are pairs north and south of
+the engines. The bitmap SRAMs stand in the east column by the read port,
+110 um east of the engines, so that the band writer's strip can carry the
+engines' row buses, and each bitmap pair has a 60 um channel between its
+pin edges. The stream and formatter budgets leave the chip about half a
+cycle, so the parser's and the formatter's port registers should sit close
+to these pins.
 
 Clocks
 ------
 
 ``core_clk`` runs at 115.2 MHz (8.68 ns) and ``ahb_clk`` at 50 MHz (20 ns).
-In the ``shift`` mode both clock pins run at 25 MHz (40 ns). The block has no
-generated clock and drives no clock out. The ``core_clk`` tree reaches the
-top's registers and clock gates, the twelve SRAM clock pins, which hang on
-leaves of the register tree, and the clock pins of the four engines, each of
-which has its own tree. The ``ahb_clk`` tree drives only the register file
-by the west pins.
+In the ``shift`` and ``capture`` modes both clock pins run at the tester's
+25 MHz (40 ns). The block has no generated clock and drives no clock out.
+The ``core_clk`` tree reaches the top's registers and clock gates, the
+twelve SRAM clock pins, which hang on leaves of the register tree, and the
+clock pins of the four engines, each of which has its own tree. The
+``ahb_clk`` tree drives only the register file by the west pins.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +252,7 @@ early and late arrival at each register. Skew is the latest arrival less the
 earliest. Clock gates and SRAMs are not counted as registers. The port
 budgets count from these means.
 
-.. list-table:: Clock arrival at each level's registers, sign-off (top-32, engine-10)
+.. list-table:: Clock arrival at each level's registers, sign-off (top-45, engine-14)
    :header-rows: 1
 
    * - level
@@ -280,210 +266,122 @@ budgets count from these means.
    * - top
      - ``core_clk``
      - slow
-     - 3,653
-     - 2.127
-     - 2.030
-     - 2.287
-     - 0.257
+     - 3,396
+     - 2.190
+     - 2.105
+     - 2.366
+     - 0.261
    * - top
      - ``core_clk``
      - typical
-     - 3,653
-     - 1.385
-     - 1.296
-     - 1.474
-     - 0.178
+     - 3,396
+     - 1.396
+     - 1.340
+     - 1.502
+     - 0.162
    * - top
      - ``core_clk``
      - fast
-     - 3,653
-     - 0.963
-     - 0.882
-     - 1.013
-     - 0.131
+     - 3,396
+     - 0.940
+     - 0.896
+     - 1.009
+     - 0.113
    * - top
      - ``ahb_clk``
      - slow
      - 93
-     - 0.362
-     - 0.356
-     - 0.365
-     - 0.009
+     - 0.527
+     - 0.506
+     - 0.543
+     - 0.036
    * - top
      - ``ahb_clk``
      - typical
      - 93
-     - 0.234
-     - 0.226
-     - 0.236
-     - 0.010
+     - 0.327
+     - 0.312
+     - 0.337
+     - 0.025
    * - top
      - ``ahb_clk``
      - fast
      - 93
-     - 0.160
-     - 0.152
-     - 0.163
-     - 0.011
+     - 0.209
+     - 0.197
+     - 0.222
+     - 0.026
    * - engine
      - ``core_clk``
      - slow
-     - 2,477
-     - 1.261
-     - 1.198
-     - 1.308
-     - 0.110
+     - 2,199
+     - 1.189
+     - 1.156
+     - 1.228
+     - 0.072
    * - engine
      - ``core_clk``
      - typical
-     - 2,477
-     - 0.801
-     - 0.747
-     - 0.829
-     - 0.083
+     - 2,199
+     - 0.753
+     - 0.733
+     - 0.778
+     - 0.045
    * - engine
      - ``core_clk``
      - fast
-     - 2,477
-     - 0.537
-     - 0.491
-     - 0.557
-     - 0.067
+     - 2,199
+     - 0.506
+     - 0.490
+     - 0.526
+     - 0.036
 
-At the top the registers on ports lie within 0.064 ns (slow), 0.045 ns
-(typical) and 0.036 ns (fast) of the ``core_clk`` mean and within 0.004 ns
+At the top the registers on ports lie within 0.070 ns (slow), 0.056 ns
+(typical) and 0.043 ns (fast) of the ``core_clk`` mean and within 0.015 ns
 of the ``ahb_clk`` mean, against limits of 0.5 ns and 0.6 ns. In the
-engine they lie within 0.064, 0.055 and 0.047 ns of its mean, against
-0.3 ns. The worst clock slew at a register is 103 ps at the top and 83 ps in
-the engine, both at the typical corner, against 150 ps.
+engine they lie within 0.039, 0.025 and 0.021 ns of its mean, against
+0.3 ns. The worst clock slew at a register is 106 ps at the top and 66 ps
+in the engine, both at the typical corner, against 150 ps.
 
-The second table is ``LEVEL_clocks.txt`` of the hand-off. It reads the
-routed database on the hand-off parasitics and constraints with the derates
-set to 1, so each figure is a single arrival. The engine's registers come
-from the engine's own file, counted from its clock pin. The hand-off
-parasitics read the top's tree about 0.1 ns faster than sign-off's at every
-corner, and the engine's about 0.04 ns faster. We read the top's hand-off
-netlist and slow SDC once with each set of parasitics, and the mean at the
-top's ``core_clk`` registers was 2.023 ns with the hand-off SPEF and
-2.127 ns with sign-off's (top-32), so the difference is the extraction
-alone. The hand-off SDC counts the port budgets from the hand-off arrival,
-so it stays consistent with the hand-off SPEF.
+The second table is the engine's ``LEVEL_clocks.txt`` of the hand-off. It
+reads the routed database on the hand-off parasitics and constraints with
+the derates set to 1, so each figure is a single arrival, counted from the
+engine's clock pin. With the via resistance taken from the technology LEF,
+the hand-off parasitics give the same clock arrival as sign-off's: the mean
+at the engine's registers is within 0.003 ns of sign-off's at every corner
+(1.192 ns against 1.189 ns at the slow corner), and the least and most
+arrivals within 0.002 ns. In release 1.0 the hand-off parasitics read the
+engine's tree about 0.04 ns and the top's about 0.10 ns faster than
+sign-off. The top's file, with its registers, SRAM clock pins and engine
+clock pins, waits for the top's hand-off views of top-45's layout.
 
-.. list-table:: Clock insertion delay and skew, hand-off clock figures (top-32, engine-10)
+.. list-table:: Clock insertion delay and skew at the engine's registers, hand-off clock figures (engine-14)
    :header-rows: 1
 
    * - corner
-     - pins
-     - count
+     - registers
      - least (ns)
      - mean (ns)
      - most (ns)
      - skew (ns)
    * - slow
-     - top ``core_clk`` registers
-     - 3,653
-     - 1.950
-     - 2.024
-     - 2.177
-     - 0.227
-   * - slow
-     - SRAM clock pins
-     - 12
-     - 1.982
-     - 2.089
-     - 2.217
-     - 0.235
-   * - slow
-     - engine clock pins
-     - 4
-     - 0.974
-     - 0.989
-     - 1.007
-     - 0.033
-   * - slow
-     - engine registers, from the engine pin
-     - 2,477
-     - 1.168
-     - 1.228
-     - 1.273
-     - 0.105
-   * - slow
-     - top ``ahb_clk`` registers
-     - 93
-     - 0.352
-     - 0.355
-     - 0.360
-     - 0.008
+     - 2,199
+     - 1.158
+     - 1.192
+     - 1.229
+     - 0.071
    * - typical
-     - top ``core_clk`` registers
-     - 3,653
-     - 1.207
-     - 1.275
-     - 1.359
-     - 0.152
-   * - typical
-     - SRAM clock pins
-     - 12
-     - 1.251
-     - 1.312
-     - 1.395
-     - 0.144
-   * - typical
-     - engine clock pins
-     - 4
-     - 0.607
-     - 0.625
-     - 0.649
-     - 0.042
-   * - typical
-     - engine registers, from the engine pin
-     - 2,477
-     - 0.720
-     - 0.763
-     - 0.789
-     - 0.069
-   * - typical
-     - top ``ahb_clk`` registers
-     - 93
-     - 0.223
-     - 0.225
-     - 0.226
-     - 0.004
-   * - fast
-     - top ``core_clk`` registers
-     - 3,653
-     - 0.785
-     - 0.852
-     - 0.892
-     - 0.107
-   * - fast
-     - SRAM clock pins
-     - 12
-     - 0.841
-     - 0.875
-     - 0.926
-     - 0.085
-   * - fast
-     - engine clock pins
-     - 4
-     - 0.404
-     - 0.423
-     - 0.447
+     - 2,199
+     - 0.735
+     - 0.755
+     - 0.779
      - 0.044
    * - fast
-     - engine registers, from the engine pin
-     - 2,477
-     - 0.461
-     - 0.495
-     - 0.514
-     - 0.052
-   * - fast
-     - top ``ahb_clk`` registers
-     - 93
-     - 0.147
-     - 0.149
-     - 0.150
-     - 0.003
+     - 2,199
+     - 0.492
+     - 0.507
+     - 0.528
+     - 0.035
 
 The hand-off Liberty gives the earliest and latest internal clock path of
 each pin. The chip should balance the parser's and formatter's registers
@@ -497,21 +395,21 @@ internal path of the engine's Liberty view, which leaves the engine's
 registers early on average. After the tree, each engine pin is therefore
 delayed by ``sg13g2_buf_2`` buffers until the engine's registers, at the
 mean latency of the engine's layout views, arrive within half a buffer of
-the top's mean at the slow corner. Those views put the mean at 1.066 ns
-slow, 0.689 ns typical and 0.469 ns fast (engine-10), and only the slow
+the top's mean at the slow corner. Those views put the mean at 1.078 ns
+slow, 0.691 ns typical and 0.469 ns fast (engine-14), and only the slow
 corner's latency sets the buffers. One buffer on each engine did it, and
-the clock tree stage put the engines' registers 0.088 to 0.109 ns after the
-top's mean on placement parasitics (top-32 layout).
+the clock tree stage put the engines' registers between 0.004 ns before
+and 0.025 ns after the top's mean on placement parasitics (top-45 layout).
 
-On the routed layout the engines' 9,908 registers arrive on average
-0.03 to 0.12 ns after the top's 3,653, most at the slow corner. The table
-comes from a plain timer session that read sign-off's netlists and
-extracted parasitics of top-32 and engine-10 flat, with the functional
-constraints, sign-off's driving cell and 5% OCV, and takes the mean of the
-early and late arrival at each register. Its figures for the top's
+On the routed layout the engines' 8,796 registers arrive on average 0.02 to
+0.06 ns after the top's 3,396, most at the slow corner. The table comes
+from a plain timer session that read sign-off's netlists and extracted
+parasitics of top-45 and engine-14 flat, with the functional constraints,
+sign-off's driving cell and 5% OCV, and takes the mean of the early and late
+arrival at each register. Its figures for the top's
 registers are the same as sign-off's.
 
-.. list-table:: Clock arrival of every ``core_clk`` register, flat (top-32 and engine-10 parasitics)
+.. list-table:: Clock arrival of every ``core_clk`` register, flat (top-45 and engine-14 parasitics)
    :header-rows: 1
 
    * - corner
@@ -520,35 +418,39 @@ registers are the same as sign-off's.
      - engines against the top (ns)
      - all registers, skew (ns)
    * - slow
-     - 2.127
-     - 2.248
-     - +0.121
-     - 0.298
+     - 2.190
+     - 2.246
+     - +0.056
+     - 0.261
    * - typical
-     - 1.385
-     - 1.449
-     - +0.065
-     - 0.214
-   * - fast
-     - 0.963
-     - 0.995
+     - 1.396
+     - 1.428
      - +0.032
-     - 0.164
+     - 0.162
+   * - fast
+     - 0.940
+     - 0.961
+     - +0.021
+     - 0.113
 
 Timing by the block's Liberty view does not show this spread. The
 project's flat timing check across the hierarchy passed on this layout in
-both modes at the slow and fast corners, with at worst 0.538 ns of setup
-slack (``func``, slow) and 0.110 ns of hold slack (fast). Sign-off of the
-top with the engine's Liberty view gave 0.538 ns and 0.114 ns (top-32 and
-engine-10, ``make signoff`` at 1efba40).
+all three modes at the slow and fast corners. Its worst slacks equal sign-off's of the
+top with the engine's Liberty view: 0.595 ns of setup in ``func`` at the
+slow corner and 0.101 ns of hold at the fast corner, and 7.704 ns of setup
+in ``shift`` and ``capture`` (top-45 and engine-14, ``make
+check-flat-timing``).
 
 Between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` and ``ahb_clk`` are asynchronous. They meet only in the block's
 own crossings, which carry control and status and no data path. Sign-off
-found 29 crossings (top-32), and every one is listed with its scheme and
-reason in the top's sign-off configuration.
+found 29 crossings in the ``func`` mode (top-45), and every one is listed
+with its scheme and reason in the top's sign-off configuration. In the
+``capture`` mode it also finds the core reset reaching 762 ``core_clk``
+registers without its synchronizer, which is the test-mode bypass (see
+Resets).
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -590,15 +492,17 @@ reason in the top's sign-off configuration.
 
 The block's constraints bound every path between the two clocks to one
 ``core_clk`` period (8.68 ns, without clock latency) in both directions and
-in both modes, and take no hold check across them. The bound keeps at most
-one Gray bit in flight at a capture and lets the held clear bits settle
-before the request that qualifies them. The chip must declare no phase or
-frequency relation between the clocks. In flat timing it should keep these
-bounds as maximum delays, since a declaration of asynchronous clock groups
-would remove them. The interface's bounds in clock cycles (a clear shows in
-ERROR within 8 ``ahb_clk`` cycles, a CONTROL write reaches the core within
-three ``core_clk`` cycles) were tested only with the two clocks at 8.68 ns
-and 20 ns, the periods that the testbench applies.
+in all three modes, and take no hold check across them. The tester gives
+the two clocks no fixed phase, so a capture across them is as asynchronous
+as in functional operation. The bound keeps at most one Gray bit in flight
+at a capture and lets the held clear bits settle before the request that
+qualifies them. The chip must declare no phase or frequency relation
+between the clocks. In flat timing it should keep these bounds as maximum
+delays, since a declaration of asynchronous clock groups would remove them.
+The interface's bounds in clock cycles (a clear shows in ERROR within 8
+``ahb_clk`` cycles, a CONTROL write reaches the core within three
+``core_clk`` cycles) were tested only with the two clocks at 8.68 ns and
+20 ns, the periods that the testbench applies.
 
 Resets
 ------
@@ -642,8 +546,8 @@ Reset distribution
 
 The two stages of the core reset synchronizer and its scan bypass
 multiplexer are placed in a fence of their own at the west edge of the
-core, x 20.16 to 40.16 um and y 1,398.60 to 1,413.72 um, beside the
-``core_rst_n`` pin at y = 1,407.42 um. The multiplexer's output and
+core, x 20.16 to 40.16 um and y 1,349.46 to 1,364.58 um, beside the
+``core_rst_n`` pin at y = 1,357.86 um. The multiplexer's output and
 ``ahb_rst_n`` each drive a balanced buffer tree, built after global
 placement from groups of eight loads by location, and each engine's
 ``core_rst_n`` port drives a tree of the same kind inside the engine. Every
@@ -651,7 +555,7 @@ register of a tree is the same number of buffers from its root. The tree
 buffers and their nets are marked don't-touch once built, so timing repair
 leaves them exactly as built.
 
-.. list-table:: Reset trees (top-32, engine-10 layouts)
+.. list-table:: Reset trees (top-45, engine-14 layouts)
    :header-rows: 1
 
    * - net
@@ -659,31 +563,32 @@ leaves them exactly as built.
      - levels
      - buffers, leaves up
    * - top core reset, after the synchronizer
-     - 764 registers and the 4 engine ``core_rst_n`` pins
+     - 756 registers and the 4 engine ``core_rst_n`` pins
      - 4
-     - 96 ``buf_4``, 12 ``buf_8``, 2 and 1 ``buf_16``
+     - 95 ``buf_4``, 12 ``buf_8``, 2 and 1 ``buf_16``
    * - engine ``core_rst_n``, in each engine
-     - 2,477 registers
+     - 2,199 registers
      - 4
-     - 310 ``buf_4``, 39 ``buf_8``, 5 and 1 ``buf_16``
+     - 275 ``buf_4``, 35 ``buf_8``, 5 and 1 ``buf_16``
    * - top ``ahb_rst_n``
      - 46 registers
      - 2
      - 6 ``buf_4``, 1 ``buf_8``
 
 At the slow corner the path from the ``core_rst_n`` pin into the
-synchronizer and its bypass takes at most 1.97 ns of its 3 ns bound, most
-of it in delay cells that hold repair added for the shift mode's removal
-check. The release then reaches the last of the top's registers with
-5.00 ns of recovery slack (top-32), and the engine's own release from its
-``core_rst_n`` port leaves 3.92 ns (engine-10).
+synchronizer and its bypass leaves at least 0.75 ns of its 3 ns bound. The
+release then reaches the last of the top's registers
+with 5.28 ns of recovery slack (top-45), and the engine's own release from
+its ``core_rst_n`` port leaves 3.93 ns (engine-14).
 
 In test mode (``scan_mode`` high) the core reset bypasses its synchronizer
 and reaches every ``core_clk`` flop directly, so the tester controls it
-cycle by cycle. It is then timed as a recovery check against ``core_clk``
-with 10 ns of the 40 ns period (24.8 ns of slack at the slow corner,
-top-32). In functional operation ``scan_mode`` must be tied low, because the
-release of the core reset would otherwise be asynchronous to ``core_clk``.
+cycle by cycle. It is then timed in the ``shift`` and ``capture`` modes as a
+recovery check against ``core_clk`` with 10 ns of the 40 ns period
+(25.16 ns of slack at the slow corner in both
+modes, top-45). In functional operation ``scan_mode`` must be tied low,
+because the release of the core reset would otherwise be asynchronous to
+``core_clk``.
 
 Port timing
 -----------
@@ -738,21 +643,21 @@ earlier than the mean clock arrival.
      -
    * - ``ahb_*``, ``ahb_rst_n``, ``scan_in[20]``, ``scan_out[20]``
      - ``ahb_clk``
-     - ``shift``
+     - ``shift``, ``capture``
      - 10 / 0
      - 10 / 0
    * - every other port, ``core_rst_n`` included
      - ``core_clk``
-     - ``shift``
+     - ``shift``, ``capture``
      - 10 / 0
      - 10 / 0
 
-``scan_mode`` and ``scan_en`` are held constant in both modes (see Scan).
-The formatter's read answers exactly 4 cycles after the request, and the
-register port's reads take one wait state and its writes none. At top-32
-the worst output left 2.452 ns of setup slack at the slow corner
-(``fmt_band_valid``) and 0.165 ns of hold slack at the fast corner
-(``ahb_hrdata[18]``).
+``scan_mode`` and ``scan_en`` are held constant in all three modes (see
+Scan). The formatter's read answers exactly 4 cycles after the request, and
+the register port's reads take one wait state and its writes none.
+At top-45 the worst output left 2.719 ns of setup slack at the slow corner
+(``fmt_band_valid``) and 0.137 ns of hold slack at the fast corner
+(``fmt_rdata[29]``).
 
 Power
 -----
@@ -762,24 +667,29 @@ cells, the SRAMs' ``VDD!`` and ``VDDARRAY!`` pins and the engines all hang on
 ``VDD`` inside the block. The supply is 1.2 V nominal, and the slow corner
 is signed off at 1.08 V.
 
-.. list-table:: Supply pins (top-32 LEF)
+.. list-table:: Supply pins (top-45 LEF)
    :header-rows: 1
    :widths: 10 90
 
    * - pin
      - shapes
    * - ``VDD``
-     - 44 TopMetal2 straps, 4.0 um wide, every 60 um with lower edges from
-       61.9 to 2,641.9 um, each running the whole width from the west edge
+     - 42 TopMetal2 straps, 4.0 um wide, every 60 um with lower edges from
+       61.9 to 2,521.9 um, each running the whole width from the west edge
        to the east edge
    * - ``VSS``
-     - 44 TopMetal2 straps of the same width and pitch, with lower edges from
-       31.9 to 2,611.9 um, between the ``VDD`` straps
+     - 43 TopMetal2 straps of the same width and pitch, with lower edges from
+       31.9 to 2,551.9 um, between the ``VDD`` straps
 
 Each strap is a pin along its whole length. Inside, TopMetal1 straps every
-30 um feed the Metal1 rails of the top's cells, Metal5 straps over the SRAMs
+60 um feed the Metal1 rails of the top's cells, Metal5 straps over the SRAMs
 meet their Metal4 supply pins, and TopMetal1 meets each engine's Metal5
-supply straps.
+supply straps. The TopMetal1 pitch is twice release 1.0's, because each
+strap's via stacks take Metal2 to Metal4 tracks that the dispatcher's band
+needs. Inside each engine, pairs of Metal4 straps about 40 um apart carry
+the supply from the Metal5 straps to the Metal1 rails. They stood 20 um
+apart in release 1.0, but on the smaller engine their via stacks took
+vertical tracks that its routing needed.
 
 Static drop
 ~~~~~~~~~~~
@@ -799,39 +709,39 @@ top, since the drops of the two levels add.
      - run
    * - inside an engine, from its Metal5 pins
      - 1%
-     - 0.385 mV, 0.032%
-     - 0.373 mV, 0.031%
-     - engine-10
+     - 0.589 mV, 0.049%
+     - 0.692 mV, 0.058%
+     - engine-14
    * - top, from the TopMetal2 pins, worst cell
      - 2%
-     - 0.440 mV, 0.037%
-     - 0.432 mV, 0.036%
-     - top-32
+     - 0.684 mV, 0.057%
+     - 0.736 mV, 0.061%
+     - top-45
    * - top and engine together, worst engine
      - 3%
-     - 0.689 mV, 0.057%
-     - 0.677 mV, 0.056%
-     - top-32 and engine-10, IR budget check of ``make signoff`` at 1efba40
+     - 0.969 mV, 0.081%
+     - 1.164 mV, 0.097%
+     - top-45 and engine-14, ``make check-ir-budget``
 
 By its budget the block takes the whole 3% of each rail, measured from its
-pins. By measurement it takes at most 0.689 mV (0.057%) on either rail, so
+pins. By measurement it takes at most 1.164 mV (0.097%) on either rail, so
 a chip that holds 3% from its supply to every cell can give its own grid up
-to the block's pins about 35.3 mV (2.94%) on each rail at this workload.
+to the block's pins about 34.8 mV (2.90%) on each rail at this workload.
 The figure assumes every strap at ideal supply along its whole length. A
 chip that feeds the straps only at their west and east ends must count the
-drop along them, up to 1.35 mm from an end, in its own share. No drop was
+drop along them, up to 1.30 mm from an end, in its own share. No drop was
 computed at the slow corner or for peak current.
 
 Workload power
 ~~~~~~~~~~~~~~
 
 The sustained workload (``test=workload``, 111.4 us at full rate) takes
-39.47 mW at the typical corner, about 33 mA from ``VDD`` (top-32). Of that,
-32.08 mW is in the macros, that is the four engines at 7.83 mW each and the
-twelve SRAMs, and 2.40 mW in the top's clock tree. Each engine is counted
-with the power of its own random testbench run (engine-10), not with the
-activity of the top's workload. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+37.50 mW at the typical corner, about 31 mA from ``VDD`` (top-45). Of that,
+30.60 mW is in the macros, that is the four engines at 7.46 mW each
+(engine-14) and the twelve SRAMs, and 2.44 mW in the top's clock tree. Each engine is counted with the power of its own
+random testbench run, not with the activity of the top's workload. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Fill and density
 ----------------
@@ -843,14 +753,14 @@ spacing rule beside some cells. It draws no metal, Activ or GatPoly fill.
 The GDS is written from the final DEF, which holds no fill shapes, with the
 layouts of the kit's cells, the SRAMs and the engines merged in.
 
-Sign-off ran 862 DRC rules at both levels with no violation, but density was
-not checked (engine-10, top-32). At the top, DRC takes the engines and the
-SRAMs as black boxes, and the engine passed on its own. Density on every
-layer is therefore the chip's to close, over the whole block, the engines
-and the SRAMs included. Fill that the chip adds also adds wire capacitance
-that the signed-off parasitics do not hold. The top's slack of 0.538 ns for
-setup at the slow corner and 0.114 ns for hold at the fast corner (top-32)
-is the margin for it.
+Sign-off ran 862 DRC rules at both levels with no violation, but density
+was not checked (engine-14, top-45). At the top, DRC takes the engines and the SRAMs as
+black boxes, and the engine passed on its own. Density on every layer is
+therefore the chip's to close, over the whole block, the engines and the
+SRAMs included. Fill that the chip adds also adds wire capacitance that the
+signed-off parasitics do not hold. The top's slack of 0.595 ns for setup at
+the slow corner and 0.101 ns for hold at the fast corner (top-45) is the
+margin for it.
 
 Scan
 ----
@@ -859,10 +769,9 @@ The block has full scan with 21 chains, each in one clock domain and each
 running from ``scan_in[i]`` to ``scan_out[i]``. The flops are stitched by
 location after global placement, so a chain needs no lock-up latch and no
 chain ends on a synchronizer's first stage. The lengths below come from the
-scan stitch logs of both levels in the build of engine-10 and top-32. The
-project's scan shift check, on the netlists stitched after placement,
-passed a pattern unchanged through all 21 chains of the top and the 4 of the
-engine (``make signoff`` at 1efba40).
+scan stitch logs of both levels in the build of engine-14 and top-45. The
+project's scan shift check was not run on this layout (see the opening
+section).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -874,50 +783,50 @@ engine (``make signoff`` at 1efba40).
    * - 0 to 3
      - ``u_engine0``
      - ``core_clk``
-     - 619, 619, 619, 620
+     - 549, 550, 550, 550
    * - 4 to 7
      - ``u_engine1``
      - ``core_clk``
-     - 619, 619, 619, 620
+     - 549, 550, 550, 550
    * - 8 to 11
      - ``u_engine2``
      - ``core_clk``
-     - 619, 619, 619, 620
+     - 549, 550, 550, 550
    * - 12 to 15
      - ``u_engine3``
      - ``core_clk``
-     - 619, 619, 619, 620
-   * - 16 to 18
+     - 549, 550, 550, 550
+   * - 16 to 19
      - top
      - ``core_clk``
-     - 913 each
-   * - 19
-     - top
-     - ``core_clk``
-     - 914
+     - 849 each
    * - 20
      - top, register file
      - ``ahb_clk``
      - 93
 
-That is 13,654 scan flops, 2,477 in each engine and 3,746 at the top.
+That is 12,285 scan flops, 2,199 in each engine and 3,489 at the top.
 
 To shift, the tester holds ``scan_mode`` and ``scan_en`` high and clocks
 both clock pins at 25 MHz (40 ns). Every flop then takes its scan input,
 every clock gate is open, since their test enable is ``scan_en``, and
 ``core_rst_n`` drives the core flops' resets directly, so the tester holds
-it high while shifting. All chains shift together, and chain 19 sets the
-length of a load at 914 x 40 ns = 36.6 us. No chain crosses between the two
-clocks, so the tester needs no fixed phase between them. For a capture
-cycle the tester lowers ``scan_en`` with ``scan_mode`` still high, and the
-functional paths, closed at 8.68 ns, run at the tester's 40 ns.
+it high while shifting. All chains shift together, and the top's chains 16
+to 19 set the length of a load at 849 x 40 ns = 34.0 us. No chain crosses
+between the two clocks, so the tester needs no fixed phase between them. For
+a capture cycle the tester lowers ``scan_en`` with ``scan_mode`` still high.
+Every flop then takes its functional input and every clock gate follows its
+enable, and the functional paths, closed at 8.68 ns, run at the tester's
+40 ns. Sign-off times this as the ``capture`` mode, with both clocks at
+40 ns and the tester's budgets.
 
-The tester's budgets are those of the ``shift`` rows under Port timing,
-10 ns in and out of each 40 ns period. In ``shift`` top-32 left 7.639 ns of
-setup slack at the slow corner and 0.115 ns of hold slack at the fast
-corner, and engine-10 left 24.355 ns and 0.093 ns. In functional operation
-the scan ports keep a budget of 2 ns, and ``scan_mode`` and ``scan_en``
-must be tied low.
+The tester's budgets are those of the ``shift`` and ``capture`` rows under
+Port timing, 10 ns in and out of each 40 ns period. In ``shift`` top-45 left 7.704 ns of setup slack
+at the slow corner and 0.101 ns of hold slack at the fast corner, and
+engine-14 24.398 ns and 0.120 ns. In ``capture`` the slacks are the same to
+within 0.001 ns at both levels. In
+functional operation the scan ports keep a budget of 2 ns, and
+``scan_mode`` and ``scan_en`` must be tied low.
 
 The SRAMs' BIST ports are tied off inside the block, so the chip has no
 memory test access to them, and scan does not reach them.
@@ -925,6 +834,14 @@ memory test access to them, and scan does not reach them.
 Known limits
 ------------
 
+- The figures are those of sign-off on the layout in the build (engine-14,
+  top-45), not yet of a release run from a clean checkout. Of the
+  project's own checks only flat timing, the IR budget and the engine's
+  hand-off read-back were run on this layout.
+- The top's hand-off views in the build were written from the layout before
+  its fences were resized, not from top-45's. They must be written again
+  and read back before the top's hand-off files, its clock figures and its
+  read-back can be given here.
 - Metal density was not checked by DRC and no fill is drawn, so density and
   the timing effect of fill are the chip's (see Fill and density).
 - The static drop assumes ideal supplies along every TopMetal2 strap and the
@@ -932,22 +849,21 @@ Known limits
 - The top's sign-off times the engines by their Liberty views. Flat timing
   across the hierarchy is the project's own check, and it passed (see
   Engine clock pins).
-- The hand-off SPEF is the project's own extraction, not sign-off's. It
-  reads the top's clock tree about 0.1 ns faster, and its slacks agree with
-  sign-off's within 0.061 ns (see Views).
-- ``scan_mode`` and ``scan_en`` are constants in both signed-off modes, so
-  their own paths, and capture with ``scan_mode`` high and ``scan_en`` low,
-  were not timed at sign-off.
-- The top's global routing ends with 2 tracks of overflow on 2 gcell edges
-  before detailed routing (top-32), which the detailed router closes with
-  no violation. Over the runs that brought in the reset trees and the wider
-  dispatcher band, the overflow ranged from 0 to 99 tracks with changes
-  that add no wire to the congested area, and each setting was run once
-  with one placement seed.
+- The hand-off SPEF is the project's own extraction, not sign-off's. With
+  the via resistance of the technology LEF its clock arrivals agree with
+  sign-off's within 0.003 ns at the engine, and its slacks within 0.052 ns
+  (see Views).
+- ``scan_mode`` and ``scan_en`` are constants in all three signed-off modes,
+  so their own paths, among them the change of ``scan_en`` between the last
+  shift and the capture cycle, are not timed at sign-off.
+- Global routing ends without overflow at both levels. On the smaller
+  outline of release 1.1 the top reached that with the band widths and
+  strap pitches given above, a placement density of 0.45 and its fences
+  sized at 0.60, each setting run once with one placement seed.
 - Two control mutants of the top survive: a stall of the dispatcher that
   never holds in the built design, and an acknowledge of the error clear
   without reset, whose outcomes the interface allows for some phase between
-  the two clocks. One engine mutant survives, which is equivalent.
+  the two clocks. One mutant at each level is proved equivalent.
 - A register file whose merged error clear starts before the acknowledge
   of the clear in progress has fallen passes every testbench. With the two
   clocks at 115.2 MHz and 50 MHz it still works at the ports.
@@ -956,13 +872,13 @@ Known limits
   monitor check and sign-off's own bench list leaves out.
 - The interface's cycle bounds across the two clocks were tested only at
   115.2 MHz and 50 MHz (see Between the two clocks).
-- Sign-off's RTL comparison leaves 1,277 compare points in the engine and
-  166 at the top to 20,000 cycles of random simulation (engine-10, top-32).
-  The project's own equivalence check proved both final netlists equal to
-  the RTL in the same ``make signoff``.
+- Sign-off's RTL comparison leaves 1,115 of 6,642 compare points in the
+  engine and 157 of 13,292 at the top to 20,000 cycles of random simulation
+  (engine-14, top-45). The project's own equivalence check of the final
+  netlists was not run on this layout.
 - The sign-off runs were made without sign-off's release option. By the
   top's own bench alone, which binds at a release, line coverage is 100%,
-  branch coverage 98.3%, and 96.7% of all mutants and 90% of control
-  mutants are caught (top-32).
+  branch coverage 98.7%, and 96.7% of all mutants and 90% of control
+  mutants are caught (top-45).
 - The workload power leaves out glitch power, and counts each engine with
   its own testbench's activity (see Workload power).
