@@ -12,19 +12,13 @@ release 1.1 frozen in the top's settings. Each engine is 1,281.42 x
 
 The figures below are those of release 1.1's layout at commit 7159249.
 Sign-off ran on the engine (engine-14) and on the top (top-45), and both
-gave SIGNOFF PASS, the engine with 29 checks and the top with
-31. The project's flat timing and IR budget checks then ran on
-these two runs and passed. The release run, one ``make signoff`` from a
-clean checkout, has not been made yet. Engine-14 and top-45 become the
-release's figures once that run gives the same files. The engine's hand-off views were written from engine-14's
-layout and read back against it. The top's hand-off views in the build
-still come from the layout before the top's fences were resized, so the
-top's hand-off figures are left out here until ``make handoff`` has been
-run on top-45's layout (see Known limits). The project's other checks (flop
-fanout, stage balance, floorplan targets, scan shift, the four-state reset
-check, the bench monitors and the equivalence of each level's final netlist
-with the RTL) have not been run on this layout. What each port shows cycle
-by cycle is given in the KOWARI-RAST interface, and the design and its
+gave SIGNOFF PASS, the engine with 29 checks and the top with 31. The
+release run, one ``make signoff`` from a clean checkout at commit 4b2c6b9,
+gave the same layout files and SIGNOFF PASS at both levels (engine-15,
+top-46) with every project check passing, and ``signoff run --release``
+passed at both levels (engine-16, top-47). The hand-off views of both
+levels were written from these layouts and read back against sign-off.
+What each port shows cycle by cycle is given in the KOWARI-RAST interface, and the design and its
 budgets in the KOWARI-RAST specification.
 
 Views
@@ -176,7 +170,10 @@ constraints are the same on both sides, so the differences come from the
 two extractions. The largest is the setup in ``func`` at the fast corner,
 0.052 ns below sign-off's. The hand-off reads every hold slack 0.02 to
 0.04 ns below sign-off's, so it errs on the safe side for hold. The top's
-read-back waits for its hand-off views of top-45's layout.
+18 comparisons passed as well (``make check-handoff`` on top-45): setup in
+``func`` at the slow corner reads 0.584 ns against 0.595 ns, and the largest
+difference is a hold slack at the typical corner, 0.061 ns below
+sign-off's.
 
 Pins and floorplan
 ------------------
@@ -352,8 +349,10 @@ at the engine's registers is within 0.003 ns of sign-off's at every corner
 (1.192 ns against 1.189 ns at the slow corner), and the least and most
 arrivals within 0.002 ns. In release 1.0 the hand-off parasitics read the
 engine's tree about 0.04 ns and the top's about 0.10 ns faster than
-sign-off. The top's file, with its registers, SRAM clock pins and engine
-clock pins, waits for the top's hand-off views of top-45's layout.
+sign-off. The top's file agrees likewise: the mean arrival at its
+``core_clk`` registers is 2.198 ns at the slow corner against sign-off's
+2.190 ns, and 0.947 ns at the fast corner, with the engine clock pins at
+0.468 ns fast and the SRAM clock pins between 0.937 ns and 1.037 ns fast.
 
 .. list-table:: Clock insertion delay and skew at the engine's registers, hand-off clock figures (engine-14)
    :header-rows: 1
@@ -834,14 +833,9 @@ memory test access to them, and scan does not reach them.
 Known limits
 ------------
 
-- The figures are those of sign-off on the layout in the build (engine-14,
-  top-45), not yet of a release run from a clean checkout. Of the
-  project's own checks only flat timing, the IR budget and the engine's
-  hand-off read-back were run on this layout.
-- The top's hand-off views in the build were written from the layout before
-  its fences were resized, not from top-45's. They must be written again
-  and read back before the top's hand-off files, its clock figures and its
-  read-back can be given here.
+- ``make check-handoff`` compares the views with a sign-off run but does not
+  check that both come from one layout; the release run builds both from
+  one clean build.
 - Metal density was not checked by DRC and no fill is drawn, so density and
   the timing effect of fill are the chip's (see Fill and density).
 - The static drop assumes ideal supplies along every TopMetal2 strap and the
@@ -874,10 +868,9 @@ Known limits
   115.2 MHz and 50 MHz (see Between the two clocks).
 - Sign-off's RTL comparison leaves 1,115 of 6,642 compare points in the
   engine and 157 of 13,292 at the top to 20,000 cycles of random simulation
-  (engine-14, top-45). The project's own equivalence check of the final
-  netlists was not run on this layout.
-- The sign-off runs were made without sign-off's release option. By the
-  top's own bench alone, which binds at a release, line coverage is 100%,
+  (engine-14, top-45). The project's own equivalence check proves both
+  final netlists equal to the RTL in the release run.
+- By the top's own bench alone, which binds at a release, line coverage is 100%,
   branch coverage 98.7%, and 96.7% of all mutants and 90% of control
   mutants are caught (top-45).
 - The workload power leaves out glitch power, and counts each engine with

@@ -58,12 +58,8 @@ An empty field was not measured in that run.
      - engine-8 to engine-11, top-20 to top-33
      - the reset trees, the last global-route overflow, the frozen top
        core, and the release run of ``make signoff``
-
-The figures come from the stage logs in ``build/LEVEL/`` (the lines
-``slow corner: worst setup slack``, ``report_tns`` and the global router's
-final congestion report) and from sign-off's ``report.json``.
    * - ``outline_1_1.rst``
-     - engine-12 to engine-14, top-34 to top-45
+     - engine-12 to engine-16, top-34 to top-47
      - release 1.1's outlines, the top's global route without overflow,
        the engine's Metal4 pitch and the top's fences
    * - ``engine_recovery.rst``, ``top_recovery.rst``
@@ -74,3 +70,6 @@ final congestion report) and from sign-off's ``report.json``.
      - cells, area, registers and workload power of every unit at
        releases 1.0 and 1.1
 
+The figures come from the stage logs in ``build/LEVEL/`` (the lines
+``slow corner: worst setup slack``, ``report_tns`` and the global router's
+final congestion report) and from sign-off's ``report.json``.

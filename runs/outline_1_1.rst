@@ -163,6 +163,22 @@ below the expected 0.08% and 0.15%, and within a tenth of each share.
 Setup slack is 1.079 ns in the engine and 0.595 ns at the top, hold slack
 0.120 ns and 0.101 ns.
 
+Release run
+-----------
+
+``make signoff`` from a fresh clone at commit 4b2c6b9, with ``build/``
+linked to an empty folder, rebuilt both levels to the same final GDS, DEF
+and netlists as engine-13 and top-45 and gave::
+
+   SIGNOFF PASS rast_engine: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS rast_top: 32 passed; not applicable: frozen, rebuilt
+
+with every project check passing (engine-15, top-46). ``signoff run
+--release`` on the development checkout's build of the same layout passed
+at both levels (engine-16, top-47); at a release the top's extra bench does
+not count, so the band count mutant 22 survives there, and the kit's extra
+DRC rules and density were left out.
+
 What was not checked
 --------------------
 

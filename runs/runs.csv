@@ -58,3 +58,7 @@ top-43,rast_top,global route,,,,1,,,,outline_1_1.rst
 engine-14,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
 top-44,rast_top,sign-off,,,,0,0,,,outline_1_1.rst
 top-45,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
+engine-15,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
+top-46,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
+engine-16,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
+top-47,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
