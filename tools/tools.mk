@@ -31,3 +31,6 @@ WORKLOAD_SIMULATOR := poppy sim -f {files} --top {top} -nospecify -vcd {vcd}
 
 # Unit benches: unit_bench FILE-LIST TOP PLUSARGS
 unit_bench = poppy sim -f $(1) --top $(2) $(3)
+
+# eco_synthesize LEVEL OUT TOP SDC BOXES FILES: a part of a level for an ECO's netlist edits
+eco_synthesize = gatesyn tools/eco_synth.tcl $(1) $(2) $(3) $(4) '$(5)' $(6) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
