@@ -19,7 +19,12 @@ lane adders on the low bits, coefficients loaded straight from E1, setup
 widths held to the clipping window, record bits dropped past the store,
 counts sized from the lanes and the new clock gates). It worked those cases
 against the model in simulation at 8 and 4 lanes and found them sound; it
-did not time them.
+did not time them. Rows DR-25 to DR-30 come from a fifth review, of the plan
+of release 1.2's range error ECO before the patch was written. It ran the
+window test's RTL against the window's formula over every 16-bit coordinate
+at twelve half-sizes (9.4 million vectors, no mismatch), found the setup
+widths hold at the largest half-size, and found the four-bit clear and merge,
+the new synchronizer and the pairs that can set the bit sound.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +272,56 @@ did not time them.
      - The comments are corrected with the next RTL change, since release
        1.1's RTL is frozen and signed off.
      - A probe of the load cycles with records accepted in cycles 4 and 20.
+   * - DR-25
+     - The range error cannot be tested as planned. The top bench has all
+       twelve of its runs, reads case errors as three bits and fails on any
+       case with an out-of-window shape, and the model rejects such a shape,
+       so no case can hold one and mutants of the window test survive.
+     - high
+     - Patches to the model, the case writer and the bench in a copy. Range
+       cases at every window edge, and range tests folded into the locked
+       runs.
+     - ``make eco-model-test eco-cases``, and the ECO configuration's bench
+       and mutants.
+   * - DR-26
+     - ``ahb_hwdata[3]`` becomes read, but in release 1.1 it has no port
+       buffer, so the new clear logic would sit on the port. The top's
+       configuration also lists it as an unread input, which no longer
+       matches.
+     - medium
+     - The ECO gives the port its buffer, and the ECO configuration drops
+       it from the unread inputs.
+     - The ECO configuration's structure and electrical checks.
+   * - DR-27
+     - Joining the new flops to their siblings' reset, tie and scan enable
+       nets breaks the fanout limit of 8. The reset leaf of ``errors[2]``
+       and the tie of ``clear_mask[0]`` already have 8 sinks, and 107 of 110
+       core reset leaves are full.
+     - medium
+     - A full leaf is left for the nearest leaf of the same tree at the same
+       depth with room, or a branch of the same buffers from the lowest net
+       with room, and each tie is a cell of its own.
+     - The ECO configuration's electrical check.
+   * - DR-28
+     - The plan said a read three ``ahb_clk`` cycles after the band becomes
+       readable always shows bit 3, but a clear written during a core reset
+       may remove a range error raised in the first 24 cycles after the
+       release.
+     - low
+     - The plan and the interface state that the clear and reset rules
+       hold for bit 3 as for the other bits.
+     - The range tests of a core reset alone in the ECO bench.
+   * - DR-29
+     - The plan placed the setting of bit 3 one stage early (first stage
+       into the third, where it is S1 into S2).
+     - low
+     - The wording follows the RTL.
+     - None needed beyond the documents.
+   * - DR-30
+     - The plan left the documents of release 1.1 unchanged, so the ERROR
+       register, the stream's out-of-window text, the specification's model
+       note and the chain sizes describe the old block.
+     - low
+     - The interface, the specification and the integration notes describe
+       release 1.2.
+     - The documents of release 1.2.
