@@ -136,12 +136,18 @@ that pair is a null pair that closes an otherwise empty band. Beats may
 follow each other in every cycle, and the receiver takes at most one beat a
 cycle.
 
-Every coordinate of a primitive lies in the parser's clipping window,
-``[-h - 16, 16,384 + h + 16]`` for x and ``[-h - 16, 512 + h + 16]`` for y
-in sixteenths of a pixel, where ``h`` is the larger of its half-sizes. A
-primitive outside the window is outside the specification. Its record and
-the pixels it paints are not specified, but it takes its store index and
-passes its last-in-band flag on like any other shape.
+The parser clips every primitive to its clipping window,
+``[-h - 16, 16,384 + h + 16]`` for x and ``[-h - 16, 512 + h + 16]`` for y in
+sixteenths of a pixel, where ``h`` is the larger of ``hx`` and ``hy``, for a
+round aperture as well. The block tests every shape against this window, and
+both edges belong to it. A shape is out of window when any of ``sx``,
+``ex``, ``sy`` and ``ey`` lies outside it, so with ``h = 40`` an x of -56 is
+inside and -57 is out. Round and rectangular apertures, moves and flashes are
+tested alike, and the test reads the coordinates and not the bounding box,
+so an out-of-window flash that would paint nothing still counts. Such a shape
+takes its store index and passes its last-in-band flag on like any other, but
+it paints nothing, appends to no bin and sets the sticky range error (ERROR
+bit 3).
 
 ``prim_ready`` is low while setup cannot take a primitive, while both store
 buffers hold a closed band (the input side has closed band ``n + 1`` while
@@ -168,28 +174,37 @@ Within a band, each pair has the following outcome.
    * - pair
      - store index
      - painted
-     - store-overflow error
+     - error bits set
      - last-in-band
-   * - 1st to 256th shape
+   * - 1st to 256th shape, inside the window
      - 0 to 255 in stream order
      - yes, unless empty or its bin was full
-     - no
+     - bin overflow (bit 0) if a bin was full
      - closes the band
-   * - 257th and later shape
+   * - 1st to 256th shape, out of window
+     - 0 to 255 in stream order
+     - no, and it takes no bin entry
+     - range (bit 3)
+     - closes the band
+   * - 257th and later shape, inside or out of window
      - none, dropped
      - no
-     - set
+     - store overflow (bit 1) only
      - closes the band
    * - null pair
      - none
      - no
-     - no
+     - none
      - closes the band
 
-A null pair without last-in-band has no effect. An empty shape (``xf > xl``
-or ``yf > yl``) takes its index and appends nothing. The next band starts at
-index 0 whatever the band before held, so a long band can never stall the
-stream.
+A null pair without last-in-band has no effect, and its coordinates are never
+tested. An empty shape (``xf > xl`` or ``yf > yl``) takes its index and
+appends nothing. A shape past the 256th is dropped before the window test, so
+it never sets the range error. An out-of-window shape never appends to a bin,
+so it cannot cause a bin overflow. A beat 0 that the framing rule drops and
+the beats discarded while out of step are never tested, so they set no range
+error whatever coordinates they carry. The next band starts at index 0
+whatever the band before held, so a long band can never stall the stream.
 
 Formatter port
 --------------
@@ -300,7 +315,7 @@ to them and to read-only registers change nothing.
      - 0
    * - 0x00C
      - ERROR
-     - 0 bin overflow, 1 store overflow, 2 stream framing
+     - 0 bin overflow, 1 store overflow, 2 stream framing, 3 range
      - read, write 1 to clear
      - 0
    * - 0x010
@@ -324,15 +339,22 @@ returns a count that the core held.
 A change in the core shows in every read that samples at least three
 ``ahb_clk`` cycles after it, and a read that samples earlier returns the old
 or the new value of each STATUS and ERROR bit and the old or the new count.
+The core sets the range error while the shape passes through setup, at
+least three ``core_clk`` cycles after the shape's beat 1 was taken and always
+before its band becomes readable. A read of ERROR that samples three or more
+``ahb_clk`` cycles after ``fmt_band_valid`` rises for the band therefore
+shows it, unless a clear has removed it since.
 A write of CONTROL reaches the core within three ``core_clk`` cycles after
 the edge that ends its data phase. The dispatcher samples hold only when it
 is about to start a band. With hold set, the band in progress and its
 drains finish, the stream is taken until both store buffers are full, and
 the formatter reads and releases as usual.
 
-The error bits are set in the core by an overflow and stay set until a clear
-or a core reset. A write to ERROR starts a clear of the bits written as one,
-and bits written as zero are left alone. The register file raises a request
+The error bits are set in the core by the events given under Primitive
+stream and stay set until a clear or a core reset. A write to ERROR starts a
+clear of those of bits 0 to 3 written as one, and bits written as zero are
+left alone. The range error is cleared like the others, through the same
+handshake and within the same bounds. The register file raises a request
 level with those bits held stable beside it, the core clears them in one
 ``core_clk`` cycle and raises an acknowledge, and both levels return to
 zero. A write to ERROR while a clear is in progress is merged into the next
@@ -461,8 +483,9 @@ the synchronizer is bypassed.
      - ``prim_ready`` is low from the assertion until the core is released
        and rises at the next edge, the third after ``core_rst_n`` rises. The
        band being received is lost, and the receiver discards beats until a
-       beat with ``prim_first``.
-     - No effect. The core keeps taking beats and finishes its bands.
+       beat with ``prim_first``. A shape lost in setup raises no range error.
+     - No effect. The core keeps taking beats and finishes its bands, and
+       sets the error bits as usual.
    * - formatter
      - ``fmt_band_valid``, ``fmt_rvalid`` and ``fmt_rdata`` are low from the
        assertion. Requests still in flight, and requests made during the
@@ -471,22 +494,22 @@ the synchronizer is bypassed.
        and painted after the reset. A release while it is low is ignored.
      - No effect.
    * - register port
-     - No effect on transfers, and CONTROL keeps its value. STATUS, ERROR and
-       BAND_COUNT read zero once the reset has crossed, three ``ahb_clk``
-       cycles after ``core_rst_n`` falls. A read that samples within those
-       three cycles may return any BAND_COUNT value, and the old value or
-       zero for each STATUS and ERROR bit. A clear that is in progress, or
-       written during the reset, completes once the core is released, with
-       the outcome given under Register port.
+     - No effect on transfers, and CONTROL keeps its value. STATUS, ERROR
+       (bit 3 included) and BAND_COUNT read zero once the reset has crossed,
+       three ``ahb_clk`` cycles after ``core_rst_n`` falls. A read that
+       samples within those three cycles may return any BAND_COUNT value,
+       and the old value or zero for each STATUS and ERROR bit. A clear that
+       is in progress, or written during the reset, completes once the core
+       is released, with the outcome given under Register port.
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY while
        ``ahb_rst_n`` is low, and a transfer in progress is dropped. CONTROL
        returns to zero. A clear in progress ends. The reset clears no error
-       bit, and each bit that the ended clear named is either cleared by the
-       core or kept, depending on how far the request had crossed. A
-       transfer in the first cycle after ``ahb_rst_n`` rises is taken like
-       any other, and a read then returns the core's STATUS, ERROR and
-       BAND_COUNT, because the synchronizers on the register side are not
-       reset and keep following the core.
+       bit, the range error included, and each bit that the ended clear named
+       is either cleared by the core or kept, depending on how far the
+       request had crossed. A transfer in the first cycle after ``ahb_rst_n``
+       rises is taken like any other, and a read then returns the core's
+       STATUS, ERROR and BAND_COUNT, because the synchronizers on the
+       register side are not reset and keep following the core.
    * - engines
      - ``rec_ready`` and ``row_valid`` are low, bitmaps are cleared.
      - No effect.
@@ -500,12 +523,15 @@ Where requests meet
 
    * - case
      - outcome
-   * - An error clear and a new overflow of the same kind
-     - The core clears the bits in one ``core_clk`` cycle. An overflow in
-       that cycle or later leaves its bit set, and one before it is cleared
-       with it. That cycle lies between the write and the bound given under
-       Register port, so for an overflow in that window either outcome is
-       allowed.
+   * - An error clear and a new error of the same kind (an overflow, a
+       framing break or a range error)
+     - The core clears the bits in one ``core_clk`` cycle. An error set in
+       that cycle or later leaves its bit set, and one set before it is
+       cleared with it. The clear's cycle lies between the write and the
+       bound given under Register port, so for an error set in that window
+       either outcome is allowed. A range error is set some cycles after its
+       shape's beats are taken (see Register port), so a shape taken just
+       before the write may still leave bit 3 set after the clear.
    * - A write to ERROR while a clear is in progress
      - Merged into the next clear, as given under Register port. The bits of
        every merged write are cleared, and no other.
@@ -516,6 +542,15 @@ Where requests meet
    * - A register reset during a clear
      - The clear ends. No bit is cleared by the reset, and each bit that the
        clear named is cleared or kept.
+   * - A range error and a core reset
+     - The reset clears bit 3 with the other bits. A shape that is still in
+       the receiver or in setup when the reset is asserted is lost and sets
+       no error after the release. A shape received after the release sets
+       the bit as usual.
+   * - A range error and a register reset
+     - The core sets bit 3 as usual while ``ahb_rst_n`` is low, and the reset
+       does not clear it. A read after the reset shows it, with the timing
+       given under Register port.
    * - A register read during its update
      - Old or new value of each STATUS and ERROR bit, and the old or the new
        BAND_COUNT, never a mix of the two counts.
@@ -559,7 +594,16 @@ Where requests meet
        bin was full is painted without it.
    * - A shape past the 256th of a band
      - Dropped with ``prim_ready`` high, and the store-overflow error is set.
-       Its last-in-band flag still closes the band.
+       Its last-in-band flag still closes the band. It is dropped before the
+       window test, so an out-of-window shape there sets no range error.
+   * - An out-of-window shape and a full bin
+     - Cannot meet. The shape appends to no bin, so it neither takes an entry
+       nor sets the bin-overflow error.
+   * - An out-of-window beat 0 dropped by the framing rule, or out-of-window
+       beats discarded while out of step
+     - No range error. The dropped beat 0 and the discarded beats are never
+       tested against the window, and only the broken framing sets its own
+       error.
    * - The input side and the dispatcher on the store and bins, the band
        writer and the read port on the bitmaps
      - Cannot meet. Each memory is double-buffered by band, and the two

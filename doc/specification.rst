@@ -73,12 +73,19 @@ low on every other beat.
 The parser clips every primitive to the band widened by its half-size plus
 one pixel on each side, so every coordinate lies in
 ``[-h - 16, 16,384 + h + 16]`` for x and ``[-h - 16, 512 + h + 16]`` for y,
-where ``h`` is the larger half-size. Setup's arithmetic is sized to this
-window, and a primitive outside it is outside the specification. Its record
-holds values that are not specified, and so do the pixels it paints, but it
-still takes its store index and passes its last-in-band flag on like any
-other. The model rejects such a primitive. (Release 1.0 sized setup for any
-16-bit input.)
+where ``h`` is the larger of ``hx`` and ``hy``, for either aperture. Setup's
+arithmetic is sized to this window. (Release 1.0 sized setup for any 16-bit
+input.)
+
+Setup also tests every stored shape against the window. Both edges belong
+to it, so with ``h = 40`` an x of -56 is inside and -57 is out. A shape with
+any of ``sx``, ``ex``, ``sy`` and ``ey`` outside is out of window, whether it
+is a move or a flash and whatever it would paint. It still takes its store
+index and passes its last-in-band flag on like any other, but setup marks it
+empty. The binner then appends it to no bin, it paints nothing, and it sets
+the sticky range error. Its stored record holds values that are not
+specified, and no engine reads it. Release 1.1 left the record and the
+pixels of such a primitive unspecified.
 
 A round aperture has radius ``hx``, and its ``hy`` is ignored. A rectangular
 aperture only flashes or moves parallel to an axis, so the area it sweeps is
@@ -194,9 +201,11 @@ box:
 * ``xf = max((xmin + 7) >>> 4, 0)``, ``xl = min((xmax - 8) >>> 4, 1023)``,
   ``yf = max((ymin + 7) >>> 4, 0)``, ``yl = min((ymax - 8) >>> 4, 31)``.
   These are the first and last pixel whose center lies inside the box.
-* The primitive is empty when ``xf > xl`` or ``yf > yl``. An empty record is
-  still stored and still takes an index, and the binner appends it to no
-  bin. The record keeps ``xf`` and ``xl`` as computed, in their low 10 bits.
+* The primitive is empty when ``xf > xl`` or ``yf > yl``, or when it is out
+  of window (see Primitive stream). An empty record is still stored and
+  still takes an index, and the binner appends it to no bin. The record
+  keeps ``xf`` and ``xl`` as computed, in their low 10 bits, except that an
+  out-of-window record's fields are not specified.
 * The 4-row groups are ``gf = yf >> 2`` and ``gl = yl >> 2``, and the tile
   columns ``tf = xf >> 5`` and ``tl = xl >> 5``.
 
@@ -357,9 +366,12 @@ band, flagged like any other.
 
 The first 256 primitives of a band that are not null take store indices 0
 to 255. A later one is dropped, sets the sticky store-overflow error, and
-still passes its last-in-band flag on. A null pair takes no index, is never
-dropped and never sets the error. So a band always closes, and the next band
-starts at index 0.
+still passes its last-in-band flag on. It is dropped before the window test,
+so it never sets the range error. A null pair takes no index, is never
+dropped and never sets an error. So a band always closes, and the next band
+starts at index 0. Beats that the receiver drops by the framing rule or
+discards out of step never reach setup and are not tested against the
+window.
 
 Setup
 ~~~~~
@@ -380,8 +392,8 @@ while the output register waits.
    * - S0
      - input register, and the differences ``dx`` and ``dy``
    * - S1
-     - bounding box, ``xf``, ``xl``, ``yf``, ``yl`` and the empty flag, and
-       ``dx^2`` on the squarer
+     - bounding box, ``xf``, ``xl``, ``yf``, ``yl``, the window test and the
+       empty flag, and ``dx^2`` on the squarer
    * - S2
      - ``q = dy^2 + dx^2`` on the same squarer
    * - S3
@@ -410,6 +422,13 @@ The arithmetic holds the clipping window and no more: ``dx`` in 16 bits,
 ``dy`` in 15, ``q`` and ``q'`` in 30 and the box in 16. The coordinates are
 taken at their full 16 bits, since the record's ``sx`` and ``sy`` and the
 box are formed from them.
+
+The window test compares the S0 coordinates with the window in 17-bit sums,
+so no coordinate can wrap, and ORs its result into the empty flag. For a
+stored shape out of window, setup raises the range error for one cycle as
+the shape's S2 loads, at least three cycles after its beat 1 was taken, and
+the error bit is set at the end of that cycle. The shape then leaves setup
+as an empty record.
 
 A rectangle needs none of the arithmetic. Its corner ``x0``, ``y0`` travels
 in the field that holds a round aperture's start point, and its corner
@@ -509,9 +528,10 @@ The registers are ID, CONTROL, STATUS, ERROR and BAND_COUNT, and their map
 and reset values are given in the KOWARI-RAST interface, section Register
 port. CONTROL bit 0 (hold) stops the dispatcher from starting a new band,
 STATUS shows whether a band is being painted and whether one is readable,
-ERROR holds the sticky bin-overflow, store-overflow and stream framing bits (write one to
-clear), and BAND_COUNT counts the bands made readable since the core reset.
-The core samples CONTROL only when the dispatcher is about to start a band.
+ERROR holds the sticky bin-overflow, store-overflow, stream framing and range
+bits (write one to clear), and BAND_COUNT counts the bands made readable since
+the core reset. The core samples CONTROL only when the dispatcher is about to
+start a band.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -519,11 +539,11 @@ Clock crossings
 Every crossing between ``ahb_clk`` and ``core_clk`` carries control or
 status only. CONTROL and STATUS levels cross through ``sync_2ff``. The error
 bits are held in the core. Their values cross to the register file through
-``sync_2ff``. A clear is a four-phase handshake. The register file raises a
-request level with the bits to clear held stable beside it, the core clears
-those bits and raises an acknowledge, and both return to zero. A write to
-ERROR while a clear is in progress is merged into the next one. The band
-count crosses in Gray code.
+``sync_2ff``, the range bit in a synchronizer of its own. A clear is a
+four-phase handshake. The register file raises a request level with the bits
+to clear held stable beside it, the core clears those bits and raises an
+acknowledge, and both return to zero. A write to ERROR while a clear is in
+progress is merged into the next one. The band count crosses in Gray code.
 
 Engine
 ------
