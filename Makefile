@@ -281,3 +281,6 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Release 1.2: the range error ECO on release 1.1's routed top
+include eco/eco.mk eco/model.mk
