@@ -144,7 +144,9 @@ already have 8. Where the sibling's leaf is full, the flop takes the nearest
 leaf of the same tree at the same depth with room, within 200 um, and where
 there is none, a branch of the same buffers grows from the lowest net on the
 sibling's path that has room. A flop without reset gets a tie cell of its
-own.
+own. New loads of a start net go to the buffered copy of its signal with the
+fewest sinks, and where every copy is full, a buffer takes up to seven of the
+new loads, so no net passes the limit.
 
 Size of the change
 ------------------
@@ -163,6 +165,8 @@ Size of the change
      - 1
    * - new flops
      - 7
+   * - buffers that take new loads off start nets already at 8 sinks
+     - 19
    * - port buffer of ``ahb_hwdata[3]``
      - 1
    * - reset branch for ``errors[3]``
@@ -170,9 +174,9 @@ Size of the change
    * - tie cells of flops without reset
      - 5
    * - total
-     - 383
+     - 402
 
-The edits touch 543 nets (new nets and start nets that gain or lose a pin).
+The edits touch 572 nets (new nets and start nets that gain or lose a pin).
 The sign-off configuration allows 10% more cells, for hold and repair
 buffers, and 25% more rerouted nets, for neighbours that the router moves.
 

@@ -24,8 +24,12 @@ set touched_nets {}
 set net_of {}
 set serial 0
 
+# An escaped Verilog name keeps its brackets escaped in the database, so that they are not read as a
+# bit of a bus when the netlist is written.
 proc db_name {name} {
-  regsub {^\\} $name {} name
+  if {[regsub {^\\} $name {} name]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   return $name
 }
 
@@ -60,21 +64,13 @@ proc signal_net {signal} {
   if {[string match new:* $signal]} {
     set name [db_name [string range $signal 4 end]]
     regsub {/Q$} $name {} name
-    regsub -all {[/$]} $name {_} name
+    regsub -all {/} $name {_} name
     if {![string match u_* $name] || [$block findNet $name] ne "NULL"} {
       set name eco_$name
     }
     set net [odb::dbNet_create $block $name]
   } elseif {[dict exists $physical $signal]} {
-    set net [$block findNet [db_name [dict get $physical $signal]]]
-    # An input that nothing read until now gets its port buffer, as the base flow gives every input.
-    if {$net ne "NULL" && [llength [$net getBTerms]] && ![llength [$net getITerms]]} {
-      set buffer [new_cell sg13g2_buf_1 input_eco_[incr serial]]
-      connect $buffer A $net
-      set net [odb::dbNet_create $block net_eco_$serial]
-      connect $buffer X $net
-      puts "port buffer: [$buffer getName] on [db_name [dict get $physical $signal]]"
-    }
+    return [room_on $signal]
   } else {
     error "no net carries $signal"
   }
@@ -87,6 +83,77 @@ proc signal_net {signal} {
 
 # The flow keeps its reset and scan enable trees from repair, so their nets are opened for the
 # connection alone.
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+# A start net for one more load of a signal
+# Every net that carries the signal is a candidate, and the one with the fewest sinks takes the load,
+# so that no net passes the cells' fanout limit of 8. When all are full, a buffer takes over up to
+# seven new loads of the fullest candidate, and its net joins the candidates. An input that nothing
+# read until now gets its port buffer, as the base flow gives every input.
+proc room_on {signal} {
+  global block physical serial created_cells
+  set best "NULL"
+  foreach name [dict get $physical $signal] {
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+      error "net $name of $signal not found"
+    }
+    if {[llength [$net getBTerms]] && [$net getITerms] eq ""} {
+      set buffer [new_cell sg13g2_buf_1 input_eco_[incr serial]]
+      connect $buffer A $net
+      set net [odb::dbNet_create $block net_eco_$serial]
+      connect $buffer X $net
+      dict set physical $signal [list [$net getName]]
+      puts "port buffer: [$buffer getName] on $name"
+      return $net
+    }
+    if {$best eq "NULL" || [sinks $net] < [sinks $best]} {
+      set best $net
+    }
+  }
+  if {[sinks $best] < 8} {
+    return $best
+  }
+  set fullest "NULL"
+  set fullest_count -1
+  foreach name [dict get $physical $signal] {
+    set net [$block findNet [db_name $name]]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [lsearch -exact $created_cells [$iterm getInst]] >= 0} {
+        incr count
+      }
+    }
+    if {$count > $fullest_count} {
+      set fullest $net
+      set fullest_count $count
+    }
+  }
+  set buffer [new_cell sg13g2_buf_2 eco_fanout_[incr serial]]
+  set output [odb::dbNet_create $block eco_fanout_net_$serial]
+  set moved 0
+  foreach iterm [$fullest getITerms] {
+    if {$moved == 7 || [$iterm isOutputSignal] || [lsearch -exact $created_cells [$iterm getInst]] < 0} continue
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+    incr moved
+  }
+  if {!$moved} {
+    error "$signal: every net is full of start loads"
+  }
+  connect $buffer A $fullest
+  connect $buffer X $output
+  dict lappend physical $signal [$output getName]
+  puts "fanout: [$buffer getName] takes $moved new loads of [$fullest getName]"
+  return $output
+}
+
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -165,15 +232,6 @@ proc scan_successor {flop} {
 # full. A new flop takes its sibling's net where it has room, else the net of the same tree with the
 # room nearest to the sibling, within 200 um, so the tree keeps its depth. A tie gets a tie cell of
 # its own.
-proc sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

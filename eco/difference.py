@@ -206,12 +206,12 @@ def main():
             patched.signal[net] = start.of(start.cells[start_name][1][pin])
             anchors += 1
 
-    # A database net for each signal that new cells read
+    # The database nets that carry each signal: the net of its source and every buffered copy
     physical = {}
-    for net in start.driver:
-        physical.setdefault(start.of(net), net)
     for port in input_ports(args.start):
-        physical.setdefault(start.of(port), port)
+        physical.setdefault(start.of(port), []).append(port)
+    for net in start.driver:
+        physical.setdefault(start.of(net), []).append(net)
 
     # Registers whose next state is new or differs. One named under --or-into keeps its old cone
     # and takes the signal through an OR gate.
@@ -310,12 +310,16 @@ def main():
             if value.startswith("new:") or value in TIE.values() or value in physical:
                 continue
             if value.startswith("~") and negate(value) in physical:
-                inverters.setdefault(value, physical[negate(value)])
+                inverters.setdefault(value, physical[negate(value)][0])
                 continue
             sys.exit(f"difference: no net carries {value}")
 
     unused = [name for name, (master, _) in start.cells.items()
               if REGISTER.match(master) and register_name(name) not in patched.registers]
+    used = {value for cell in patched.new.values() for value in cell["inputs"].values()}
+    used |= {register[pin] for register in registers.values() for pin in ("D", "RESET_B") if pin in register}
+    used |= set(inverters.values())
+    physical = {signal: nets for signal, nets in physical.items() if signal in used}
     edits = {"registers": registers, "cells": patched.new, "inverters": inverters, "physical": physical,
              "removed_registers": unused}
     with open(args.out, "w") as out:

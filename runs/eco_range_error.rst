@@ -1,0 +1,111 @@
+Release 1.2: the range error ECO
+================================
+
+Release 1.2 adds the range error (ERROR bit 3) to release 1.1's routed top as
+a functional ECO, with release 1.1's RTL and layout scripts left as they are.
+The plan, the edit method and the size of the change are in
+``eco/README.rst``. These runs decided how the edits are made. Each is one
+``make rast_top_eco`` at four threads from release 1.1's routed database
+(``build/rast_top/10_eco.odb``), judged by the ECO stage's own timing after
+detailed routing, on extracted parasitics at the slow and fast corners.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits from
+     - cells added
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - eco-1
+     - the patched RTL synthesized whole, every gate matched against the
+       database
+     - (8,780 gates unmatched, not applied)
+     -
+     -
+   * - eco-2
+     - the changed registers only, window check synthesized alone with no
+       timing budget, tested straight into the empty flag's S2 register
+     - 332
+     - -4.816
+     - 0.104
+   * - eco-3
+     - as eco-2, with the window test registered beside the differences
+       (``outside_s1``) and the window check taken from the whole synthesis
+     - 319
+     - -3.538
+     - 0.104
+   * - eco-4
+     - as eco-3, with the window check synthesized alone against its own
+       budget (``eco/window_check.sdc``)
+     - 383
+     - 0.449
+     - 0.103
+   * - eco-5
+     - as eco-4, with new loads kept off start nets that are full, and the
+       new names escaped as the base flow's
+     - 402
+     - 0.279
+     - 0.093
+
+eco-1. Synthesis of the patched RTL gives a netlist that differs from release
+1.1's almost everywhere, although only 16 registers change: of its gates,
+8,780 had no gate of the same function on the same signals in the database.
+Even release 1.1's own synthesized netlist against its routed database left
+1,839 gates unmatched, where repair had resized, buffered and restructured.
+The edits are therefore taken only for the registers that the RTL change
+touches, with the next state of every other register and the enable of every
+clock gate anchored to the database's (2,822 anchors), and the equivalence
+proof of the final netlist behind that.
+
+eco-2. The window check, synthesized alone without a clock, came out as
+chains of AOI gates 40 deep, and the path from setup's half-size registers
+through it into ``errors[3]`` missed by 4.82 ns:
+
+::
+
+    u_setup.half_x[0]$_DFF_P_/Q               2.66
+    u_setup.u_window_check._308_/Y ... _571_  14.47   (the window check, 11.8 ns)
+    eco__14487_/X (and3)                      14.79
+    u_error_flags.errors[3]$_DFF_PP0_/D       15.00   required 10.19, slack -4.82
+
+Two reset leaves were also full (8 sinks), which the plan's review had
+foreseen, and a branch of three buffers of the reset tree's own kinds now
+feeds ``errors[3]``.
+
+eco-3. The window test was moved into a register of its own, loaded with
+S1, so that it has a whole cycle. Taken from the whole synthesis, where the
+top's constraints did not make it critical, the window check was still 11 ns
+of ripple logic (slack -3.54 ns into ``outside_s1``).
+
+eco-4. Synthesized alone with a virtual 8.68 ns clock and 3.5 ns of the
+cycle held back for wires, the window check is 322 cells at about 4 ns, and
+the routed ECO meets timing with 0.449 ns of setup slack at the slow corner
+(release 1.1's stage figure at the same point: 0.595 ns at sign-off) and
+0.103 ns of hold at the fast. The incremental detailed route finished with
+no violation in five passes, and check_antennas found none.
+
+Sign-off on eco-4 passed frozen (pins, pin order, outline and
+placement), equiv, structure, crossings, placement, grid, slack, corners and
+routing, and stopped in power: the new registers' names had their brackets
+unescaped in the database, so the netlist wrote them as bits of a bus and the
+parasitics did not match. The ECO now escapes them as the base flow's names
+are.
+A second run on eco-4 failed electrical fanout: 20 output pins drove more
+than the cells' limit of 8 sinks, the setup's S0 coordinate registers among
+them (``u_setup.start_x[11]$_DFF_P_/Q`` with 10), because the window check's
+inputs had joined their nets. Every other check that had finished passed,
+among them bench (the patched bench's 12 runs), gatesim (24 runs on the
+patched synthesis and the final netlist), coverage, slack, clocks, sdc and
+routing.
+
+eco-5 gives each new load the buffered copy of its signal with the fewest
+sinks, and where all copies are full a buffer takes up to seven new loads
+(19 buffers, all on S0 coordinate registers). The extra buffer and loads
+cost the empty flag's old path some slack: its worst path, from
+``u_setup.end_y[0]`` through the box compare and the new OR gate into
+``u_setup.pass_s2[10]``, has 0.28 ns at the ECO stage, against 1.36 ns at
+release 1.1's sign-off.
