@@ -114,9 +114,14 @@ proc room_on {signal} {
       puts "port buffer: [$buffer getName] on $name"
       return $net
     }
+    # A port's own net drives only its port buffer.
+    if {[llength [$net getBTerms]]} continue
     if {$best eq "NULL" || [sinks $net] < [sinks $best]} {
       set best $net
     }
+  }
+  if {$best eq "NULL"} {
+    error "$signal has no net but its port's"
   }
   if {[sinks $best] < 8} {
     return $best
@@ -125,6 +130,7 @@ proc room_on {signal} {
   set fullest_count -1
   foreach name [dict get $physical $signal] {
     set net [$block findNet [db_name $name]]
+    if {[llength [$net getBTerms]]} continue
     set count 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && [lsearch -exact $created_cells [$iterm getInst]] >= 0} {
