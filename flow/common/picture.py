@@ -14,6 +14,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="the level's f
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for the cells' sizes")
 parser.add_argument("--gds", help="the level's final GDS, for the routing picture")
 parser.add_argument("--width", type=int, default=1400)
+parser.add_argument("--added", help="cells added by an ECO, a name and master a line, marked in the placement picture")
+parser.add_argument("--zoom", action="append", default=[], help="instance whose added cells the zoomed panel shows")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -38,7 +40,27 @@ UNITS = {
         ("band control", "u_band_ctrl.", 0xbcbd22),
     ],
 }
-OTHER = ("other", 0x9a9a9a)
+OTHER = "other"
+
+# Cells of no unit, by kind. Clock gates, ties, antenna diodes and registers are known by their
+# master, and the buffers of the trees and of repair by the names that the flow gives them.
+KINDS = [
+    ("clock tree", 0x000000),
+    ("scan enable and reset trees", 0xffe119),
+    ("hold and repair", 0x4d4d4d),
+    ("tie and antenna", 0x46d0b4),
+    ("other registers", 0x000080),
+    ("unattributed logic", 0x9a9a9a),
+]
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+TIE_OR_ANTENNA = re.compile(r"^sg13g2_(tie|antenna)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_macro_leaf|clock_block_delay_)")
+SCAN_AND_RESET_TREE = re.compile(r"^(scan_enable_|reset_tree_|eco_tree_)")
+REPAIR = re.compile(r"^(hold|rebuffer|fanout|max_length|max_cap|load_slew|split|wire|remap|input|output)(_eco_)?\d+$")
+SYNTHESIS_GATE = re.compile(r"^_\d+_$|^eco_")
+
+ADDED_COLOUR = 0xff00ff
+ZOOM_COLOUR = 0x000000
 MACRO_COLOUR = 0x505050
 ENGINE_COLOUR = 0x202060
 TEXT_COLOUR = 0x000000
@@ -146,6 +168,25 @@ def cell_box(sizes, master, x, y, orient):
     return db.Box(x, y, x + width, y + height)
 
 
+def kind_of(name, master):
+    """Kind of a cell of no unit, from its master or the name that its maker gives it."""
+    if CLOCK_GATE.match(master):
+        return "clock tree"
+    if TIE_OR_ANTENNA.match(master):
+        return "tie and antenna"
+    if SEQUENTIAL_CELL.match(master):
+        return "other registers"
+    if CLOCK_TREE.match(name):
+        return "clock tree"
+    if SCAN_AND_RESET_TREE.match(name):
+        return "scan enable and reset trees"
+    if REPAIR.match(name):
+        return "hold and repair"
+    if SYNTHESIS_GATE.match(name):
+        return "unattributed logic"
+    return None
+
+
 def assign_units(level, components, nets):
     """Unit of every placed logic cell and SRAM.
 
@@ -167,7 +208,7 @@ def assign_units(level, components, nets):
         if named:
             unit_of[name] = named[0]
         elif SEQUENTIAL_CELL.match(master) or SRAM.match(master):
-            unit_of[name] = OTHER[0]
+            unit_of[name] = OTHER
         else:
             open_cells.add(name)
 
@@ -194,8 +235,46 @@ def assign_units(level, components, nets):
         open_cells -= found.keys()
         rounds += 1
     for name in open_cells:
-        unit_of[name] = OTHER[0]
+        unit_of[name] = OTHER
     return unit_of, rounds, sorted(open_cells)
+
+
+def read_added(path, components):
+    added = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        name = words[0].replace("\\", "")
+        if name not in components:
+            sys.exit(f"picture: added cell {name} is not in the DEF")
+        if components[name][0] != words[1]:
+            sys.exit(f"picture: added cell {name} is a {components[name][0]} in the DEF, not a {words[1]}")
+        added[name] = words[1]
+    if not added:
+        sys.exit(f"picture: {path} lists no cells")
+    return added
+
+
+def groups(boxes, link):
+    """Boxes in groups whose members lie within link of another member, each group as its bounding box."""
+    parent = list(range(len(boxes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first, box in enumerate(boxes):
+        reach = box.enlarged(link, link)
+        for second in range(first):
+            if reach.overlaps(boxes[second]):
+                parent[root(first)] = root(second)
+    bounds = {}
+    for index, box in enumerate(boxes):
+        bounds[root(index)] = bounds.get(root(index), db.Box()) + box
+    return list(bounds.values())
 
 
 # Texts are drawn in the view's stroke font, whose letters advance about 0.77 of their size.
@@ -289,12 +368,27 @@ if args.picture == "placement":
     layout.dbu = 0.001
     top = layout.create_cell(args.level)
     unit_of, rounds, unreached = assign_units(args.level, components, nets)
-    colours = [(unit, colour) for unit, _, colour in UNITS[args.level]] + [OTHER]
+
+    # Cells of no unit take the class of their kind
+    unknown = []
+    for name, unit in unit_of.items():
+        if unit == OTHER and not SRAM.match(components[name][0]):
+            unit_of[name] = kind_of(name, components[name][0])
+            if unit_of[name] is None:
+                unknown.append(name)
+    if unknown:
+        sys.exit(f"picture: {len(unknown)} cells of no unit are of no known kind, such as {' '.join(sorted(unknown)[:4])}")
+
+    colours = [(unit, colour) for unit, _, colour in UNITS[args.level]] + KINDS
     unit_layers = {unit: layout.layer(100 + number, 0) for number, (unit, _) in enumerate(colours)}
     die_layer = layout.layer(200, 0)
     macro_layer = layout.layer(201, 0)
     engine_layer = layout.layer(202, 0)
     text_layer = layout.layer(203, 0)
+    added_layer = layout.layer(204, 0)
+    group_layer = layout.layer(205, 0)
+    zoom_layer = layout.layer(206, 0)
+    backing_layer = layout.layer(207, 0)
 
     top.shapes(die_layer).insert(die)
     counts = Counter()
@@ -306,16 +400,84 @@ if args.picture == "placement":
     print(f"picture: {sum(counts.values())} cells, units given in {rounds} rounds")
     if unreached:
         print(f"picture: {len(unreached)} cells reached no named cell, such as {' '.join(unreached[:4])}")
-    for unit, _ in colours:
-        print(f"picture: {unit}: {counts[unit]} cells")
 
     entries = [(unit_layers[unit], f"{unit} ({counts[unit]:,})") for unit, _ in colours]
     if any(SRAM.match(master) for master in masters):
         entries.append((macro_layer, "SRAM"))
     if ENGINE in masters:
         entries.append((engine_layer, "engine"))
+
+    # Cells added by an ECO, over their unit's colour, with a ring around each group of them
+    added = read_added(args.added, components) if args.added else {}
     size = int(max(die.width(), die.height()) * 0.012)
-    right = add_legend(top, die.right + int(die.width() * 0.03), die.top, size, entries, text_layer)
+    if added:
+        added_boxes = {name: cell_box(sizes, master, *components[name][1:]) for name, master in added.items()}
+        for box in added_boxes.values():
+            top.shapes(added_layer).insert(box)
+        # Cells within 50 um of another share a ring
+        rings = groups(list(added_boxes.values()), 50000)
+        for ring in rings:
+            top.shapes(group_layer).insert(db.Polygon.ellipse(ring.enlarged(int(ring.width() * 0.21 + size), int(ring.height() * 0.21 + size)), 64))
+        entries.append((added_layer, f"added by the ECO ({len(added):,})"))
+        entries.append((group_layer, f"groups of added cells ({len(rings)})"))
+        print(f"picture: {len(added)} added cells in {len(rings)} groups")
+
+    # Class counts
+    print(f"{'class':<30}{'cells':>8}")
+    for unit, _ in colours:
+        print(f"{unit:<30}{counts[unit]:>8,}")
+    print(f"{'total':<30}{sum(counts.values()):>8,}")
+    if added:
+        print(f"{'added by the ECO':<30}{len(added):>8,}")
+
+    # Zoomed panel of the added cells of the given instances, right of the legend and as high as the
+    # die. Its area is at least half as wide as it is high, to show what the cells lie between.
+    zoomed = [name for name in added if any(name.startswith(prefix) for prefix in args.zoom)]
+    if args.zoom and not zoomed:
+        sys.exit(f"picture: no added cell is in {' '.join(args.zoom)}")
+    if zoomed:
+        entries.append((zoom_layer, "zoomed area"))
+    legend_left = die.right + int(die.width() * 0.03)
+    right = add_legend(top, legend_left, die.top, size, entries, text_layer)
+    if zoomed:
+        sources = db.Box()
+        for name in zoomed:
+            sources += added_boxes[name]
+        half_height = int(max(sources.height(), sources.width()) * 0.6)
+        half_width = max(int(sources.width() * 0.6), half_height // 2)
+        window = db.Box(sources.center().x - half_width, sources.center().y - half_height, sources.center().x + half_width, sources.center().y + half_height)
+        window = window.moved(max(0, die.left - window.left) - max(0, window.right - die.right), max(0, die.bottom - window.bottom) - max(0, window.top - die.top))
+        panel_left = right + size * 2
+        panel_height = die.height() - size * 2
+        panel = db.Box(panel_left, die.bottom, panel_left + panel_height * window.width() // window.height(), die.bottom + panel_height)
+        scale = panel.height() / window.height()
+        place = db.ICplxTrans(scale, 0, False, db.Vector(int(panel.left - scale * window.left), int(panel.bottom - scale * window.bottom)))
+        for layer in list(unit_layers.values()) + [die_layer, macro_layer, engine_layer, added_layer]:
+            for shape in list(top.shapes(layer).each_overlapping(window)):
+                if shape.is_box():
+                    top.shapes(layer).insert((shape.box & window).transformed(place))
+                elif shape.is_polygon():
+                    for piece in db.Region(shape.polygon) & db.Region(window):
+                        top.shapes(layer).insert(piece.transformed(place))
+        top.shapes(zoom_layer).insert(window)
+        top.shapes(die_layer).insert(panel)
+        add_text(top, text_layer, f"zoomed area at {scale:.1f}x", panel.left, panel.top + size, size, False)
+
+        # Instance names beside their added cells
+        for prefix in args.zoom:
+            bounds = db.Box()
+            for name in zoomed:
+                if name.startswith(prefix):
+                    bounds += added_boxes[name].transformed(place)
+            if bounds.empty():
+                continue
+            label = prefix.rstrip(".")
+            width = int(len(label) * 0.9 * size + size * 0.6)
+            x = min(bounds.right + size, panel.right - width - size)
+            y = bounds.center().y
+            top.shapes(backing_layer).insert(db.Box(int(x - size * 0.3), int(y - size * 0.7), x + width, int(y + size * 0.7)))
+            add_text(top, text_layer, label, x, y, size, False)
+        right = max(right, panel.right)
     extent = db.Box(die.left, die.bottom, right + size, die.top)
 
     # Listed last is drawn on top
@@ -327,6 +489,11 @@ if args.picture == "placement":
         style(view, layout, unit_layers[unit], colour, colour, SOLID)
     style(view, layout, macro_layer, 0xc8c8c8, MACRO_COLOUR, SOLID, 2)
     style(view, layout, engine_layer, 0xdcdcec, ENGINE_COLOUR, SOLID, 2)
+    if added:
+        style(view, layout, added_layer, ADDED_COLOUR, ADDED_COLOUR, SOLID)
+        style(view, layout, group_layer, 0xffffff, ADDED_COLOUR, HOLLOW, 3)
+        style(view, layout, zoom_layer, 0xffffff, ZOOM_COLOUR, HOLLOW, 2)
+        style(view, layout, backing_layer, 0xffffff, 0xffffff, SOLID)
     # Texts take no line width, since the view marks the origin of a wider text with a dot.
     style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
 
