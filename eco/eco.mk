@@ -96,3 +96,29 @@ $(ECO)/final.gds: $(ECO)/gds.key $(ECO)/final.odb
 rast_top_eco: $(ECO)/final.gds $(ECO)/synth.v
 
 all: rast_top_eco
+
+# Mutant 15 of the ECO configuration's draw inverts bit 5 of the window test's upper sum, of which only
+# the sign bit is read. Sign-off's mutant proof was undecided on the whole top, so the window check is
+# proved equal to its mutant here, and a mutant of the sign bit must fail the same proof.
+ECO_PROOF := $(ECO)/mutant_proof
+
+# window_mutant BIT NAME
+window_mutant = sed -e 's/module window_check/module window_check_mutant/' \
+  -e "s/^\( *high = limit + reach - 17'(coordinate);\)$$/\1 high[$(1)] = ~high[$(1)];/" \
+  $(ECO)/rtl/top/window_check.sv > $(ECO_PROOF)/$(2).sv && grep -q 'high\[$(1)\] = ~' $(ECO_PROOF)/$(2).sv
+
+# window_proof NAME
+window_proof = printf '%s\n' 'read_slang $(ECO)/rtl/top/window_check.sv $(ECO_PROOF)/$(1).sv' 'proc' 'opt_clean' \
+  'miter -equiv -flatten -make_assert window_check window_check_mutant miter' 'hierarchy -top miter' \
+  'flatten' 'opt' 'sat -verify -prove-asserts miter' > $(ECO_PROOF)/$(1).ys && \
+  yosys -q $(ECO_PROOF)/$(1).ys > $(ECO_PROOF)/$(1).log 2>&1
+
+.PHONY: eco-mutant-proof
+eco-mutant-proof: $(ECO)/patched.done
+	rm -rf $(ECO_PROOF)
+	mkdir -p $(ECO_PROOF)
+	$(call window_mutant,5,bit5)
+	$(call window_mutant,16,sign)
+	$(call window_proof,bit5) || { tail -5 $(ECO_PROOF)/bit5.log; false; }
+	if $(call window_proof,sign); then echo "the sign bit's mutant passed the proof"; false; fi
+	@echo "window check: mutant 15 (bit 5 of the upper sum) proved equal; the sign bit's mutant fails"

@@ -1,12 +1,14 @@
 # Top level of release 1.2: the range error ECO on release 1.1's routed top, with the engines of
 # release 1.1 as hardened blocks
 include = "signoff/rast_top.limits.toml"
-design = "designs/rast_top_eco.json"
+design = "designs/$bench.json"
 
 # The die is about 2.7 mm square, so the decks run well past a block's time-outs.
 patience = 3
 
 [vars]
+# The locked benches run unpatched on the ECO'd top with -D bench=rast_top_eco_locked (bench and gatesim).
+bench = "rast_top_eco"
 build = "build/rast_top_eco"
 engine = "build/rast_engine"
 
@@ -148,13 +150,28 @@ start = "$build/0_start.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO after netlist freeze: new cells go into free sites, and no start cell moves or goes"
 
-# Limits of the ECO plan (eco/README.rst, Size of the change): 383 cells from the edit list, with 10%
-# for hold and repair buffers, and 543 nets that the edits touch, with 25% for neighbours that the
+# Limits of the ECO plan (eco/README.rst, Size of the change): 402 cells from the edit list, with 10%
+# for hold and repair buffers, and 572 nets that the edits touch, with 25% for neighbours that the
 # router moves
 [[goal]]
 figure = "cells_added"
-max = 421
+max = 442
 
 [[goal]]
 figure = "nets_rerouted"
-max = 679
+max = 715
+
+# The project's own checks on the ECO'd top, each shown to fail on a damaged input
+[[fault]]
+name = "engine_channel"
+build = "FAULT_LAYOUT=build/rast_top_eco/final.def openroad -no_init -no_splash -exit tests/faults/engine_channel.tcl"
+command = "make check-floorplan-rast_top_eco"
+says = "channel below u_engine1 is"
+needs = ["build/rast_top_eco/final.def", "build/rast_top_eco/synth.v"]
+
+[[fault]]
+name = "top_scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/rast_top_eco/final.v"
+command = "make check-scan-rast_top_eco"
+says = "does not come out unchanged"
+needs = ["build/rast_top_eco/final.v", "build/rast_engine/final.v"]
