@@ -65,6 +65,11 @@ An empty field was not measured in that run.
    * - ``engine_recovery.rst``, ``top_recovery.rst``
      - (synthesis and benches)
      - release 1.1's RTL changes for area and power, with their evidence
+   * - ``eco_range_error.rst``
+     - eco-2 to eco-6 (level ``rast_top_eco``, release 1.2)
+     - how the range error ECO's edits are taken, the window check's own
+       synthesis and register, the fanout and port buffer fixes, and
+       sign-off on the ECO'd top
    * - ``unit_accounting.rst``
      - (synthesis)
      - cells, area, registers and workload power of every unit at

@@ -50,6 +50,11 @@ Runs
      - 402
      - 0.279
      - 0.093
+   * - eco-6
+     - as eco-5, with the new logic reading a port's buffered net
+     - 402
+     - 0.281
+     - 0.103
 
 eco-1. Synthesis of the patched RTL gives a netlist that differs from release
 1.1's almost everywhere, although only 16 registers change: of its gates,
@@ -109,3 +114,45 @@ cost the empty flag's old path some slack: its worst path, from
 ``u_setup.end_y[0]`` through the box compare and the new OR gate into
 ``u_setup.pass_s2[10]``, has 0.28 ns at the ECO stage, against 1.36 ns at
 release 1.1's sign-off.
+
+Sign-off's full run on eco-5 (in ``build/signoff_runs/rast_top_eco``) then
+failed one item of electrical, port buffers: the new clear logic read
+``ahb_hwdata[2:0]`` from the ports' own nets, the copies of the signal with
+the fewest sinks. Every other check passed, DRC, LVS, the RTL comparison,
+mutants (28 of 30 and 18 of 20), gatesim and the static drop among them.
+Mutant 15, which inverts bit 5 of the window test's upper sum, survived
+undecided; only the sum's sign bit is read, and ``make eco-mutant-proof``
+proves the window check equal to that mutant and sees a mutant of the sign
+bit fail. eco-6 reads a port's signal from its port buffer's net only.
+
+On eco-6 a sign-off run of every check but the long ones (``--only`` without
+coverage, mutants, gatesim, rtl, crossings, macros, DRC, LVS and faults)
+passed and recorded the figures in ``signoff.csv``:
+
+::
+
+    setup_slack_ns=0.4777 hold_slack_ns=0.10044 power_mw=37.543
+    synth_cells=15541 cell_area_um2=4.3044e+05 wire_length_um=2.6918e+06
+    cells_added 402, cells_removed 0, cells_moved 0, nets_rerouted 675
+
+.. list-table:: Release 1.1 (top-46) against eco-6
+   :header-rows: 1
+
+   * - figure
+     - top-46
+     - eco-6
+   * - setup slack, slow (ns)
+     - 0.595
+     - 0.478
+   * - hold slack, fast (ns)
+     - 0.101
+     - 0.100
+   * - workload power with the engines (mW)
+     - 37.50
+     - 37.54
+   * - standard-cell area (um2)
+     - 426,340
+     - 430,440
+
+The worst setup path is now the empty flag's, from ``u_setup.end_y[0]``
+through the box compare and the ECO's OR gate into ``u_setup.pass_s2[10]``.

@@ -62,3 +62,8 @@ engine-15,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
 top-46,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
 engine-16,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,outline_1_1.rst
 top-47,rast_top,sign-off,0.595,0.0,0.101,0,0,426340,,outline_1_1.rst
+eco-2,rast_top_eco,eco route,-4.816,-9.48,0.104,0,0,,,eco_range_error.rst
+eco-3,rast_top_eco,eco route,-3.538,-3.54,0.104,0,0,,,eco_range_error.rst
+eco-4,rast_top_eco,sign-off (power stopped),0.449,0.0,0.103,0,0,,,eco_range_error.rst
+eco-5,rast_top_eco,sign-off (port buffers failed),0.279,0.0,0.093,0,0,,,eco_range_error.rst
+eco-6,rast_top_eco,sign-off (long checks left out),0.478,0.0,0.100,0,0,430440,,eco_range_error.rst
