@@ -424,7 +424,9 @@ taken at their full 16 bits, since the record's ``sx`` and ``sy`` and the
 box are formed from them.
 
 The window test compares the S0 coordinates with the window in 17-bit sums,
-so no coordinate can wrap, and ORs its result into the empty flag. For a
+so no coordinate can wrap. Its result is registered with S1, beside the
+differences, so the test has a whole cycle, and the register is ORed into
+the empty flag. For a
 stored shape out of window, setup raises the range error for one cycle as
 the shape's S2 loads, at least three cycles after its beat 1 was taken, and
 the error bit is set at the end of that cycle. The shape then leaves setup
