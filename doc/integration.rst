@@ -21,6 +21,49 @@ levels were written from these layouts and read back against sign-off.
 What each port shows cycle by cycle is given in the KOWARI-RAST interface, and the design and its
 budgets in the KOWARI-RAST specification.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the range error to release 1.1's routed top by a functional
+ECO: 402 cells placed in free sites and 675 nets rerouted, with no cell of
+release 1.1 moved or removed and the pins, their order and the outline
+unchanged. The LEF, the pins and the floorplan below therefore hold for
+release 1.2 as they stand, and the engines are release 1.1's. The hand-off
+views of release 1.2's top are written from the ECO'd layout into
+``build/handoff/rast_top_eco/`` under the top's own name (``rast_top``), and
+the figures that follow are release 1.1's except where this section gives
+release 1.2's.
+
+.. list-table:: What release 1.2 changes at the block's edge
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.2
+   * - ERROR (0x00C) bit 3
+     - range error, sticky, set by a primitive outside the clipping window,
+       cleared by a write of one through the same handshake as bits 0 to 2
+       and by a core reset
+   * - ``ahb_hwdata[3]``
+     - now read: bit 3 of a write to ERROR names the range error in a
+       clear. It has a port buffer like the other inputs.
+   * - ``ahb_hrdata[3]``
+     - carries ERROR bit 3 in a read of ERROR, and ID's bit 3 as before
+   * - scan chains 16 to 19, 20
+     - 849, 851, 850 and 849 flops, and 97 (release 1.1: 849 each and 93)
+   * - setup and hold slack, slow and fast
+     - 0.478 ns setup at the slow corner and 0.100 ns hold at the fast, in sign-off (eco-7) and in flat timing with the engines (release 1.1: 0.595 ns and 0.101 ns)
+   * - workload power with the engines
+     - 37.54 mW at the typical corner (release 1.1: 37.50 mW)
+   * - static drop, engine and top together
+     - 1.164 mV, 0.097% of 1.2 V on VSS, as at release 1.1
+
+Firmware that handled release 1.1 needs only to read and clear bit 3. A
+primitive outside the window now paints nothing, where release 1.1 left its
+pixels unspecified, so a band with the bit set is missing those shapes and
+should be treated as an exposure error. The timing of the new paths is
+within the constraints of release 1.1, which release 1.2 keeps unchanged.
+
 Views
 -----
 
@@ -798,13 +841,16 @@ section).
    * - 16 to 19
      - top
      - ``core_clk``
-     - 849 each
+     - 849 each (release 1.2: 849, 851, 850, 849)
    * - 20
      - top, register file
      - ``ahb_clk``
-     - 93
+     - 93 (release 1.2: 97)
 
-That is 12,285 scan flops, 2,199 in each engine and 3,489 at the top.
+That is 12,285 scan flops, 2,199 in each engine and 3,489 at the top, and
+12,292 at release 1.2, whose ECO joined its seven new flops to the chains of
+their own clocks next to flops of the same register. The longest load of
+release 1.2 is 851 x 40 ns = 34.0 us.
 
 To shift, the tester holds ``scan_mode`` and ``scan_en`` high and clocks
 both clock pins at 25 MHz (40 ns). Every flop then takes its scan input,
@@ -832,6 +878,12 @@ memory test access to them, and scan does not reach them.
 
 Known limits
 ------------
+
+- Release 1.2's range error is bounded at the ports only by "before its
+  band becomes readable", and a read three ``ahb_clk`` cycles after
+  ``fmt_band_valid`` rises shows it.
+- The ECO left the gates of release 1.1's logic that it replaced in place
+  with their outputs unloaded.
 
 - ``make check-handoff`` compares the views with a sign-off run but does not
   check that both come from one layout; the release run builds both from

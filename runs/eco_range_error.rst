@@ -156,3 +156,21 @@ passed and recorded the figures in ``signoff.csv``:
 
 The worst setup path is now the empty flag's, from ``u_setup.end_y[0]``
 through the box compare and the ECO's OR gate into ``u_setup.pass_s2[10]``.
+
+Release run
+-----------
+
+``make signoff`` from a fresh clone of commit 6688d22, with an empty build
+folder, took 1 h 44 min and passed: SIGNOFF PASS for the engine (engine-17,
+30 checks) and the ECO'd top (eco-7, 33 checks), the locked benches on the
+ECO'd top (bench and gatesim, 12 runs), and every project check (scan
+shift 21 of 21 with chains 16 to 20 at 849, 851, 850, 849 and 97 flops,
+reset check 5 of 5, bench monitors, setup bench, flat timing in all three
+modes with 0.478 ns setup and 0.100 ns hold, IR budget 0.097%, hand-off
+read-back 36 of 36 within 0.077 ns, both final netlists equivalent to their
+RTL, and the window check's mutant proof). ``signoff run --release`` on
+the same build passed at both levels (engine-18, eco-8). At a release, eco-8
+lists four survivors: 15 (proved equivalent by the project), 23 (a Gray bit
+of BAND_COUNT that only the band count bench reaches), 92 and 100, with 28
+of 30 and 18 of 20 caught. The ECO's final DEF, GDS and netlist, and
+release 1.1's top and the engine, are identical to the development build's.

@@ -67,3 +67,7 @@ eco-3,rast_top_eco,eco route,-3.538,-3.54,0.104,0,0,,,eco_range_error.rst
 eco-4,rast_top_eco,sign-off (power stopped),0.449,0.0,0.103,0,0,,,eco_range_error.rst
 eco-5,rast_top_eco,sign-off (port buffers failed),0.279,0.0,0.093,0,0,,,eco_range_error.rst
 eco-6,rast_top_eco,sign-off (long checks left out),0.478,0.0,0.100,0,0,430440,,eco_range_error.rst
+engine-17,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,eco_range_error.rst
+engine-18,rast_engine,sign-off,1.079,0.0,0.120,0,0,308914,,eco_range_error.rst
+eco-7,rast_top_eco,sign-off,0.478,0.0,0.100,0,0,430440,,eco_range_error.rst
+eco-8,rast_top_eco,sign-off,0.478,0.0,0.100,0,0,430440,,eco_range_error.rst
