@@ -34,3 +34,6 @@ unit_bench = poppy sim -f $(1) --top $(2) $(3)
 
 # eco_synthesize LEVEL OUT TOP SDC BOXES FILES: a part of a level for an ECO's netlist edits
 eco_synthesize = gatesyn tools/eco_synth.tcl $(1) $(2) $(3) $(4) '$(5)' $(6) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
+
+# metal_patch_synthesize TOP OUT KINDS FILES: an ECO's cones on the spare kinds of a routed layout
+metal_patch_synthesize = gatesyn tools/metal_patch_synth.tcl $(1) $(2) '$(3)' $(4) > $(2).log 2>&1 || { tail -40 $(2).log; false; }
