@@ -1,5 +1,5 @@
-Unit accounting at release 1.0
-==============================
+Unit accounting
+===============
 
 Cells, area, registers and workload power of every unit of both levels, for
 release 1.0's RTL (commit dccc15a). ``make accounting`` made every figure
@@ -493,3 +493,234 @@ masked lanes included, still take half the engine's cell power, and the
 bitmap's 1,024 flops a third of its area; neither changed. The engine's
 setup grew by 553 cells while losing 112 registers, since it now forms the
 run and row steps that the sequencer multiplied before.
+
+Release 1.3
+-----------
+
+``make accounting`` at b73bada, whose sources of the RTL, constraints and
+flow are those of release 1.3 (commit f3f3a8f), gives the figures below in
+51 s for both levels. The stage outputs that the accounting reads (each
+level's ``synth.v``, synthesis counts, ``final.odb`` and ``final.def``, and
+the engine's placed views) came from the development build, which the
+record Release 1.3 digests shows to be what f3f3a8f builds, and they were
+held with make's ``-o`` so that nothing was built again. The tables went to
+a scratch folder (``ACCOUNTING=``) rather than into the build. Both
+workload runs passed (``BENCH PASS``).
+
+The engine's figures are those of release 1.1 in every unit, since its RTL
+changed only in comments since then: 18,294 cells, 258,649 um2, 2,199
+registers and 6.209 mW. Its flat synthesis has 17,898 cells and 2,199
+registers, so the kept hierarchy adds 396 cells (+2.21%).
+
+.. list-table:: Top, release 1.1 and 1.3
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - registers
+     - power (mW)
+   * - setup
+     - 8,522 -> 8,800
+     - 121,997 -> 122,115
+     - 1,076 -> 1,016
+     - 1.098 -> 1.073
+   * - dispatcher
+     - 2,586
+     - 59,096
+     - 900
+     - 0.997
+   * - binner
+     - 1,180
+     - 31,191
+     - 507
+     - 0.149
+   * - band writer
+     - 1,016 -> 1,021
+     - 16,975 -> 17,024
+     - 192
+     - 0.279
+   * - store
+     - 558
+     - 13,892
+     - 230
+     - 0.069
+   * - read port
+     - 450
+     - 12,200
+     - 209
+     - 0.295
+   * - stream receiver
+     - 445
+     - 12,167
+     - 209
+     - 0.289
+   * - wrappers, 114 instances
+     - 187
+     - 5,848
+     - 52
+     - 0.441
+   * - ``band_ctrl``
+     - 191
+     - 4,113
+     - 59
+     - 0.376
+   * - register file
+     - 145 -> 152
+     - 3,298 -> 3,434
+     - 49 -> 51
+     - 0.049 -> 0.055
+   * - error flags
+     - 29
+     - 657
+     - 10
+     - 0.067
+   * - glue in ``rast_top``
+     - 25
+     - 181
+     - 0
+     - 0.000
+   * - top standard cells
+     - 15,323 -> 15,624
+     - 281,360 -> 281,917
+     - 3,489 -> 3,435
+     - 4.092 -> 4.089
+   * - top with SRAMs and engines
+     - 88,812
+     - 2,189,353
+     - 12,231
+     - 29.693
+
+Rows with one figure did not change or have none recorded for release 1.1.
+The setup took in the window check of release 1.2's range error, 278 cells
+more, and carries 60 registers fewer, since ``hy`` is dropped after the box
+and the output register leaves out ``hy`` and bit 127. The register file
+and the error flags hold ERROR bit 3, and its synchronizer makes the fourth
+``sync_2ff`` among the wrappers (97 clock gates, four synchronizers with 50
+flops, the reset synchronizer and the twelve SRAM wrappers). The band
+writer's RTL has not changed since release 1.1, and its five extra cells
+were not traced. The top's flat synthesis has 15,442 cells and 3,435
+registers, so the kept hierarchy adds 182 cells (+1.18%).
+
+Sign-off's workload power of release 1.3 is 7.82 mW for the engine
+(engine-20) and 39.86 mW for the top with its engines (top-49), as the
+integration notes give them (section Workload power). This accounting comes
+to 79% and 74% of them, against 85% and 82% at release 1.0. Besides the
+wires and the clock tree, the accounting now also leaves out the spare
+flops (20 in each engine and 74 at the top), which are clocked in sign-off's
+figures. How much of the wider gap each of them makes was not measured.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells, the buffers of the spare trees and decap are added by the
+layout flow, so the accounting counts them from each level's final DEF and
+in no unit. A spare cell is one named ``spare_gNN_KIND_K``. The other
+``spare_*`` cells are the trees' buffers and repeaters.
+
+.. list-table:: Layout additions of release 1.3
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - spare area (um2)
+     - tree buffers
+     - decap
+   * - engine
+     - 300 in 20 groups (1.68% of the flat synthesis), 20 registers
+     - 3,665
+     - 10 (279 um2)
+     - 10,063 cells, 118,408 um2
+   * - top
+     - 822 in 68 groups (5.32%), 74 registers
+     - 11,485
+     - 118 (1,918 um2)
+     - 160,498 cells, 2,017,420 um2
+
+.. list-table:: Spare cells by kind at release 1.3 (placed, and every one left)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - engine
+     - top
+     - expected use by release 1.4 (top)
+   * - ``sdfrbpq``, on ``core_clk``
+     - ``sg13g2_sdfrbpq_1``
+     - 20
+     - 68
+     - 2
+   * - ``ahb_sdfrbpq``, on ``ahb_clk``
+     - ``sg13g2_sdfrbpq_1``
+     - none
+     - 6
+     - 1
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 40
+     - 68
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 40
+     - 68
+     - 4
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 40
+     - 68
+     - 2
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 20
+     - 68
+     - 2
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 20
+     - 68
+     - 0
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 20
+     - 68
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 20
+     - 68
+     - 0
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - 20
+     - 68
+     - 0
+   * - ``tie_lo``
+     - ``sg13g2_tielo``
+     - 60
+     - 204
+     - 0
+   * - all
+     -
+     - 300
+     - 822
+     - 14
+
+No spare is used at release 1.3. Release 1.4's stop on error is a
+metal-only fix on the top, expected to use about 14 spares as in the last
+column. Its run writes the instance names of the spares it uses to
+``build/rast_top_metal_eco/reports/spare_use.txt``, one a line, and
+``make accounting-rast_top`` then counts them as used and lists used and
+left by kind (``SPARE_USE=`` names another list, or none). A name that is
+no spare of the DEF fails the target. The release 1.4 record gives the
+counts of its own run. With a list of 14 names in the mix of the last
+column, the target gave 14 used and 808 left, each kind as listed, and a
+list that named ``spare_g08_nor2_3``, which does not exist, failed it:
+
+.. code-block:: text
+
+   unit accounting: FAIL: used spare spare_g08_nor2_3 is no spare cell of build/rast_top/final.def
+
+The spares' power is not in these tables, since they are not in the
+kept-hierarchy netlist. No figure here comes from a routed netlist, as
+before.

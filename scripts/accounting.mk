@@ -17,6 +17,12 @@ rast_top_accounting_options := --wrappers --block rast_engine --block-figures ra
 rast_engine_accounting_needs :=
 rast_top_accounting_needs := $(ACCOUNTING)/rast_engine.csv
 
+# Spares that the top's metal fix uses, one instance name a line, once its run has written the list.
+# Without it every spare of the layout counts as left.
+SPARE_USE ?= $(wildcard $(BUILD)/rast_top_metal_eco/reports/spare_use.txt)
+rast_top_accounting_options += $(addprefix --spare-use ,$(SPARE_USE))
+rast_top_accounting_needs += $(SPARE_USE)
+
 # The top's workload runs its engines as RTL, and times them by the views that its synthesis reads.
 rast_engine_activity_options :=
 rast_top_activity_options := --block designs/rast_engine.json
@@ -49,7 +55,8 @@ $$(ACCOUNTING)/$(1)/power.txt: $$(ACCOUNTING)/$(1)/units.v $$(ACCOUNTING)/$(1)/a
 	  || { tail -20 $$(ACCOUNTING)/$(1)/power.log; rm -f $$@; false; }
 	@grep "^unit power" $$(ACCOUNTING)/$(1)/power.log
 
-# Spare cells and decap exist only in the layout, so they are counted from the routed DEF, apart from the units.
+# Spare cells, their trees and decap exist only in the layout, so they are counted from the routed DEF, apart
+# from the units.
 $$(ACCOUNTING)/$(1).csv: $$(ACCOUNTING)/$(1)/units.v $$(ACCOUNTING)/$(1)/power.txt $$($(1)_accounting_needs) scripts/unit_accounting.py \
   $$($(1)_build)/final.odb
 	python3 scripts/unit_accounting.py --level $(1) --top $(1) --netlist $$< \

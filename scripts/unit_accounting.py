@@ -11,7 +11,7 @@ from pathlib import Path
 # Modules that the RTL keeps behind wrappers, counted at the top as one unit of their own
 WRAPPERS = ["clock_gate", "sync_2ff", "reset_sync", "sram_*"]
 
-FIELDS = ["level", "kind", "unit", "instances", "cells", "area_um2", "registers", "power_mw"]
+FIELDS = ["level", "kind", "unit", "instances", "cells", "area_um2", "registers", "power_mw", "used", "left"]
 
 
 class AccountingError(Exception):
@@ -212,28 +212,64 @@ def flat_count(path, library):
     return cells, registers
 
 
-def layout_additions(path, library):
-    """Spare cells (spare_*) and decap of a layout's DEF, which the flow adds after synthesis."""
-    found = {"spare cells": {"cells": 0, "area": 0.0, "registers": 0}, "decap": {"cells": 0, "area": 0.0, "registers": 0}}
+def layout_additions(path, library, used_names=None):
+    """Spare cells, the buffers of the spare trees and decap of a layout's DEF, which the flow adds after
+    synthesis, with the spare cells by kind and how many of each a metal fix has used."""
+    def empty():
+        return {"cells": 0, "area": 0.0, "registers": 0}
+
+    found = {"spare cells": empty(), "spare trees": empty(), "decap": empty()}
+    kinds = {}
+    groups = set()
+    spares = {}
     text = Path(path).read_text()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, flags=re.M | re.S)
     if not section:
         raise AccountingError(f"no COMPONENTS in {path}")
     for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), flags=re.M):
-        if name.startswith("spare_"):
+        spare = re.match(r"spare_g(\d+)_(\w+)_\d+$", name)
+        if spare:
             kind = "spare cells"
+            groups.add(spare.group(1))
+            spares[name] = spare.group(2)
+            kinds.setdefault(spare.group(2), dict(empty(), masters=set(), used=0))["masters"].add(master)
+        elif name.startswith("spare_"):
+            kind = "spare trees"
         elif master.startswith("sg13g2_decap"):
             kind = "decap"
         else:
             continue
         if master not in library:
             raise AccountingError(f"cell {master} of {path} is in no Liberty")
-        found[kind]["cells"] += 1
-        found[kind]["area"] += library[master]["area"]
-        found[kind]["registers"] += library[master]["kind"] == "register"
+        for row in [found[kind]] + ([kinds[spare.group(2)]] if spare else []):
+            row["cells"] += 1
+            row["area"] += library[master]["area"]
+            row["registers"] += library[master]["kind"] == "register"
     if not found["spare cells"]["cells"]:
         raise AccountingError(f"no spare cells in {path}")
-    return found
+
+    for name in used_names or []:
+        if name not in spares:
+            raise AccountingError(f"used spare {name} is no spare cell of {path}")
+        kinds[spares[name]]["used"] += 1
+    found["spare cells"]["groups"] = len(groups)
+    found["spare cells"]["used"] = len(used_names or [])
+    return found, kinds
+
+
+def read_spare_use(path):
+    """Instance names of the spares that a metal fix uses, one a line."""
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        name = line.strip()
+        if not name or name.startswith("#"):
+            continue
+        if not re.fullmatch(r"spare_g\d+_\w+_\d+", name):
+            raise AccountingError(f"{path} line {number}: {name!r} is not a spare cell name")
+        if name in names:
+            raise AccountingError(f"{path} line {number}: {name} is listed twice")
+        names.append(name)
+    return names
 
 
 def main():
@@ -249,6 +285,7 @@ def main():
     parser.add_argument("--power", help="leaf power report of the timer")
     parser.add_argument("--flat-counts", required=True, help="cell counts of the level's flat synthesis")
     parser.add_argument("--layout", help="the level's routed DEF, whose spare cells and decap are counted apart")
+    parser.add_argument("--spare-use", help="instance names of the spares that a metal fix uses, one a line")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -256,7 +293,10 @@ def main():
     try:
         rows, power, matched = account(args)
         flat = flat_count(args.flat_counts, read_liberty(args.liberty))
-        additions = layout_additions(args.layout, read_liberty(args.liberty)) if args.layout else None
+        used = read_spare_use(args.spare_use) if args.spare_use else None
+        if used is not None and not args.layout:
+            raise AccountingError("--spare-use needs --layout")
+        additions = layout_additions(args.layout, read_liberty(args.liberty), used) if args.layout else None
     except (AccountingError, OSError) as error:
         print(f"unit accounting: FAIL: {error}", file=sys.stderr)
         return 1
@@ -297,9 +337,16 @@ def write_outputs(args, rows, power, matched, flat, additions=None):
     records.append(record("total", "standard cells", total, 1))
     records.append(record("level", "with macros and blocks", level, 1))
 
-    # Spare cells and decap come from the layout and count in no unit or total.
-    for kind, row in (additions or {}).items():
-        records.append(record(kind.split()[0], kind, dict(row, power=0.0), 1) | {"power_mw": ""})
+    # Spare cells, their trees and decap come from the layout and count in no unit or total.
+    found, kinds = additions or ({}, {})
+    for kind, row in found.items():
+        extra = {"power_mw": ""}
+        if kind == "spare cells":
+            extra.update(instances=row["groups"], used=row["used"], left=row["cells"] - row["used"])
+        records.append(record(kind.split()[0], kind, dict(row, power=0.0), 1) | extra)
+    for kind, row in sorted(kinds.items()):
+        records.append(record("spare kind", f"spare {kind}", dict(row, power=0.0), 1)
+                       | {"power_mw": "", "used": row["used"], "left": row["cells"] - row["used"]})
 
     Path(args.csv).parent.mkdir(parents=True, exist_ok=True)
     with open(args.csv, "w", newline="") as handle:
@@ -343,15 +390,24 @@ def write_outputs(args, rows, power, matched, flat, additions=None):
                  f"{total['cells'] - cells:+d} cells ({100 * (total['cells'] - cells) / cells:+.2f}%) and "
                  f"{total['registers'] - registers:+d} registers")
     if additions:
-        spare = additions["spare cells"]
-        decap = additions["decap"]
-        lines.append(f"spare cells of the layout, in no unit: {spare['cells']} cells "
+        spare = found["spare cells"]
+        trees = found["spare trees"]
+        decap = found["decap"]
+        lines.append(f"spare cells of the layout, in no unit: {spare['cells']} cells in {spare['groups']} groups "
                      f"({100 * spare['cells'] / cells:.2f}% of the flat synthesis), {spare['area']:.1f} um2, "
-                     f"{spare['registers']} registers")
+                     f"{spare['registers']} registers, {spare['used']} used and {spare['cells'] - spare['used']} left")
+        lines.append(f"buffers of the spare trees, in no unit: {trees['cells']} cells, {trees['area']:.1f} um2")
         lines.append(f"decap of the layout, in no unit: {decap['cells']} cells, {decap['area']:.1f} um2")
     if with_power:
         lines.append(f"workload power of the standard cells: {total['power']:.3f} mW, and with the macros and "
                      f"blocks: {level['power']:.3f} mW ({matched} cells with a figure)")
+    if additions:
+        source = f"used spares from {args.spare_use}" if args.spare_use else "no list of used spares, so every spare is left"
+        lines += ["", f"Spare cells by kind ({source})",
+                  f"{'kind':<14} {'cell':<18} {'placed':>6} {'used':>5} {'left':>5} {'area um2':>9}"]
+        for kind, row in sorted(kinds.items(), key=lambda item: (-item[1]["registers"], item[0])):
+            lines.append(f"{kind:<14} {'/'.join(sorted(row['masters'])):<18} {row['cells']:>6} {row['used']:>5} "
+                         f"{row['cells'] - row['used']:>5} {row['area']:>9.1f}")
     Path(args.table).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
