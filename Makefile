@@ -298,3 +298,6 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Release 1.4: stop on error as a metal-only ECO on release 1.3's routed top
+include eco/metal.mk

@@ -1,6 +1,22 @@
 # Floorplan and scan targets of a placed level, and the flow settings that the floorplan comes from
 source scripts/layout.tcl
 
+# Spare flops that a metal-only ECO put to use, one a line with "first_stage" after a synchronizer's
+# first stage. They belong on a chain of their own clock like any other flop.
+set used_spares [dict create]
+set used_first_stages {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set file [open $::env(CHECK_USED_SPARES)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 0} continue
+    dict set used_spares [lindex $line 0] 1
+    if {[lindex $line 1] eq "first_stage"} {
+      lappend used_first_stages [lindex $line 0]
+    }
+  }
+  close $file
+}
+
 # Targets
 set targets {
   rast_engine {
@@ -403,7 +419,7 @@ foreach name [lsort -dictionary [dict keys $ports]] {
   }
   if {[llength $flops]} {
     set last [plain [[lindex $flops end] getName]]
-    foreach pattern $scan_no_chain_end {
+    foreach pattern [concat $scan_no_chain_end $used_first_stages] {
       if {[string match $pattern $last]} {
         miss "chain $index ends on $last"
       }
@@ -446,11 +462,12 @@ if {[dict exists $target own_chains]} {
 # Every flop is a scan flop on a chain, with its scan enable from scan_en
 # Spare flops (spare_*) are the exception: they stay off the chains, with the scan data input tied,
 # until an ECO stitches one in. Their scan enable comes from scan_en through a tree of their own.
+# A spare that an ECO used is checked as a design flop.
 set flops [register_instances]
 set unchained 0
 set spare_flops 0
 foreach flop $flops {
-  if {[string match spare_* [plain [$flop getName]]]} {
+  if {[string match spare_* [plain [$flop getName]]] && ![dict exists $used_spares [plain [$flop getName]]]} {
     incr spare_flops
     if {[$flop findITerm SCD] eq "NULL"} {
       miss "spare [plain [$flop getName]] is not a scan flop"

@@ -415,6 +415,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="stitched netlists, the level's first")
     parser.add_argument("--out", required=True, help="scratch folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", help="spare flops that an ECO put on the chains, one a line")
     args = parser.parse_args()
 
     with open(args.design) as description:
@@ -432,8 +433,15 @@ def main():
     if not inputs or outputs != scan_ports(top, "scan_out"):
         raise CheckError(f"{top.name} has no matching scan_in and scan_out ports")
 
+    # Spare flops that a metal-only ECO put to use, which belong on the chains
+    used_spares = set()
+    if args.used_spares:
+        with open(args.used_spares) as listing:
+            used_spares = {line.split()[0] for line in listing if line.split()}
+
     # Chains and their flops
     lengths = []
+    chain_flops = []
     for port in inputs:
         index = int(port[:-1].split("[")[1])
         flops, inverted, end = trace(modules, cells, top, port)
@@ -443,14 +451,21 @@ def main():
             raise CheckError(f"chain {index} inverts its data")
         if not flops:
             raise CheckError(f"chain {index} holds no flop")
-        spare = [flop[-1] for flop in flops if flop[-1].lstrip("\\").startswith("spare_")]
+        spare = [flop[-1] for flop in flops if flop[-1].lstrip("\\").startswith("spare_")
+                 and flop[-1].lstrip("\\") not in used_spares]
         if spare:
             raise CheckError(f"chain {index} holds the spare flop {spare[0]}")
         lengths.append(len(flops))
+        chain_flops.append(flops)
 
     # Spare flops (spare_*) stay off the chains until an ECO stitches one in, so they are only counted.
     spares = [instance for master, instance, _ in top.instances
-              if cells.get(master, {}).get("kind") == "flop" and instance.lstrip("\\").startswith("spare_")]
+              if cells.get(master, {}).get("kind") == "flop" and instance.lstrip("\\").startswith("spare_")
+              and instance.lstrip("\\") not in used_spares]
+    chained = {flop[-1].lstrip("\\") for flops in chain_flops for flop in flops}
+    for name in sorted(used_spares):
+        if name not in chained:
+            raise CheckError(f"the used spare flop {name} is on no chain")
 
     # Patterns long enough to fill the longest chain twice
     generator = random.Random(args.seed)

@@ -1,0 +1,23 @@
+"""deliberate test bug: the flop after the stop-on-error register in its chain takes the register's own scan input, so the used spare leaves its chain."""
+
+import re
+import sys
+
+path = sys.argv[1] if len(sys.argv) > 1 else "build/rast_top_metal_eco/final.v"
+with open(path) as netlist:
+    text = netlist.read()
+spare = re.search(r"sg13g2_sdfrbpq_\w+\s+spare_g\d+_ahb_sdfrbpq_\d+\s*\((.*?)\);", text, flags=re.S)
+if not spare:
+    raise SystemExit("no ahb spare flop in " + path)
+pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", spare.group(1)))
+output = pins["Q"].strip()
+scan_in = pins["SCD"].strip()
+if output.endswith("_out"):
+    raise SystemExit("the ahb spare flops of " + path + " are all unused")
+follower = re.search(r"\.SCD\(" + re.escape(output) + r"\)", text)
+if not follower:
+    raise SystemExit("no flop follows " + output)
+text = text[:follower.start()] + ".SCD(" + scan_in + ")" + text[follower.end():]
+with open(path, "w") as netlist:
+    netlist.write(text)
+print("the flop after the used ahb spare now takes " + scan_in)
