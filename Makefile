@@ -220,8 +220,9 @@ handoff-$(1): $$($(1)_handoff_copies) $$($(1)_handoff_liberty) $$($(1)_handoff_s
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# Release 1.4 hands off the engine and the fixed top (eco/metal_checks.mk)
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: handoff-rast_engine
 
 # Layout pictures for the documents, drawn from each level's final layout: the placement coloured
 # by unit, and cells of no unit by kind, with the SRAMs and engines outlined (LEVEL_placement.png,
@@ -254,31 +255,39 @@ include scripts/checks.mk
 # Cells, area, registers and workload power by unit
 include scripts/accounting.mk
 
-# Sign-off of both levels from a clean build, engine first since the top's run reads the engine's,
-# then the project's own checks on both and the read-back of the hand-off views. Every step runs;
-# the target fails if any of them failed.
+# Sign-off of release 1.4 from a clean build: the engine, release 1.3's top as the fix's start, and the
+# fixed top. The engine is signed off first, since the top's run reads the engine's. Then come the
+# project's own checks on the engine and on the fixed top, the read-back of the hand-off views, the
+# start against release 1.3's digests and the masks that the fix changes. Every step runs; the
+# target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) all handoff
 	status=0; \
 	signoff run signoff/rast_engine.toml --out $(SIGNOFF_OUT)/rast_engine -j 6 || status=1; \
-	signoff run signoff/rast_top.toml --out $(SIGNOFF_OUT)/rast_top -j 6 || status=1; \
-	$(MAKE) -k checks check-flat-timing check-ir-budget check-handoff || status=1; \
-	$(MAKE) -k rast_engine-equivalence-final rast_top-equivalence-final window-check-proof || status=1; \
+	signoff run signoff/rast_top_metal_eco.toml --out $(METAL_SIGNOFF) -j 6 || status=1; \
+	$(MAKE) -k check-fanout check-stage-balance check-floorplan-rast_engine check-scan-rast_engine \
+	  check-reset-rast_engine check-setup checks-rast_top_metal_eco check-flat-timing-rast_top_metal_eco \
+	  check-ir-budget-rast_top_metal_eco check-handoff-rast_engine check-handoff-rast_top_metal_eco \
+	  check-lef-rast_top_metal_eco check-release-1-3 check-masks check-locked-benches-rast_top_metal_eco || status=1; \
+	$(MAKE) -k rast_engine-equivalence-final rast_top_metal_eco-equivalence-final window-check-proof || status=1; \
 	exit $$status
 
-# Continuous integration. The top's function checks run beside the rest, so that no more than two
-# four-thread runs share the machine. The other lane takes the engine's function checks, the model, the
-# window check's proof and the setup bench, then each level's flow through scan stitching after global
-# placement, its equivalence with the RTL, sign-off's early checks and the floorplan targets. The top's
-# early check reads the placed engine's views. Every lane runs to its end, and the target fails if
-# any step failed.
+# Continuous integration. The top's function checks, release 1.3's and the fixed top's on the patched
+# copies, run beside the rest, so that three four-thread runs share the machine. The third lane takes
+# the engine's function checks, the model, the window check's proof and the setup bench, then each
+# level's flow through scan stitching after global placement, its equivalence with the RTL, sign-off's
+# early checks and the floorplan targets. The top's early check reads the placed engine's views. Every
+# lane runs to its end, and the target fails if any step failed.
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
 	signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(SIGNOFF_OUT)/rast_top.function > $(BUILD)/ci/rast_top.function.log 2>&1 & top_function=$$!; \
+	{ $(MAKE) metal-patched && \
+	  signoff run signoff/rast_top_metal_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(SIGNOFF_OUT)/rast_top_metal_eco.function; } > $(BUILD)/ci/rast_top_metal_eco.function.log 2>&1 & metal_function=$$!; \
 	status=0; \
 	signoff run signoff/rast_engine.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(SIGNOFF_OUT)/rast_engine.function || status=1; \
@@ -292,12 +301,13 @@ ci:
 	    -D engine=$(rast_engine_build)/synthesis_views --out $(SIGNOFF_OUT)/rast_top.early && \
 	  $(MAKE) check-floorplan-rast_top; } || status=1; \
 	wait $$top_function || status=1; \
-	cat $(BUILD)/ci/rast_top.function.log; \
+	wait $$metal_function || status=1; \
+	cat $(BUILD)/ci/rast_top.function.log $(BUILD)/ci/rast_top_metal_eco.function.log; \
 	exit $$status
 
 .PHONY: clean
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(METAL)
 
 # Release 1.4: stop on error as a metal-only ECO on release 1.3's routed top
 include eco/metal.mk

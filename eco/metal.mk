@@ -95,3 +95,4 @@ check-masks: $(METAL)/final.gds
 	$(PYTHON_EXE) scripts/mask_compare.py --threads $(THREADS) $(addprefix --allow ,$(METAL_MASKS)) \
 	  --csv $(METAL)/reports/masks.csv $(METAL_START)/final.gds $(METAL)/final.gds | tee $(METAL)/reports/masks.txt
 include eco/metal_checks.mk
+include eco/pictures.mk

@@ -126,8 +126,7 @@ $(METAL_HANDOFF)/rast_top_clocks.txt: $(METAL)/final.odb $(METAL_HANDOFF_SPEF) $
 # The fixed top's abstract must be release 1.3's, so that the chip's floorplan needs no change
 .PHONY: check-lef-rast_top_metal_eco
 check-lef-rast_top_metal_eco: $(METAL)/views/rast_top.lef $(BUILD)/rast_top/views.done
-	cmp $(METAL)/views/rast_top.lef $(BUILD)/rast_top/rast_top.lef
-	@echo "abstract: the fixed top's LEF equals release 1.3's"
+	python3 scripts/lef_compare.py $(BUILD)/rast_top/rast_top.lef $(METAL)/views/rast_top.lef
 
 .PHONY: handoff-rast_top_metal_eco
 handoff-rast_top_metal_eco: $(METAL_HANDOFF_COPIES) $(METAL_HANDOFF_LIBERTY) $(METAL_HANDOFF_SPEF) $(METAL_HANDOFF_SDC) $(METAL_HANDOFF)/rast_top_clocks.txt

@@ -83,7 +83,10 @@ check-ir-budget:
 # of its level; the views come from make handoff
 READBACK_HANDOFF ?= $(HANDOFF)
 
-.PHONY: check-handoff
+.PHONY: check-handoff check-handoff-rast_engine
+
+check-handoff-rast_engine:
+	$(MAKE) check-handoff CHECK_LEVELS=rast_engine
 
 check-handoff:
 	@mkdir -p $(CHECKS)/handoff

@@ -226,3 +226,10 @@ build = "sed -i '0,/sg13g2_inv_1 /s//sg13g2_inv_2 /' build/rast_top/final.v"
 command = "make check-release-1-3"
 says = "files differ"
 needs = ["build/rast_top/final.v", "build/rast_top/final.def", "build/rast_top/final.gds", "build/rast_engine/final.v", "build/rast_engine/final.def", "build/rast_engine/final.gds"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "sed -i '0,/RECT  2593.28 2521.9/s//RECT  2593.28 2522.9/' build/rast_top_metal_eco/views/rast_top.lef"
+command = "make check-lef-rast_top_metal_eco"
+says = "pin VDD differs"
+needs = ["build/rast_top_metal_eco/views/rast_top.lef", "build/rast_top/rast_top.lef"]

@@ -16,6 +16,9 @@ parser.add_argument("--gds", help="the level's final GDS, for the routing pictur
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--added", help="cells added by an ECO, a name and master a line, marked in the placement picture")
 parser.add_argument("--zoom", action="append", default=[], help="instance whose added cells the zoomed panel shows")
+parser.add_argument("--used", help="spare cells that an ECO used, a name a line, marked in the placement picture with their spare groups")
+parser.add_argument("--rerouted", help="nets that an ECO routed, a name a line, whose wires in the DEF the placement picture draws")
+parser.add_argument("--zoom-fix", action="store_true", help="zoomed panel of the used spare cells and the rerouted nets")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -64,6 +67,8 @@ REPAIR = re.compile(r"^(hold|rebuffer|fanout|max_length|max_cap|load_slew|split|
 SYNTHESIS_GATE = re.compile(r"^_\d+_$|^eco_")
 
 ADDED_COLOUR = 0xff00ff
+USED_COLOUR = 0xff00ff
+REROUTED_COLOUR = 0x000000
 ZOOM_COLOUR = 0x000000
 MACRO_COLOUR = 0x505050
 ENGINE_COLOUR = 0x202060
@@ -88,6 +93,7 @@ HATCHED = 5
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap|tap)")
 DECAP_CELL = re.compile(r"^sg13g2_decap")
 SPARE_CELL = re.compile(r"^spare_")
+SPARE_GROUP = re.compile(r"^spare_g\d+(?=_)")
 SEQUENTIAL_CELL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
 SRAM = re.compile(r"^RM_IHPSG13_")
 ENGINE = "rast_engine"
@@ -269,6 +275,78 @@ def read_added(path, components):
     return added
 
 
+def read_names(path):
+    names = [line.strip().replace("\\", "") for line in open(path) if line.strip()]
+    if not names:
+        sys.exit(f"picture: {path} lists no names")
+    return names
+
+
+def read_used(path, components):
+    used = read_names(path)
+    for name in used:
+        if name not in components:
+            sys.exit(f"picture: used spare cell {name} is not in the DEF")
+        if not SPARE_GROUP.match(name):
+            sys.exit(f"picture: used cell {name} is not in a spare group")
+    return used
+
+
+ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+def read_wires(path, names):
+    """Wire segments of the named nets as (layer, start, end), without vias and patches, and the
+    number of connections of each."""
+    wires = {}
+    connections = {}
+    for words in def_statements(path, "NETS"):
+        name = words[1].replace("\\", "")
+        if name not in names:
+            continue
+        segments = []
+        wires[name] = segments
+        connections[name] = 0
+        position = 2
+        while position + 3 < len(words) and words[position] == "(":
+            connections[name] += 1
+            position += 4
+        while position + 1 < len(words) and not (words[position] == "+" and words[position + 1] in ROUTING):
+            position += 1
+        layer = None
+        last = None
+        while position < len(words):
+            word = words[position]
+            if word == "NEW" or word == "+" and position + 1 < len(words) and words[position + 1] in ROUTING:
+                position += 2 if word == "+" else 1
+                layer = words[position]
+                last = None
+                position += 1
+            elif word == "+":
+                break
+            elif word in ("(", "RECT", "VIRTUAL"):
+                start = position + (0 if word == "(" else 1)
+                close = words.index(")", start)
+                values = words[start + 1 : close]
+                position = close + 1
+                if word == "RECT":
+                    continue
+                if last is None and "*" in values[:2]:
+                    sys.exit(f"picture: net {name} has a wire that starts at a repeated coordinate")
+                point = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                if word == "(" and last is not None and point != last:
+                    segments.append((layer, last, point))
+                last = point
+            elif word == "TAPER":
+                position += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                position += 2
+            else:
+                # a via at the last point
+                position += 1
+    return wires, connections
+
+
 def groups(boxes, link):
     """Boxes in groups whose members lie within link of another member, each group as its bounding box."""
     parent = list(range(len(boxes)))
@@ -300,6 +378,38 @@ def add_text(cell, layer, text, x, y, size, centred):
     label.halign = db.Text.HAlignCenter if centred else db.Text.HAlignLeft
     label.valign = db.Text.VAlignCenter
     cell.shapes(layer).insert(label)
+
+
+def label_beside(cell, text_layer, backing_layer, text, bounds, right, size):
+    """Text right of bounds on a backing box, kept size left of right."""
+    width = int(len(text) * 0.9 * size + size * 0.6)
+    x = min(bounds.right + size, right - width - size)
+    y = bounds.center().y
+    cell.shapes(backing_layer).insert(db.Box(int(x - size * 0.3), int(y - size * 0.7), x + width, int(y + size * 0.7)))
+    add_text(cell, text_layer, text, x, y, size, False)
+
+
+def label_outside(cell, text_layer, backing_layer, leader_layer, rings, die, size):
+    """Names of rings outside the die at its nearer west or east edge, on backing boxes, each joined to
+    its ring by a line. Gives the box of the die and the names."""
+    extent = db.Box() + die
+    for west in (True, False):
+        side = sorted((ring.center().y, name, ring) for name, ring in rings.items() if (ring.center().x < die.center().x) == west)
+        floor = None
+        for y, name, ring in side:
+            if floor is not None:
+                y = max(y, floor)
+            floor = y + size * 1.8
+            width = int(len(name) * 0.9 * size + size * 0.6)
+            x = die.left - size * 2 - width if west else die.right + size * 2
+            backing = db.Box(int(x - size * 0.3), int(y - size * 0.7), x + width, int(y + size * 0.7))
+            cell.shapes(backing_layer).insert(backing)
+            add_text(cell, text_layer, name, x, y, size, False)
+            start = db.Point(backing.right if west else backing.left, int(y))
+            end = db.Point(ring.left if west else ring.right, ring.center().y)
+            cell.shapes(leader_layer).insert(db.Path([start, end], 0))
+            extent += backing
+    return extent
 
 
 def label_box(cell, layer, text, box, largest, backing=None):
@@ -402,6 +512,10 @@ if args.picture == "placement":
     group_layer = layout.layer(205, 0)
     zoom_layer = layout.layer(206, 0)
     backing_layer = layout.layer(207, 0)
+    used_layer = layout.layer(208, 0)
+    spare_group_layer = layout.layer(209, 0)
+    rerouted_layer = layout.layer(210, 0)
+    leader_layer = layout.layer(211, 0)
 
     top.shapes(die_layer).insert(die)
     counts = Counter()
@@ -435,6 +549,63 @@ if args.picture == "placement":
         entries.append((group_layer, f"groups of added cells ({len(rings)})"))
         print(f"picture: {len(added)} added cells in {len(rings)} groups")
 
+    # Spare cells that an ECO used, over the spare colour, with a ring and the name of each spare group
+    # that gave any
+    used = read_used(args.used, components) if args.used else []
+    used_boxes = {name: cell_box(sizes, *components[name]) for name in used}
+    group_bounds = {}
+    group_cells = Counter()
+    used_in_group = Counter(SPARE_GROUP.match(name).group() for name in used)
+    for name, (master, x, y, orient) in components.items():
+        group = SPARE_GROUP.match(name)
+        if group and group.group() in used_in_group:
+            group_bounds[group.group()] = group_bounds.get(group.group(), db.Box()) + cell_box(sizes, master, x, y, orient)
+            group_cells[group.group()] += 1
+    for box in used_boxes.values():
+        top.shapes(used_layer).insert(box)
+    group_rings = {}
+    for group, bounds in sorted(group_bounds.items()):
+        group_rings[group] = bounds.enlarged(int(bounds.width() * 0.21 + size), int(bounds.height() * 0.21 + size))
+        top.shapes(spare_group_layer).insert(db.Polygon.ellipse(group_rings[group], 64))
+
+    # Group names go outside the die, since the spare groups sit among the densest logic and the
+    # SRAMs' names.
+    labelled = label_outside(top, text_layer, backing_layer, leader_layer, group_rings, die, size)
+    if used:
+        entries.append((used_layer, f"spare cells used by the ECO ({len(used):,})"))
+        entries.append((spare_group_layer, f"their spare groups ({len(group_bounds)})"))
+        print(f"picture: {len(used)} used spare cells in {len(group_bounds)} spare groups")
+
+    # Wires of the rerouted nets, drawn narrow and given a wide outline by the view so that they show at
+    # any scale
+    rerouted = read_names(args.rerouted) if args.rerouted else []
+    wires, connections = read_wires(args.def_file, set(rerouted)) if rerouted else ({}, {})
+
+    # A net left with one connection has no wire to draw, but one of two or more must have wires.
+    unrouted = sorted(name for name, segments in wires.items() if not segments and connections[name] > 1)
+    if unrouted:
+        sys.exit(f"picture: {len(unrouted)} rerouted nets have no wire in the DEF, such as {' '.join(unrouted[:4])}")
+    single = sorted(name for name, segments in wires.items() if not segments)
+    for name in single:
+        del wires[name]
+    absent = [name for name in rerouted if name not in wires and name not in single]
+    layer_lengths = Counter()
+    wire_bounds = db.Box()
+    for segments in wires.values():
+        for layer, start, end in segments:
+            segment = db.Box(db.Point(*start), db.Point(*end))
+            top.shapes(rerouted_layer).insert(db.Path([db.Point(*start), db.Point(*end)], 200).polygon())
+            layer_lengths[layer] += segment.width() + segment.height()
+            wire_bounds += segment
+    wire_length = sum(layer_lengths.values()) / 1000
+    if wires:
+        entries.append((rerouted_layer, f"rerouted nets ({len(wires)}, {wire_length:,.0f} um)"))
+        print(f"picture: {len(wires)} rerouted nets, {wire_length:,.0f} um of wire")
+    if single:
+        print(f"picture: listed nets with one connection and no wire ({len(single)}): {' '.join(single)}")
+    if absent:
+        print(f"picture: listed nets not in the DEF ({len(absent)}): {' '.join(absent)}")
+
     # Class counts
     print(f"{'class':<30}{'cells':>8}")
     for unit, _ in colours:
@@ -442,20 +613,35 @@ if args.picture == "placement":
     print(f"{'total':<30}{sum(counts.values()):>8,}")
     if added:
         print(f"{'added by the ECO':<30}{len(added):>8,}")
+    if used:
+        print(f"{'spare group':<30}{'used':>8}{'cells':>8}")
+        for group in sorted(group_bounds):
+            print(f"{group:<30}{used_in_group[group]:>8}{group_cells[group]:>8}")
+    if wires:
+        print(f"{'layer':<30}{'um':>8}")
+        for layer in sorted(layer_lengths):
+            print(f"{layer:<30}{layer_lengths[layer] / 1000:>8,.0f}")
 
-    # Zoomed panel of the added cells of the given instances, right of the legend and as high as the
-    # die. Its area is at least half as wide as it is high, to show what the cells lie between.
+    # Zoomed panel of the added cells of the given instances, or of the used spare cells and rerouted
+    # wires, right of the legend and as high as the die. Its area is at least half as wide as it is
+    # high, to show what the cells lie between.
     zoomed = [name for name in added if any(name.startswith(prefix) for prefix in args.zoom)]
     if args.zoom and not zoomed:
         sys.exit(f"picture: no added cell is in {' '.join(args.zoom)}")
-    if zoomed:
+    if args.zoom_fix and not (used or wires):
+        sys.exit("picture: --zoom-fix needs --used or --rerouted")
+    if zoomed or args.zoom_fix:
         entries.append((zoom_layer, "zoomed area"))
-    legend_left = die.right + int(die.width() * 0.03)
+    legend_left = labelled.right + int(die.width() * 0.03)
     right = add_legend(top, legend_left, die.top, size, entries, text_layer)
-    if zoomed:
+    if zoomed or args.zoom_fix:
         sources = db.Box()
         for name in zoomed:
             sources += added_boxes[name]
+        if args.zoom_fix:
+            for box in used_boxes.values():
+                sources += box
+            sources += wire_bounds
         half_height = int(max(sources.height(), sources.width()) * 0.6)
         half_width = max(int(sources.width() * 0.6), half_height // 2)
         window = db.Box(sources.center().x - half_width, sources.center().y - half_height, sources.center().x + half_width, sources.center().y + half_height)
@@ -465,7 +651,7 @@ if args.picture == "placement":
         panel = db.Box(panel_left, die.bottom, panel_left + panel_height * window.width() // window.height(), die.bottom + panel_height)
         scale = panel.height() / window.height()
         place = db.ICplxTrans(scale, 0, False, db.Vector(int(panel.left - scale * window.left), int(panel.bottom - scale * window.bottom)))
-        for layer in list(unit_layers.values()) + [die_layer, macro_layer, engine_layer, added_layer]:
+        for layer in list(unit_layers.values()) + [die_layer, macro_layer, engine_layer, added_layer, rerouted_layer, used_layer]:
             for shape in list(top.shapes(layer).each_overlapping(window)):
                 if shape.is_box():
                     top.shapes(layer).insert((shape.box & window).transformed(place))
@@ -484,14 +670,18 @@ if args.picture == "placement":
                     bounds += added_boxes[name].transformed(place)
             if bounds.empty():
                 continue
-            label = prefix.rstrip(".")
-            width = int(len(label) * 0.9 * size + size * 0.6)
-            x = min(bounds.right + size, panel.right - width - size)
-            y = bounds.center().y
-            top.shapes(backing_layer).insert(db.Box(int(x - size * 0.3), int(y - size * 0.7), x + width, int(y + size * 0.7)))
-            add_text(top, text_layer, label, x, y, size, False)
+            label_beside(top, text_layer, backing_layer, prefix.rstrip("."), bounds, panel.right, size)
+
+        # Spare group names beside their used cells
+        if args.zoom_fix:
+            for group in sorted(group_bounds):
+                bounds = db.Box()
+                for name in used:
+                    if name.startswith(group + "_"):
+                        bounds += used_boxes[name].transformed(place)
+                label_beside(top, text_layer, backing_layer, group, bounds, panel.right, size)
         right = max(right, panel.right)
-    extent = db.Box(die.left, die.bottom, right + size, die.top)
+    extent = db.Box(labelled.left, die.bottom, right + size, die.top)
 
     # Listed last is drawn on top
     view.show_layout(layout, False)
@@ -507,6 +697,14 @@ if args.picture == "placement":
         style(view, layout, group_layer, 0xffffff, ADDED_COLOUR, HOLLOW, 3)
         style(view, layout, zoom_layer, 0xffffff, ZOOM_COLOUR, HOLLOW, 2)
         style(view, layout, backing_layer, 0xffffff, 0xffffff, SOLID)
+    if used or wires:
+        style(view, layout, rerouted_layer, REROUTED_COLOUR, REROUTED_COLOUR, SOLID, 3)
+        style(view, layout, used_layer, USED_COLOUR, USED_COLOUR, SOLID, 2)
+        style(view, layout, spare_group_layer, 0xffffff, USED_COLOUR, HOLLOW, 3)
+        style(view, layout, leader_layer, USED_COLOUR, USED_COLOUR, SOLID, 1)
+        if not added:
+            style(view, layout, zoom_layer, 0xffffff, ZOOM_COLOUR, HOLLOW, 2)
+            style(view, layout, backing_layer, 0xffffff, 0xffffff, SOLID)
     # Texts take no line width, since the view marks the origin of a wider text with a dot.
     style(view, layout, text_layer, TEXT_COLOUR, TEXT_COLOUR, SOLID, 0)
 
