@@ -35,7 +35,16 @@ capacitance on a development build's routed engine. It ran no layout flow,
 no sign-off check and no simulation. It found the constraints sound for the
 moved ``ahb_clk`` chain, since all three modes take the last scan port as
 the register file's chain, and found no reader of record bits 104:93 past
-the store.
+the store. Rows DR-43 to DR-48 come from a seventh review, of the plan of
+release 1.4's stop on error as a metal-only ECO, before the ECO work. It read
+the plan against the requirements, the RTL, the interface and specification,
+the constraints, the sign-off configuration and release 1.3's routed netlist,
+DEF and sign-off timing tables, and worked each error's timing against the
+band start from the RTL. It ran no layout flow, no sign-off check and no
+simulation. It found the band hold logic and the read-back of bit 1 exact
+against the RTL, the spare flops' resets and scan enables right, no net near
+the fanout limit, and at least 4.9 ns of setup slack at the band start, off
+the top's worst path.
 
 .. list-table::
    :header-rows: 1
@@ -518,3 +527,72 @@ the store.
        record port gives them as zero.
      - Synthesis register count of ``u_setup.out_record`` (115 bits), and
        the equivalence of the final netlist with the RTL.
+   * - DR-43
+     - ERROR bit 0 is set by band n-1 and the host writes a clear. Band n's
+       last primitive overflows a bin before the core applies that clear,
+       so the clear removes the new error too. Band n starts with bit 1 set
+       and no read of ERROR shows the error. A clear pending across a core
+       reset does the same to the first band. The plan's promise that an
+       errored band is never started cannot be proved.
+     - high
+     - No metal-only change lets a clear tell an old error from a new one.
+       The interface and specification state the guarantee the design
+       gives (no band starts in a cycle in which an error bit is set) and
+       the host's rule that keeps the stronger one (clear only while no
+       band is pending).
+     - The interface's Hold and stop on error section, the specification's
+       proof, and the top bench's ``stop_clears`` run.
+   * - DR-44
+     - A clear that leaves no bit set starts the errored band in the next
+       cycle. ``ahb_rst_n`` alone drops bit 1 while the error bits stay
+       set, so the errored band starts within three cycles. A clean band
+       that only waits for a bitmap buffer is held by a later band's error.
+       The plan gave none of these outcomes.
+     - medium
+     - The interface states each outcome, and that only a core reset
+       discards an errored band, losing a finished band that the formatter
+       has not read as well.
+     - The top bench's ``stop_clears``, ``stop_ahb_reset`` and
+       ``stop_core_reset`` runs.
+   * - DR-45
+     - A write that swaps bits 0 and 1 (0b10 to 0b01) crosses in two
+       synchronizers. If the bit being set resolves one ``core_clk`` edge
+       later than the bit being cleared, neither holds for one cycle, and a
+       band held on an error starts. Simulation of the RTL never shows it.
+     - medium
+     - Stated as a freedom in the interface, with the host's rule (write
+       0b11 first, then the target). One crossing for both bits would need
+       new logic, not a metal fix.
+     - The interface's Where requests meet table. Not simulated: the
+       bench's clocks give both synchronizers the same edges.
+   * - DR-46
+     - The project's scan shift and floorplan checks fail every chain that
+       holds a ``spare_*`` flop, and run on the pre-ECO stages, so they
+       never see the fixed top's chains. Their chain-end rule matches only
+       ``*first_stage*``, so a spare first stage at a chain end would pass
+       them.
+     - medium
+     - Both checks run on the fixed top's final netlist and DEF, read the
+       used spare flops from the ECO's list, take them as design flops and
+       add the new first stage to the chain-end rule.
+     - ``make checks-rast_top_metal_eco``, with the faults
+       ``used_spare_off_chain`` and ``synchronizer_first_stage_at_chain_end``
+       of ``signoff/rast_top_metal_eco.toml``.
+   * - DR-47
+     - The plan takes ``ahb_hwdata[1]`` as unread and on sign-off's list of
+       unread inputs. It feeds the clear of ERROR bit 1 through the port
+       buffer ``input22523`` (net ``net22524``), and the list holds bits 4
+       to 31 only.
+     - low
+     - The mapping takes the port's buffered net, and the list stays as it
+       is.
+     - ``eco/spare_map.py`` (a port's single buffer is followed), and
+       sign-off's structure and timing checks on the fixed top.
+   * - DR-48
+     - The plan's ``[frozen]`` table has no ``layers`` line, so no check
+       reads which wiring layers must stay.
+     - low
+     - ``layers`` names the thick metals and their vias, which must not
+       change, and a layer-by-layer GDS comparison lists the masks that do.
+     - Sign-off's frozen check, and ``make check-masks`` with the fault
+       ``base_layer_changed``.
