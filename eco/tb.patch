@@ -1,26 +1,3 @@
-diff --git a/designs/rast_top.json b/designs/rast_top.json
-index ac6f533..fb8f621 100644
---- a/designs/rast_top.json
-+++ b/designs/rast_top.json
-@@ -19,13 +19,13 @@
-       "+test=small +then=range_traffic,range_reads",
-       "+test=workload",
-       "+test=heavy_last +then=range_ends",
--      "+test=store_overflow +then=range_257",
--      "+test=bin_overflow +then=range_positions",
-+      "+test=store_overflow +then=range_257,stop_errors",
-+      "+test=bin_overflow +then=range_positions,stop_ahb_reset",
-       "+test=full256 +then=range_mixed",
--      "+test=flash +releases +then=range_edges",
-+      "+test=flash +releases +then=range_edges,stop_hold,stop_clears",
-       "+test=clipped +then=range_clears",
--      "+test=framing +then=range_traffic",
--      "+test=core_reset +seed=2 +then=range_core_reset",
-+      "+test=framing +then=range_traffic,stop_edges",
-+      "+test=core_reset +seed=2 +then=range_core_reset,stop_core_reset",
-       "+test=ahb_reset +seed=3 +then=range_ahb_reset",
-       "+test=small +stalls +seed=4 +then=range_mixed,range_traffic"
-     ]
 diff --git a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
 index 1c086c7..f2e7c58 100644
 --- a/tb/rast_top_tb.sv
