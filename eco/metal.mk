@@ -90,8 +90,9 @@ check-release-1-3:
 # Only the metal and via layers that the fix's nets run on may differ.
 METAL_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
+# The check reads the files as they are, so that it judges what the build left and never rebuilds them.
 .PHONY: check-masks
-check-masks: $(METAL)/final.gds
+check-masks:
 	$(PYTHON_EXE) scripts/mask_compare.py --threads $(THREADS) $(addprefix --allow ,$(METAL_MASKS)) \
 	  --csv $(METAL)/reports/masks.csv $(METAL_START)/final.gds $(METAL)/final.gds | tee $(METAL)/reports/masks.txt
 include eco/metal_checks.mk

@@ -123,9 +123,10 @@ $(METAL_HANDOFF)/rast_top_clocks.txt: $(METAL)/final.odb $(METAL_HANDOFF_SPEF) $
 	mv $@.new $@
 	cat $@
 
-# The fixed top's abstract must be release 1.3's, so that the chip's floorplan needs no change
+# The fixed top's abstract must be release 1.3's, so that the chip's floorplan needs no change. The
+# check reads the abstracts that make handoff and make all wrote, and rebuilds neither.
 .PHONY: check-lef-rast_top_metal_eco
-check-lef-rast_top_metal_eco: $(METAL)/views/rast_top.lef $(BUILD)/rast_top/views.done
+check-lef-rast_top_metal_eco:
 	python3 scripts/lef_compare.py $(BUILD)/rast_top/rast_top.lef $(METAL)/views/rast_top.lef
 
 .PHONY: handoff-rast_top_metal_eco

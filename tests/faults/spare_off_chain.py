@@ -6,13 +6,15 @@ import sys
 path = sys.argv[1] if len(sys.argv) > 1 else "build/rast_top_metal_eco/final.v"
 with open(path) as netlist:
     text = netlist.read()
-spare = re.search(r"sg13g2_sdfrbpq_\w+\s+spare_g\d+_ahb_sdfrbpq_\d+\s*\((.*?)\);", text, flags=re.S)
-if not spare:
-    raise SystemExit("no ahb spare flop in " + path)
-pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", spare.group(1)))
-output = pins["Q"].strip()
-scan_in = pins["SCD"].strip()
-if output.endswith("_out"):
+# The used one is the ahb spare flop whose output drives a net of its own, not its spare output net.
+output = None
+for spare in re.finditer(r"sg13g2_sdfrbpq_\w+\s+spare_g\d+_ahb_sdfrbpq_\d+\s*\((.*?)\);", text, flags=re.S):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", spare.group(1)))
+    if not pins["Q"].strip().endswith("_out"):
+        output = pins["Q"].strip()
+        scan_in = pins["SCD"].strip()
+        break
+if output is None:
     raise SystemExit("the ahb spare flops of " + path + " are all unused")
 follower = re.search(r"\.SCD\(" + re.escape(output) + r"\)", text)
 if not follower:
