@@ -12,10 +12,14 @@ for spare in re.finditer(r"sg13g2_sdfrbpq_\w+\s+spare_g\d+_ahb_sdfrbpq_\d+\s*\((
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", spare.group(1)))
     if not pins["Q"].strip().endswith("_out"):
         output = pins["Q"].strip()
-        scan_in = pins["SCD"].strip()
+        scan_in = pins["SCD"]
         break
 if output is None:
     raise SystemExit("the ahb spare flops of " + path + " are all unused")
+
+# The spare's own scan input is tied low, so the chain passes it by.
+cut = spare.group(0).replace(".SCD(" + scan_in + ")", ".SCD(1'b0)")
+text = text[:spare.start()] + cut + text[spare.end():]
 follower = re.search(r"\.SCD\(" + re.escape(output) + r"\)", text)
 if not follower:
     raise SystemExit("no flop follows " + output)
