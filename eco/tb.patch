@@ -1,5 +1,5 @@
 diff --git a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
-index 1c086c7..f2e7c58 100644
+index 1c086c7..87a5c9b 100644
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
 @@ -546,7 +546,7 @@ module rast_top_tb;
@@ -121,14 +121,14 @@ index 1c086c7..f2e7c58 100644
 +    for (int j = 0; j < band_pairs(band); j++) copy_pair(band_start[band] + 2 * j, j == 0, j == band_pairs(band) - 1);
 +  endtask
 +
-+  // A blank band whose last pair raises error bit kind. For a bin overflow the bins of tiles 4 to 7 are full before
-+  // a move across all four, so its last append overflows too. The framing band has no last-in-band, and the first
-+  // beat of the band after it closes it.
++  // A blank band whose last pair raises error bit kind. For a bin overflow the bin of tile 7 is full before a move
++  // inside that tile, so the band's one overflowing append is also its last. The framing band has no last-in-band,
++  // and the first beat of the band after it closes it.
 +  task automatic add_late_error_band(input int kind);
 +    case (kind)
 +      0: begin
-+        for (int i = 0; i < 128; i++) add_clear_pair(4 + i / 32, i == 0, 1'b0);
-+        add_pair(points(4 * 512 + 256, 256, 7 * 512 + 256, 256), aperture(16, 16, 1'b0, 1'b0, 1'b1), 1'b0);
++        for (int i = 0; i < 32; i++) add_clear_pair(7, i == 0, 1'b0);
++        add_pair(points(7 * 512 + 100, 256, 7 * 512 + 400, 256), aperture(16, 16, 1'b0, 1'b0, 1'b1), 1'b0);
 +      end
 +      1: for (int i = 0; i < 257; i++) add_clear_pair(i % 32, i == 0, i == 256);
 +      2: for (int i = 0; i < 8; i++) add_clear_pair(i, i == 0, 1'b0);
