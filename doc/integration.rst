@@ -9,18 +9,180 @@ clocks, two resets, one supply and one ground, and the test ports. The die is
 2,595.28 um square with a core of 2,555.04 x 2,555.28 um, the outline of
 release 1.1, which release 1.3 keeps. Each engine is 1,281.42 x 427.14 um.
 
-This is release 1.3, commit f3f3a8f. Both levels are laid out again from
-RTL, and the figures below come from the development build at commit
-d0be637: its layout, its hand-off files and its project checks. The release
-run, one ``make signoff`` from a fresh clone of f3f3a8f, rebuilt the same
-layouts exactly and gave SIGNOFF PASS for the engine (engine-21, 30 checks)
-and the top (top-50, 32 checks), and ``signoff run --release`` passed at
-both (engine-22, top-51). The development run of the top (top-49) stopped
-its power, drop, DRC, LVS and level checks, which it started before the
-engine's report was written, and those passed in reruns and in the release
-run. Where the text still gives a figure of release 1.1's sign-off
-(engine-14, top-45), it says so. What each port shows cycle by cycle is given in the KOWARI-RAST
-interface, and the design and its budgets in the KOWARI-RAST specification.
+This is release 1.4, commit f32f7e5: release 1.3's top with a metal-only
+fix, and release 1.3's engine. Release 1.4's figures come from its
+development build at a96a8a6 (sign-off runs metal-6 and metal-7 of the
+fixed top, and the project's checks on that build). Where the text gives a
+figure of release 1.3, which is every figure that the fix leaves as it was,
+it comes from release 1.3's development build at d0be637, whose layouts
+release 1.3's release run rebuilt exactly and which HEAD's make rebuilds
+equal to release 1.3's recorded digests. What each port shows cycle by
+cycle is given in the KOWARI-RAST interface, and the design and its budgets
+in the KOWARI-RAST specification; release 1.4's versions of both are the
+patched copies that ``make metal-patched`` writes.
+
+Release 1.4
+-----------
+
+Release 1.4 adds stop on error, CONTROL bit 1, to release 1.3's taped-out
+top as a metal-only fix. Every cell, its place, fill, decap and the engines
+are release 1.3's; only wires and vias change, and the block's abstract,
+pins and timing budgets stay as they are. The fix uses 14 of the top's
+spare cells. The engine is release 1.3's and keeps its sign-off.
+
+For the chip's software
+~~~~~~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 1 is read/write and resets to zero with ``ahb_rst_n``, like
+bit 0 (hold). With bit 1 set, the block starts no band while any ERROR bit
+is set in the core. The band in progress and its drains finish, the stream
+is taken until both store buffers are full, and the formatter reads and
+releases as usual. Bands start again once the errors are cleared, the core
+is reset, or bit 1 is written zero. With bit 1 at zero the block behaves
+exactly as release 1.3, and ID is unchanged, so firmware tells the releases
+apart by writing bit 1 and reading it back (release 1.3 reads it as zero).
+
+.. list-table:: Bounds of stop on error, from the KOWARI-RAST interface, section Hold and stop on error
+   :header-rows: 1
+   :widths: 40 60
+
+   * - from
+     - to
+   * - a write of CONTROL
+     - the core uses the new bit within three ``core_clk`` cycles, as for
+       hold
+   * - an error bit set in the core
+     - no band starts, from the same cycle
+   * - a clear that leaves no error bit set
+     - a stopped band may start in the next cycle
+   * - ``ahb_rst_n`` alone
+     - bit 1 returns to zero and stopped bands start, the error bits stay
+       set
+   * - ``core_rst_n`` alone
+     - every band held in the block is lost and the error bits are
+       cleared; bit 1 stays set
+
+A clear names bits, not errors, so a clear in flight also removes a new
+error of the same bit, and the band that raised it may then start. A host
+that must never paint an errored band clears ERROR only while no band is
+pending, and changes bits 0 and 1 in two writes (0b11 first, then the
+target), since each bit crosses in its own synchronizer. The interface
+gives these cases in full.
+
+For the chip's test program
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three spare flops that the fix uses join the scan chains of their
+clocks, so three chains grow by one flop and the test patterns must be
+generated again from release 1.4's final netlist. The longest load is
+still an engine chain of 550 flops (22.0 us at 40 ns).
+
+.. list-table:: Chains that change (scan shift check on the final netlist)
+   :header-rows: 1
+   :widths: 12 22 16 16 34
+
+   * - chain
+     - clock
+     - release 1.3
+     - release 1.4
+     - flop added, between
+   * - 18
+     - ``core_clk``
+     - 477
+     - 478
+     - ``spare_g08_sdfrbpq_0`` (second stage of the stop synchronizer),
+       flop 7, between ``u_band_ctrl.band_count_gray[5]`` and
+       ``u_sync_hold.first_stage``
+   * - 19
+     - ``core_clk``
+     - 477
+     - 478
+     - ``spare_g42_sdfrbpq_0`` (first stage), flop 430, between
+       ``u_prim_rx.index[2]`` and ``u_prim_rx.index[4]``
+   * - 23
+     - ``ahb_clk``
+     - 97
+     - 98
+     - ``spare_g08_ahb_sdfrbpq_1`` (CONTROL bit 1), flop 50, between
+       ``u_ahb_regs.u_sync_core.first_stage[16]`` and ``first_stage[18]``
+
+Every other chain keeps its flops and order. The top's seven core chains
+hold 476 to 478 flops (0.4% apart).
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table:: Spare cells that the fix uses
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - group
+     - cells used
+     - function
+   * - g08
+     - ``sdfrbpq`` on ``ahb_clk``, ``sdfrbpq`` on ``core_clk``, ``mux2``,
+       ``nor2``, ``nand2``, ``a21oi``, ``inv``
+     - CONTROL bit 1 and its write, second synchronizer stage, the band
+       hold gate
+   * - g42
+     - ``sdfrbpq`` on ``core_clk``, ``nand2``, ``nor2``
+     - first synchronizer stage, read-back and error OR terms
+   * - g45
+     - ``nor2``, ``a21oi``, ``inv``
+     - read-back of bit 1 into ``ahb_hrdata[1]``
+   * - g07
+     - ``nor2``
+     - read-back select
+
+Of the top's 618 spare logic cells and flops, 604 are left: 66 core and 5
+``ahb_clk`` flops, and 64 to 68 of each gate kind. The groups by the
+register file keep five ``ahb_clk`` flops (one in g08, two each in g42 and
+g45), so a later fix can still add register bits there, and every group but
+these four is untouched.
+
+Masks, views and figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
+Via4 and Metal5; every base layer, TopVia1, TopMetal1, TopVia2, TopMetal2
+and every pin and text layer is unchanged (``make check-masks``, a
+layer-by-layer comparison with release 1.3's GDS). The new wires run on
+Metal1 to Metal3; Via3 to Metal5 change because six touched nets lose old
+segments there. The abstract LEF has release 1.3's pins and obstructions
+(the file lists the pins in another order), so the chip's floorplan and
+routing need no change. The hand-off views of the fixed top are written to
+``build/handoff/rast_top_metal_eco/`` under the top module's name
+(``rast_top.gds``, ``.lef``, ``.v``, Liberty, SPEF and SDC), beside the
+engine's in ``build/handoff/rast_engine/``.
+
+.. list-table:: The top at release 1.3 and 1.4 (sign-off: top-50 and metal-6)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup slack, ``func``, slow corner
+     - 0.321 ns
+     - 0.321 ns
+   * - hold slack, every mode, fast corner
+     - 0.070 ns
+     - 0.070 ns
+   * - setup slack, ``shift`` and ``capture``, slow corner
+     - 7.645 ns
+     - 7.641 ns
+   * - flat timing with the engines, every mode
+     - 0.321 ns setup, 0.070 ns hold
+     - 0.321 ns setup, 0.070 ns hold
+   * - workload power with the engines, typical corner
+     - 39.86 mW
+     - 39.87 mW
+   * - static drop, top alone; engine and top together
+     - 0.189%; 0.094%
+     - 0.189%; 0.094% (1.122 mV on ``VSS``)
+   * - hand-off read-back, largest difference from sign-off
+     - 0.094 ns
+     - 0.094 ns (engine); 0.035 ns at the top
 
 Release 1.3
 -----------

@@ -76,10 +76,20 @@ An empty field was not measured in that run.
        sign-off's, the engine's hold margin before decap, the top's last
        global-route overflow, the window check's timing, and the release
        run
+   * - ``metal_eco_1_4.rst``
+     - metal-1 to metal-5 and the sign-off runs of the fixed top (level
+       ``rast_top_metal_eco``, release 1.4)
+     - how the touched nets of the metal-only fix are routed with every
+       other wire held, why old wires are not kept, and the masks that
+       change
+   * - ``release_1_3_digests.rst``
+     - (release 1.3's development build)
+     - the SHA-256 of release 1.3's final DEF, GDS and netlists, which the
+       fix starts from
    * - ``unit_accounting.rst``
      - (synthesis)
      - cells, area, registers and workload power of every unit at
-       releases 1.0 and 1.1
+       releases 1.0, 1.1 and 1.3, and the spare cells used by release 1.4
 
 The figures come from the stage logs in ``build/LEVEL/`` (the lines
 ``slow corner: worst setup slack``, ``report_tns`` and the global router's

@@ -79,3 +79,10 @@ engine-21,rast_engine,sign-off,1.124,0.0,0.100,0,0,312752,63.0,respin_1_3.rst
 engine-22,rast_engine,sign-off (--release),1.124,0.0,0.100,0,0,312752,63.0,respin_1_3.rst
 top-50,rast_top,sign-off,0.321,0.0,0.070,0,0,425495,53.4,respin_1_3.rst
 top-51,rast_top,sign-off (--release),0.321,0.0,0.070,0,0,425495,53.4,respin_1_3.rst
+metal-1,rast_top_metal_eco,metal-only ECO (router check: 8 violations),,,,0,8,425495,,metal_eco_1_4.rst
+metal-2,rast_top_metal_eco,metal-only ECO,0.463,0.0,0.077,0,0,425495,,metal_eco_1_4.rst
+metal-3,rast_top_metal_eco,metal-only ECO (old wires trimmed and kept; 12 wiring faults),,,,0,29,425495,,metal_eco_1_4.rst
+metal-4,rast_top_metal_eco,metal-only ECO (old wires kept where only pins were added),,,,0,10,425495,,metal_eco_1_4.rst
+metal-5,rast_top_metal_eco,metal-only ECO,0.463,0.0,0.077,0,0,425495,,metal_eco_1_4.rst
+metal-6,rast_top_metal_eco,sign-off (faults failed),0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
+metal-7,rast_top_metal_eco,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst

@@ -32,3 +32,20 @@ rast_top,setup_slack_ns,0.320813
 rast_top,synth_cells,15442
 rast_top,timed_endpoints,27160
 rast_top,wire_length_um,2.62206e+06
+rast_top_metal_eco,band_cycles_times_lanes,19088
+rast_top_metal_eco,bench_band_cycles,2386
+rast_top_metal_eco,bench_lanes,8
+rast_top_metal_eco,bench_read_latency,4
+rast_top_metal_eco,cell_area_um2,425495
+rast_top_metal_eco,core_area_um2,6.52884e+06
+rast_top_metal_eco,die_area_um2,6.73548e+06
+rast_top_metal_eco,excepted_endpoints,186
+rast_top_metal_eco,exceptions,20
+rast_top_metal_eco,hold_slack_ns,0.069712
+rast_top_metal_eco,max_delays_ns,11.68
+rast_top_metal_eco,period_ns,8.68
+rast_top_metal_eco,power_mw,39.8676
+rast_top_metal_eco,setup_slack_ns,0.320809
+rast_top_metal_eco,synth_cells,15413
+rast_top_metal_eco,timed_endpoints,27178
+rast_top_metal_eco,wire_length_um,2.62502e+06

@@ -706,16 +706,40 @@ in no unit. A spare cell is one named ``spare_gNN_KIND_K``. The other
      - 822
      - 14
 
-No spare is used at release 1.3. Release 1.4's stop on error is a
-metal-only fix on the top, expected to use about 14 spares as in the last
-column. Its run writes the instance names of the spares it uses to
-``build/rast_top_metal_eco/reports/spare_use.txt``, one a line, and
-``make accounting-rast_top`` then counts them as used and lists used and
-left by kind (``SPARE_USE=`` names another list, or none). A name that is
-no spare of the DEF fails the target. The release 1.4 record gives the
-counts of its own run. With a list of 14 names in the mix of the last
-column, the target gave 14 used and 808 left, each kind as listed, and a
-list that named ``spare_g08_nor2_3``, which does not exist, failed it:
+No spare is used at release 1.3.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's stop on error is a metal-only fix on release 1.3's top, so
+every unit keeps release 1.3's cells, area and registers, and only the
+spare counts change. ``make accounting-rast_top`` with the fix's list of
+used spares (``build/rast_top_metal_eco/reports/spare_use.txt``, written
+by the fix's mapping; ``SPARE_USE=`` names another list or none) gave 14
+used and 808 left of the top's 822 spare cells, in the mix that the fix's
+plan expected (the last column above). By kind: two core flops and one
+``ahb_clk`` flop, four NOR2, two each of NAND2, A21OI and inverter, and
+one MUX2; no O21AI, XOR2, buffer or tie cell. The engine uses none. By
+group: seven cells of g08, three each of g42 and g45 and one of g07, the
+four groups by the register file (integration notes, Release 1.4).
+
+.. code-block:: text
+
+   kind           cell               placed  used  left  area um2
+   sdfrbpq        sg13g2_sdfrbpq_1       68     2    66    4318.3
+   ahb_sdfrbpq    sg13g2_sdfrbpq_1        6     1     5     381.0
+   a21oi          sg13g2_a21oi_1         68     2    66     616.9
+   buf            sg13g2_buf_1           68     0    68     493.5
+   inv            sg13g2_inv_1           68     2    66     370.1
+   mux2           sg13g2_mux2_1          68     1    67    1233.8
+   nand2          sg13g2_nand2_1         68     2    66     493.5
+   nor2           sg13g2_nor2_1          68     4    64     493.5
+   o21ai          sg13g2_o21ai_1         68     0    68     616.9
+   tie_lo         sg13g2_tielo          204     0   204    1480.6
+   xor2           sg13g2_xor2_1          68     0    68     987.0
+
+A list that names no spare of the DEF fails the target. A list that named
+``spare_g08_nor2_3``, which does not exist, failed it:
 
 .. code-block:: text
 
