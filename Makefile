@@ -89,6 +89,11 @@ $$($(1)_build)/final.gds: $$($(1)_build)/gds.key $$($(1)_build)/final.odb
 .PHONY: $(1)-gds
 $(1)-gds: $$($(1)_build)/final.gds
 
+# Files that the fill stage and the views write beside their outputs, so that a clean build makes
+# them before any rule that reads them
+$$($(1)_build)/final.def $$($(1)_build)/final.v: $$($(1)_build)/final.odb ;
+$$($(1)_build)/$(1).lef: $$($(1)_build)/views.done ;
+
 # Block views, one session a corner. Their hashes go into views.done, which the keys of a level
 # above read. The level above synthesizes against the views of the placed block, so that its
 # synthesis need not wait for routing, and lays out against those of the routed block.

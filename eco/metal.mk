@@ -68,6 +68,11 @@ $(METAL)/final.odb: $(METAL)/layout.key $(METAL)/edits.tcl
 	  $(call layout,eco/metal_finish.tcl,$(METAL)/finish.log)
 	grep -h "^eco:\|corner:" $(METAL)/edit.log $(METAL)/route.log $(METAL)/finish.log
 
+# Files that the mapping and the finish write beside their outputs, so that a clean build makes them
+# before any rule that reads them
+$(METAL)/touched.txt $(METAL)/edits.json $(METAL)/reports/spare_use.txt $(METAL)/reports/used_spare_flops.txt: $(METAL)/edits.tcl ;
+$(METAL)/final.def $(METAL)/final.v: $(METAL)/final.odb ;
+
 $(METAL)/final.gds: $(METAL)/final.odb
 	$(PYTHON_EXE) flow/common/gds.py --def $(METAL)/final.def --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
