@@ -9,10 +9,12 @@ clocks, two resets, one supply and one ground, and the test ports. The die is
 2,595.28 um square with a core of 2,555.04 x 2,555.28 um, the outline of
 release 1.1, which release 1.3 keeps. Each engine is 1,281.42 x 427.14 um.
 
-This is release 1.4, commit f32f7e5: release 1.3's top with a metal-only
-fix, and release 1.3's engine. Release 1.4's figures come from its
-development build at a96a8a6 (sign-off runs metal-6 and metal-7 of the
-fixed top, and the project's checks on that build). Where the text gives a
+This is release 1.4, commit abcb14e: release 1.3's top with a metal-only
+fix, and release 1.3's engine. Release 1.4's figures come from its release
+run, ``make signoff`` from a fresh clone of abcb14e (sign-off runs
+engine-23 and metal-9, ``--release`` runs engine-24 and metal-10, and the
+project's checks in that run), whose layouts equal those of the
+development build at a96a8a6 (metal-7). Where the text gives a
 figure of release 1.3, which is every figure that the fix leaves as it was,
 it comes from release 1.3's development build at d0be637, whose layouts
 release 1.3's release run rebuilt exactly and which HEAD's make rebuilds
@@ -155,7 +157,7 @@ routing need no change. The hand-off views of the fixed top are written to
 (``rast_top.gds``, ``.lef``, ``.v``, Liberty, SPEF and SDC), beside the
 engine's in ``build/handoff/rast_engine/``.
 
-.. list-table:: The top at release 1.3 and 1.4 (sign-off: top-50 and metal-6)
+.. list-table:: The top at release 1.3 and 1.4 (release runs: top-50 and metal-9)
    :header-rows: 1
    :widths: 40 30 30
 

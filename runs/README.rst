@@ -77,11 +77,11 @@ An empty field was not measured in that run.
        global-route overflow, the window check's timing, and the release
        run
    * - ``metal_eco_1_4.rst``
-     - metal-1 to metal-5 and the sign-off runs of the fixed top (level
-       ``rast_top_metal_eco``, release 1.4)
+     - metal-1 to metal-10 (level ``rast_top_metal_eco``, release 1.4),
+       engine-23 and engine-24
      - how the touched nets of the metal-only fix are routed with every
-       other wire held, why old wires are not kept, and the masks that
-       change
+       other wire held, why old wires are not kept, the masks that
+       change, the sign-off runs of the fixed top and the release run
    * - ``release_1_3_digests.rst``
      - (release 1.3's development build)
      - the SHA-256 of release 1.3's final DEF, GDS and netlists, which the

@@ -147,3 +147,71 @@ figures) and ``rebuilt`` had nothing to judge. Its figures equal metal-6's.
 Commit f32f7e5 then changed the patched bench's bin overflow case, so that
 the band's one overflowing append is its last; sign-off's bench check
 passed all 16 runs on it, and the whole run was not repeated.
+The release run below repeated it whole.
+
+Release run
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - what it showed
+   * - metal-8
+     - ``make -j3 signoff`` from a fresh clone of f32f7e5, ``build/``
+       linked to an empty folder
+     - stopped after 3 seconds, before any stage: make had no rule for
+       release 1.3's final DEF, which the fill stage writes beside its
+       database, and the mapping needs. The development build never met it,
+       since the file was already there. Commit abcb14e gives every such
+       file (final DEF and netlist, abstract, the mapping's lists) a rule
+       on the output that writes it, and changes nothing else.
+   * - engine-23, metal-9
+     - ``make -j3 signoff`` from a fresh clone of abcb14e, ``build/``
+       linked to an empty folder, 2 h 43 min
+     - SIGNOFF PASS for the engine (30 checks) and the fixed top (33
+       checks, ``faults`` 7 of 7, ``record`` 19 of 19). Release 1.3's top
+       rebuilt equal to its digests (6 of 6); every project check passed
+       but the listed locked bench run, which failed its 12 runs at the
+       CONTROL read-back as before, so the target ended in an error for that
+       check alone. The final GDS, DEF and netlists of the engine, release
+       1.3's top and the fixed top equal those of the development build
+       (metal-7) by SHA-256.
+   * - engine-24, metal-10
+     - ``signoff run --release`` on the same build, each with its own
+       ``--out``, beside the make target's own runs
+     - SIGNOFF PASS at both levels (30 and 33 checks). At the release the
+       fixed top's mutants stand at 29 of 30 and 18 of 20, survivors 16,
+       92 and 100.
+
+Excerpts of the release run (``make signoff`` log and the ``--release``
+logs):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_engine: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS rast_top_metal_eco: 33 passed; not applicable: rebuilt
+   PASS  frozen       9 of 9 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=39.868 period_ns=8.68 setup_slack_ns=0.32081 hold_slack_ns=0.069712 ...
+   scan shift: 24 of 24 chains pass, 71 spare flops off the chains
+   chains of core_clk: 7, 476 to 478 flops, 0.4% apart
+   flat timing func slow: worst setup slack 0.321 ns
+   flat timing func fast: worst hold slack 0.070 ns
+   flat timing shift slow: worst setup slack 7.641 ns
+   IR budget PASS
+   lef compare: PASS, header, 286 pins and the obstructions equal
+   release digests: PASS: 6 files as recorded in runs/release_1_3_digests.csv
+   mask compare: PASS: changed, all allowed: Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0),
+     Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0), Via4.drawing (66/0),
+     Metal5.drawing (67/0)
+   window check proof: PASS
+   [eqcheck] Verdict: EQUIVALENT (exit 0)   (engine and fixed top final netlists)
+   SIGNOFF FAIL rast_top_metal_eco (not signed off): 0 passed; failed: bench, gatesim   (locked bench, unpatched)
+
+The hand-off read-back compared 36 level, mode and corner pairs, all within
+0.174 ns, the largest difference 0.094 ns (engine setup, slow). ``make
+handoff`` afterwards found nothing to build.
+

@@ -86,3 +86,8 @@ metal-4,rast_top_metal_eco,metal-only ECO (old wires kept where only pins were a
 metal-5,rast_top_metal_eco,metal-only ECO,0.463,0.0,0.077,0,0,425495,,metal_eco_1_4.rst
 metal-6,rast_top_metal_eco,sign-off (faults failed),0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
 metal-7,rast_top_metal_eco,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
+metal-8,rast_top_metal_eco,make signoff stopped (no rule for the start's final DEF),,,,,,,,metal_eco_1_4.rst
+engine-23,rast_engine,sign-off,1.124,0.0,0.100,0,0,312752,63.0,metal_eco_1_4.rst
+metal-9,rast_top_metal_eco,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
+engine-24,rast_engine,sign-off (--release),1.124,0.0,0.100,0,0,312752,63.0,metal_eco_1_4.rst
+metal-10,rast_top_metal_eco,sign-off (--release),0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
