@@ -1,7 +1,7 @@
 # KOWARI-RAST raster engine partition, four instances in the top
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 18000
 
 [limits]
 ir_drop_pct = 1.0

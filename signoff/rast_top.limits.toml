@@ -1,7 +1,7 @@
 # KOWARI-RAST top level: setup, binner, dispatcher, band writer, read port, register port and twelve SRAMs
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 13000
 
 [limits]
 ir_drop_pct = 2.0
