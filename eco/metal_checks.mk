@@ -32,12 +32,14 @@ check-reset-rast_top_metal_eco:
 	  --out $(METAL_CHECKS)/reset
 
 # Bench monitors with the patched RTL and bench. The check sets 4 lanes in a copy of rtl/rast_pkg.sv, which
-# the fix leaves as it is, so the package goes in by that name.
+# the fix leaves as it is, so the package goes in by that name. The 4-lane run is the workload_whole case,
+# 512 four-pixel runs in every tile, and the bench holds its band time to 20,800 / 4 = 5,200 cycles.
 .PHONY: check-bench-monitors-rast_top_metal_eco
 check-bench-monitors-rast_top_metal_eco:
 	cmp rtl/rast_pkg.sv $(METAL)/rtl/rast_pkg.sv
 	python3 scripts/bench_monitors.py --design designs/rast_top_metal_eco.json --compiler '$(BENCH_COMPILER)' \
-	  --replace $(METAL)/rtl/rast_pkg.sv rtl/rast_pkg.sv --out $(METAL_CHECKS)/bench_monitors
+	  --replace $(METAL)/rtl/rast_pkg.sv rtl/rast_pkg.sv --lanes-test workload_whole \
+	  --out $(METAL_CHECKS)/bench_monitors
 
 # Setup bench on the patched copy, which the fix leaves as release 1.3 has it
 METAL_SETUP_BENCH_FILES := $(METAL)/rtl/rast_pkg.sv tb/sg13g2_slgcp_model.sv $(METAL)/rtl/lib/clock_gate.sv \

@@ -1,5 +1,5 @@
 diff --git a/tb/rast_top_tb.sv b/tb/rast_top_tb.sv
-index 1c086c7..87a5c9b 100644
+index 1c086c7..a343c8f 100644
 --- a/tb/rast_top_tb.sv
 +++ b/tb/rast_top_tb.sv
 @@ -546,7 +546,7 @@ module rast_top_tb;
@@ -797,3 +797,34 @@ index 1c086c7..87a5c9b 100644
          else if (name.substr(0, 5) == "range_") range_case(name);
          else fail($sformatf("no test %s", name));
        end
+@@ -1893,7 +2665,7 @@ module rast_top_tb;
+     stream_gaps = stalls;
+     format_stray = 1'b1;
+     format_slow = stalls || test_name == "heavy_last";
+-    format_shuffle = test_name != "workload";
++    format_shuffle = test_name != "workload" && test_name != "workload_whole";
+ 
+     sequential = test_name == "store_overflow" || test_name == "bin_overflow" || test_name == "full256"
+                  || test_name == "framing";
+@@ -1927,7 +2699,7 @@ module rast_top_tb;
+     else if (test_name == "ahb_reset") ahb_reset_test();
+     else begin
+       start_stream(1, beat_total + 1);
+-      if (test_name == "workload") begin
++      if (test_name == "workload" || test_name == "workload_whole") begin
+         wait_rises(1, 40000);
+         ahb_poll_bits(REG_STATUS, 32'h1, 32'h1, "STATUS while the next band is painted");
+       end
+@@ -1938,8 +2710,10 @@ module rast_top_tb;
+     else final_checks(case_errors);
+ 
+     // Band cycles are the mean spacing of fmt_band_valid rises over the run, (last rise - first rise) / (bands - 1),
+-    // with the stream and the formatter at full rate.
+-    if (test_name == "workload") begin
++    // with the stream and the formatter at full rate. The workload costs 256 runs in every tile at 8 lanes. The
++    // workload_whole case has every box on whole 8-pixel runs, so it costs 256 at 8 lanes and 512 at 4, the
++    // exit criterion's band at either lane count.
++    if (test_name == "workload" || test_name == "workload_whole") begin
+       int band_cycles;
+       if (band_rises < 2 || band_rises > MAX_ORDER) begin
+         fail("workload made too few bands to measure");

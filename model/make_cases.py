@@ -368,8 +368,9 @@ def partition_runs(rng, total, parts):
     return sizes
 
 
-def runs_primitive(rng, tile, size):
-    """A primitive inside one tile that costs exactly size runs at 8 lanes."""
+def runs_primitive(rng, tile, size, whole=False):
+    """A primitive inside one tile that costs exactly size runs at 8 lanes. With whole, its columns are
+    whole 8-pixel runs, so that it also costs exactly 2 x size runs at 4 lanes."""
     shapes = [(groups, runs) for groups in range(1, 9) for runs in range(1, 5) if 4 * groups * runs == size]
     groups, runs = rng.choice(shapes)
     group = rng.randint(0, 8 - groups)
@@ -377,7 +378,10 @@ def runs_primitive(rng, tile, size):
     rows = (4 * group + rng.randint(0, 3), 4 * (group + groups - 1) + rng.randint(0, 3))
     if rows[0] > rows[1]:
         rows = (rows[1], rows[0]) if groups == 1 else rows
-    columns = (8 * run + rng.randint(0, 7), 8 * (run + runs - 1) + rng.randint(0, 7))
+    if whole:
+        columns = (8 * run, 8 * (run + runs - 1) + 7)
+    else:
+        columns = (8 * run + rng.randint(0, 7), 8 * (run + runs - 1) + rng.randint(0, 7))
     if columns[0] > columns[1]:
         columns = (columns[1], columns[0])
     return primitive_in_box(rng, rng.random() < 0.4, tile_box(tile, *columns), rows, rng.random() < 0.75)
@@ -391,6 +395,21 @@ def top_workload():
         for tile in range(TILES):
             for size in partition_runs(rng, 256, 8):
                 band.append(runs_primitive(rng, tile, size))
+        rng.shuffle(band)
+        bands.append(close(band))
+    return stream_beats(bands)
+
+
+def top_workload_whole():
+    """The workload with every box on whole 8-pixel runs: 256 runs in every tile at 8 lanes and 512 at 4,
+    the band of the exit criterion at either lane count."""
+    rng = random.Random(210)
+    bands = []
+    for _ in range(4):
+        band = []
+        for tile in range(TILES):
+            for size in partition_runs(rng, 256, 8):
+                band.append(runs_primitive(rng, tile, size, whole=True))
         rng.shuffle(band)
         bands.append(close(band))
     return stream_beats(bands)
@@ -661,6 +680,7 @@ RANGE_CASES = {
 TOP_CASES = {
     "small": top_small,
     "workload": top_workload,
+    "workload_whole": top_workload_whole,
     "heavy_last": top_heavy_last,
     "store_overflow": top_store_overflow,
     "bin_overflow": top_bin_overflow,

@@ -1,5 +1,5 @@
 """Bench runs that sign-off's bench check does not make: the top bench with a monitor bound inside the
-dispatcher, the band count bench long enough to set every Gray bit of BAND_COUNT, and the workload run
+dispatcher, the band count bench long enough to set every Gray bit of BAND_COUNT, and a workload run
 with 4-lane engines."""
 
 import argparse
@@ -67,6 +67,9 @@ def main():
     parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("FILE", "COPY"),
                         help="build with COPY in place of the design file FILE")
     parser.add_argument("--bands", type=int, default=LONG_BANDS)
+    parser.add_argument("--lanes-test", required=True,
+                        help="the bench test run at 4 lanes: workload_whole, where the bench has it, is the band "
+                             "of 512 four-pixel runs in every tile that the exit criterion names")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.design))
@@ -115,13 +118,14 @@ def main():
     lane_files = design_files(design, arguments.replace + [["rtl/rast_pkg.sv", package]])
     lane_bench = build(arguments.compiler, bench["top"], lane_files + bench["files"],
                        os.path.join(arguments.out, "lanes_4"), macros)
-    passed, verdict, output = run(lane_bench, ["+test=workload"], os.path.join(arguments.out, "lanes_4.log"), 600)
+    lane_test = f"+test={arguments.lanes_test}"
+    passed, verdict, output = run(lane_bench, [lane_test], os.path.join(arguments.out, "lanes_4.log"), 600)
     figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", output, re.MULTILINE))
     if figures.get("lanes") != "4" or "band_cycles" not in figures:
         passed, verdict = False, f"{verdict}, no 4-lane band figure"
     else:
         verdict += f", {figures['band_cycles']} cycles a band at 4 lanes"
-    print(f"{'PASS' if passed else 'FAIL'} lanes_4 +test=workload: {verdict}")
+    print(f"{'PASS' if passed else 'FAIL'} lanes_4 {lane_test}: {verdict}")
     failures += not passed
 
     print(f"bench monitors: {'PASS' if not failures else f'FAIL, {failures} runs failed'}")

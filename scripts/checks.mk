@@ -104,12 +104,15 @@ check-handoff:
 	done; \
 	exit $$status
 
-# The top bench with the dispatcher's stall monitor in every run, and BAND_COUNT through its wrap
+# The top bench with the dispatcher's stall monitor in every run, and BAND_COUNT through its wrap. The
+# 4-lane run is the workload: release 1.3's bench has no test of the exit criterion's band, whose tiles
+# cost 512 runs at 4 lanes, and its workload costs 320 to 512 there, so that run checks function at
+# 4 lanes and its band figure is not the criterion's (eco/metal_checks.mk runs the criterion's band).
 .PHONY: check-bench-monitors
 
 check-bench-monitors:
 	python3 scripts/bench_monitors.py --design designs/rast_top.json --compiler '$(BENCH_COMPILER)' \
-	  --out $(CHECKS)/bench_monitors
+	  --lanes-test workload --out $(CHECKS)/bench_monitors
 
 # Setup alone against the model's records for 20,000 random primitives inside the clipping window
 SETUP_BENCH_FILES := rtl/rast_pkg.sv tb/sg13g2_slgcp_model.sv rtl/lib/clock_gate.sv rtl/top/window_check.sv rtl/top/setup.sv tests/setup/setup_tb.sv

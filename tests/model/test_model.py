@@ -74,8 +74,9 @@ def stale_files(folder, files):
     return stale
 
 
-def workload_misses(bands):
-    return [(k, tile, runs) for k, band in enumerate(bands) for tile, runs in enumerate(band.tile_runs) if runs != 256]
+def workload_misses(bands, runs_per_tile=256):
+    return [(k, tile, runs) for k, band in enumerate(bands) for tile, runs in enumerate(band.tile_runs)
+            if runs != runs_per_tile]
 
 
 def unclipped_mismatches(primitive, bitmap):
@@ -345,6 +346,16 @@ def test_workload_runs():
     assert len(bands) >= 4
     assert workload_misses(bands) == []
     assert workload_misses(run_beats(make_cases.top_heavy_last(), 8))
+
+
+def test_workload_whole_runs():
+    beats = make_cases.top_workload_whole()
+    bands = run_beats(beats, 8)
+    assert len(bands) >= 4
+    assert workload_misses(bands) == []
+    assert workload_misses(run_beats(beats, 4), 512) == []
+    # the workload's boxes end inside 8-pixel runs, so at 4 lanes its tiles hold fewer than 512 runs
+    assert workload_misses(run_beats(make_cases.top_workload(), 4), 512)
 
 
 def short_run_problems(commands):
