@@ -978,9 +978,10 @@ released in either order. At power-up the chip asserts both.
      - release
      - a reset of this domain alone
    * - ``core_rst_n``
-     - Asynchronous, and the chip needs no synchronizer of its own. The
-       block's two-stage synchronizer releases the core at the second rising
-       edge of ``core_clk`` after the pin rises (the third, if the pin rises
+     - Low for at least one ``core_clk`` cycle. Asynchronous, and the chip
+       needs no synchronizer of its own. The block's two-stage synchronizer
+       releases the core at the second rising edge of ``core_clk`` after the
+       pin rises (the third, if the pin rises
        within the setup window of the first). The stream is ready from the
        next edge. The block bounds the wire from the pin to its
        synchronizer to 3 ns.
@@ -989,8 +990,9 @@ released in either order. At power-up the chip asserts both.
        block. CONTROL keeps its value and the register port goes on
        answering.
    * - ``ahb_rst_n``
-     - Synchronous to ``ahb_clk``, as AHB-Lite's HRESETn is, because the
-       register file takes it without a synchronizer. Its release is a
+     - Low for at least one ``ahb_clk`` cycle. Synchronous to ``ahb_clk``,
+       as AHB-Lite's HRESETn is, because the register file takes it without
+       a synchronizer. Its release is a
        recovery check within the register port's 11 ns input budget.
      - Returns CONTROL to zero and ends a clear in progress. The core keeps
        its error bits, goes on taking the stream and finishes its bands.
@@ -1432,10 +1434,6 @@ Known limits
 - ``scan_mode`` and ``scan_en`` are constants in all three signed-off modes,
   so their own paths, among them the change of ``scan_en`` between the last
   shift and the capture cycle, are not timed at sign-off.
-- The metal-only fix on the spare cells is specified, but no such fix has
-  been made on this layout. The spare flops' clock, reset and scan enable
-  trees are in place, and their ``D``, ``SCD`` and ``Q`` are what a fix
-  rewires.
 - Global routing ends without overflow at both levels of the development
   build. At the top that took the band widths and strap pitches given
   above, a placement density of 0.45, its fences sized at 0.60, every

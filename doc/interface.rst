@@ -243,7 +243,8 @@ next band is already finished.
      - not served
      - ignored
    * - ``c + 3`` and later
-     - low until the next band is readable, then high
+     - rises in ``c + 3`` when the next band is already finished, else low
+       until the next band is readable, then high
      - served while ``fmt_band_valid`` is high
      - taken while ``fmt_band_valid`` is high
 
@@ -353,7 +354,8 @@ the formatter reads and releases as usual.
 The error bits are set in the core by the events given under Primitive
 stream and stay set until a clear or a core reset. A write to ERROR starts a
 clear of those of bits 0 to 3 written as one, and bits written as zero are
-left alone. The range error is cleared like the others, through the same
+left alone. A write with bits 3:0 all zero starts no clear. The range error
+is cleared like the others, through the same
 handshake and within the same bounds. The register file raises a request
 level with those bits held stable beside it, the core clears them in one
 ``core_clk`` cycle and raises an acknowledge, and both levels return to
@@ -466,8 +468,9 @@ other, into a clear bitmap.
 Resets at the ports
 -------------------
 
-A core reset and a register reset can each come alone, at any time. The
-core's synchronizer releases the core at the second rising edge of
+A core reset and a register reset can each come alone, at any time. Each
+reset stays low for at least one cycle of its own clock. The core's
+synchronizer releases the core at the second rising edge of
 ``core_clk`` after ``core_rst_n`` rises (the third, if ``core_rst_n`` rises
 within the synchronizer's setup window of the first edge). In ``scan_mode``
 the synchronizer is bypassed.
@@ -572,8 +575,8 @@ Where requests meet
        ``fmt_band_valid`` is low
      - Ignored.
    * - A release while the next band is already finished
-     - ``fmt_band_valid`` is low in ``c + 2`` and rises no earlier than
-       ``c + 3`` for the next band.
+     - ``fmt_band_valid`` is low in ``c + 2`` and rises in ``c + 3`` for
+       the next band.
    * - A release and the next band's first write into the released buffer
      - Cannot meet. The read port's last access to the released buffer is in
        cycle ``c + 1``, and the band writer writes that buffer no earlier

@@ -512,9 +512,9 @@ therefore exactly 4 cycles, within the limit of 5.
 
 ``fmt_band_valid`` is high while a finished band is readable. The formatter
 ends a band with a one-cycle ``fmt_band_release`` in cycle ``c``.
-``fmt_band_valid`` is low in cycle ``c + 2`` for at least one cycle, even
-when the next band is already finished, and rises again no earlier than
-``c + 3``. A request in cycle ``c`` is served. A request from cycle ``c + 1``
+``fmt_band_valid`` is low in cycle ``c + 2``, and rises in ``c + 3`` when
+the next band is already finished, later when it is not. A request in
+cycle ``c`` is served. A request from cycle ``c + 1``
 until ``fmt_band_valid`` rises again, or while it is low, gets no
 ``fmt_rvalid``. A release while ``fmt_band_valid`` is low is ignored.
 

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index dc1681f..7ba7c65 100644
+index de5cf6e..9a885b7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -305,7 +305,7 @@ to them and to read-only registers change nothing.
+@@ -306,7 +306,7 @@ to them and to read-only registers change nothing.
       - 0x4B52_0408
     * - 0x004
       - CONTROL
@@ -11,7 +11,7 @@ index dc1681f..7ba7c65 100644
       - read/write
       - 0
     * - 0x008
-@@ -325,10 +325,12 @@ to them and to read-only registers change nothing.
+@@ -326,10 +326,12 @@ to them and to read-only registers change nothing.
       - 0
  
  The lanes field of ID is ``LANES`` of ``rast_pkg``, so ID reads 0x4B52_0404
@@ -28,7 +28,7 @@ index dc1681f..7ba7c65 100644
  
  STATUS bit 0 is high from the cycle in which the dispatcher starts a band
  until the band is finished, and stays high while two bands overlap. Bit 1 is
-@@ -344,12 +346,6 @@ least three ``core_clk`` cycles after the shape's beat 1 was taken and always
+@@ -345,12 +347,6 @@ least three ``core_clk`` cycles after the shape's beat 1 was taken and always
  before its band becomes readable. A read of ERROR that samples three or more
  ``ahb_clk`` cycles after ``fmt_band_valid`` rises for the band therefore
  shows it, unless a clear has removed it since.
@@ -41,7 +41,7 @@ index dc1681f..7ba7c65 100644
  The error bits are set in the core by the events given under Primitive
  stream and stay set until a clear or a core reset. A write to ERROR starts a
  clear of those of bits 0 to 3 written as one, and bits written as zero are
-@@ -385,6 +381,100 @@ acknowledge had crossed to the register file before the reset fell, which
+@@ -387,6 +383,100 @@ acknowledge had crossed to the register file before the reset fell, which
  is a matter of the phase between the two clocks and not of any port's
  timing.
  
@@ -142,7 +142,7 @@ index dc1681f..7ba7c65 100644
  Engine ports
  ------------
  
-@@ -510,6 +600,14 @@ the synchronizer is bypassed.
+@@ -513,6 +603,14 @@ the synchronizer is bypassed.
         rises is taken like any other, and a read then returns the core's
         STATUS, ERROR and BAND_COUNT, because the synchronizers on the
         register side are not reset and keep following the core.
@@ -157,7 +157,7 @@ index dc1681f..7ba7c65 100644
     * - engines
       - ``rec_ready`` and ``row_valid`` are low, bitmaps are cleared.
       - No effect.
-@@ -531,7 +629,9 @@ Where requests meet
+@@ -534,7 +632,9 @@ Where requests meet
         bound given under Register port, so for an error set in that window
         either outcome is allowed. A range error is set some cycles after its
         shape's beats are taken (see Register port), so a shape taken just
@@ -168,7 +168,7 @@ index dc1681f..7ba7c65 100644
     * - A write to ERROR while a clear is in progress
       - Merged into the next clear, as given under Register port. The bits of
         every merged write are cleared, and no other.
-@@ -561,9 +661,39 @@ Where requests meet
+@@ -564,9 +664,39 @@ Where requests meet
         under Register port. A write whose
         address phase is held through a read's wait state does not change
         what the read returns.
@@ -212,7 +212,7 @@ index dc1681f..7ba7c65 100644
       - Served from the released band.
     * - A formatter request in the cycle after a release
 diff --git a/doc/specification.rst b/doc/specification.rst
-index eacf9ea..685aafa 100644
+index 6638322..eadd5ad 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -337,7 +337,8 @@ A band passes through three owners, each with a buffer of its own:
