@@ -77,11 +77,12 @@ An empty field was not measured in that run.
        global-route overflow, the window check's timing, and the release
        run
    * - ``metal_eco_1_4.rst``
-     - metal-1 to metal-10 (level ``rast_top_metal_eco``, release 1.4),
-       engine-23 and engine-24
+     - metal-1 to metal-11 (level ``rast_top_metal_eco``, release 1.4),
+       engine-23 to engine-25, top-52
      - how the touched nets of the metal-only fix are routed with every
        other wire held, why old wires are not kept, the masks that
-       change, the sign-off runs of the fixed top and the release run
+       change, the sign-off runs of the fixed top, the release run and the
+       sign-off runs under the lock's planned cells
    * - ``release_1_3_digests.rst``
      - (release 1.3's development build)
      - the SHA-256 of release 1.3's final DEF, GDS and netlists, which the

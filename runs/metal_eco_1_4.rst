@@ -208,10 +208,60 @@ logs):
      Via2.drawing (29/0), Metal3.drawing (30/0), Via3.drawing (49/0), Metal4.drawing (50/0), Via4.drawing (66/0),
      Metal5.drawing (67/0)
    window check proof: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)   (engine and fixed top final netlists)
+   equivalence: EQUIVALENT   (engine and fixed top final netlists)
    SIGNOFF FAIL rast_top_metal_eco (not signed off): 0 passed; failed: bench, gatesim   (locked bench, unpatched)
 
 The hand-off read-back compared 36 level, mode and corner pairs, all within
 0.174 ns, the largest difference 0.094 ns (engine setup, slow). ``make
 handoff`` afterwards found nothing to build.
 
+Sign-off under the lock's planned cells
+---------------------------------------
+
+The specification's lock now plans 18,000 cells for the engine and 13,000
+for the top, where the limits had 36,000 and 26,000, so sign-off's size
+check allows at most 27,000 and 19,500 cells, buffers and ties aside.
+Commit 0e00ae6 takes the lock's limits, runs the exit criterion's band at 4
+lanes in the bench monitor check (``workload_whole``, 512 runs in every
+tile) and changes no RTL, constraint or layout script. Its layouts were
+built by ``make all handoff`` into an empty build folder on a new machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - what it showed
+   * - engine-25
+     - ``signoff run signoff/rast_engine.toml``, ``-j 4``, own ``--out``
+     - SIGNOFF PASS, 30 checks; size 17,428 cells of at most 27,000
+       (17,898 at synthesis); every figure as in engine-23
+   * - metal-11
+     - ``signoff run signoff/rast_top_metal_eco.toml``, ``-j 6``, own
+       ``--out``, beside top-52
+     - SIGNOFF PASS, 33 checks (``frozen`` 9 of 9, ``faults`` 7 of 7,
+       ``record`` 19 of 19); size 15,022 cells of at most 19,500 (15,413
+       at synthesis); setup 0.321 ns, hold 0.070 ns, 39.87 mW, mutants
+       29 of 30 and 18 of 20, as in metal-9
+   * - top-52
+     - ``signoff run signoff/rast_top.toml`` on release 1.3's top as HEAD
+       rebuilds it, ``-j 6``, own ``--out``
+     - SIGNOFF PASS, 32 checks; size 15,048 cells of at most 19,500
+       (15,442 at synthesis); figures as in top-50
+
+``make check-bench-monitors-rast_top_metal_eco`` at 0e00ae6 passed, with
+4,434 cycles a band at 4 lanes on ``workload_whole`` (17,736 cycle-lanes,
+bound 20,800), every other run of the check as before. Release 1.3's
+``make check-bench-monitors`` passed with 3,843 cycles a band on the locked
+bench's workload, which costs 320 to 512 runs a tile at 4 lanes.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed   (engine-25, metal-11, top-52)
+   17428 cells (at most 27000), buffers and ties aside; 18000 planned
+   15022 cells (at most 19500), buffers and ties aside; 13000 planned
+   15048 cells (at most 19500), buffers and ties aside; 13000 planned
+   SIGNOFF PASS rast_engine: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS rast_top_metal_eco: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS rast_top: 32 passed; not applicable: frozen, rebuilt
+   PASS lanes_4 +test=workload_whole: BENCH PASS, 4434 cycles a band at 4 lanes

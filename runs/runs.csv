@@ -91,3 +91,6 @@ engine-23,rast_engine,sign-off,1.124,0.0,0.100,0,0,312752,63.0,metal_eco_1_4.rst
 metal-9,rast_top_metal_eco,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
 engine-24,rast_engine,sign-off (--release),1.124,0.0,0.100,0,0,312752,63.0,metal_eco_1_4.rst
 metal-10,rast_top_metal_eco,sign-off (--release),0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
+engine-25,rast_engine,sign-off,1.124,0.0,0.100,0,0,312752,63.0,metal_eco_1_4.rst
+metal-11,rast_top_metal_eco,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
+top-52,rast_top,sign-off,0.321,0.0,0.070,0,0,425495,53.4,metal_eco_1_4.rst
